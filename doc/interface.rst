@@ -39,8 +39,12 @@ file, operand pipeline, holding registers and the data registers of a crossing
 have none.
 
 At the tile both reset pins are synchronous inputs of their own clock domains.
-A tile register with a reset is reset at every edge that samples the pin low.
-The cluster drives the tile reset pins from its pipeline registers.
+The tile registers ``rst_n`` once before its fanout, so a core-domain tile
+register with a reset is reset at every edge that follows an edge that sampled
+``rst_n`` low. A ring-domain tile register is reset at every edge that samples
+``ring_rst_n`` low. The cluster drives the tile reset pins from its pipeline
+registers, so the tiles' core logic enters and leaves reset one cycle after the
+top's.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -376,11 +380,11 @@ parity increments that input's error counter, at most two cycles later. Each
 counter is 8 bits and stops at 255. No other register checks or changes
 parity.
 
-After ``rst_n`` the output, eject and input registers hold zero, the
+After ``rst_n`` the output, eject, inject and input registers hold zero, the
 schedule and decode registers are invalid, the error counters and the
 instruction-error flag are zero, and nothing is pending toward the register
-file. The register file and the operand, rotate and result registers keep
-their contents.
+file. The register file and the evaluator's data registers keep their
+contents.
 
 Cluster pipeline
 ----------------

@@ -1,0 +1,335 @@
+NX cluster specification
+========================
+
+The NX cluster is the net-exchange cluster of a logic-emulation accelerator.
+Eight identical tiles form a 2x4 mesh, and each tile executes one 128-bit
+switch instruction per core cycle from its own schedule SRAM. The schedule is
+compiled ahead of time, so no link has flow control and every latency below
+is part of the compiler's timing model. The accelerator carries 256 clusters.
+The design is implemented in ASAP7 and signed off at two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - tile
+     - ``nx_tile``
+     - switch, register file, evaluator, decode, ring node; hardened once, placed eight times
+   * - top
+     - ``nx_cluster``
+     - eight ``nx_tile``, eight schedule SRAMs, fetch, sequencer, ring controller,
+       boundary retiming, reset synchronizers
+
+Ports, registers, the instruction format and the ring protocol are given in
+the NX cluster interface document. This document gives the plan behind them:
+units, clocking, floorplan, power, budgets and test.
+
+Throughput
+----------
+
+Every tile completes one step per core cycle while the sequencer runs, and
+the sequencer issues step 0 right after the last step, so a cluster evaluates
+8 x 32 = 256 gate lanes per cycle and drives up to 32 link words per cycle.
+The cluster testbench's peak workload measures this figure.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Relation
+   * - core
+     - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     -
+   * - ring
+     - ``ring_clk``
+     - 8.0 ns (125 MHz)
+     - 10 ns
+     - asynchronous to ``clk``
+
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV
+derates. Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes.
+In ``shift`` the scan enable is 1 and both resets are held inactive.
+
+Resets
+~~~~~~
+
+Each reset passes a two-stage synchronizer in its own domain that
+synchronizes both edges, then one pipeline register that drives the domain's
+logic and the tile reset pins. Every control register has a synchronous
+reset. A reset asserted without synchronization would reach the flops of one
+domain in different cycles, and a write to a schedule SRAM could then see a
+partly cleared address. Synchronizing the assertion removes that case, costs
+three cycles of reset latency, and lets every synchronizer flop be an ordinary
+scan flop. A reset needs its clock running.
+
+Crossings
+~~~~~~~~~
+
+Every transfer between the domains is a four-phase handshake of levels. The
+ring node holds the request data in its own registers from the request until
+the acknowledge has fallen, and the core registers its response before it
+raises the acknowledge. Neither side resets the other's levels. The core
+acknowledges every request seen during its own reset as refused, and a ring
+reset lowers the request without touching the held data, so a reset of one
+domain alone can neither invent, replay nor tear a request. The ring
+controller and each tile's ring node have one such crossing each. The
+synchronizers are two stages. The ring side captures the response with an
+enable that follows from the synchronized acknowledge.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``nx_switch``
+     - input registers on the four links and the inject register, output registers on the
+       four links and the eject register, 5x5 selection per step, parity check and
+       error counters on the four link inputs
+   * - ``nx_regfile``
+     - ``RF_DEPTH`` x 32 flops, four read ports (A, B, C, I), two write ports, one clock
+       gate per entry
+   * - ``nx_eval``
+     - operand registers, three 32-bit rotators, a 3-input truth table on each of the 32
+       lanes, result register, write-port-0 pipeline
+   * - ``nx_decode``
+     - schedule register at the tile edge, decode register, per-step control,
+       instruction-error flag, write-port-1 pipeline
+   * - ``nx_ring_node``
+     - one ring stage, snapshot and clear of the error counters across the crossing
+
+Clock gates, synchronizers and the SRAM sit behind the wrappers
+``nx_clock_gate``, ``nx_sync`` and ``nx_sched_ram``.
+
+Pipeline
+~~~~~~~~
+
+The register-file read, the switch selection, the rotation and the truth
+table each have a cycle of their own, so no path holds more than one of them.
+Pass-through is two cycles pin to pin in every direction, and a value read in
+cycle E is written back at the end of E+3. Both latencies are constant,
+because every stage of the tile advances only in execute cycles. A stop of
+the sequencer freezes every stage, pending writes included, so results in
+flight keep their step.
+
+Clock gating
+~~~~~~~~~~~~
+
+The register-file entries are gated by their write enables. The link input
+registers are gated by the expect bits, the output registers by their
+selects, and the evaluator stages by the execute enable. While the sequencer
+is stopped every data clock of the tile is gated off.
+
+Sizing
+~~~~~~
+
+``RF_DEPTH`` is planned at 32 entries and may be set from 24 to 48, since
+depth is emulation state that the compiler allocates. After the first
+synthesis it is set to come nearest to 24,000 placed instances per tile, as
+long as the tile side stays at 75 um or less. The side is
+
+.. math::
+
+   T = \sqrt{A_{scan} / 0.54}
+
+where A_scan is the synthesized cell area with every flop counted as an SDFHx1
+(0.073 um2 larger than DFFHQNx1), since the flops are swapped to scan flops
+after the floorplan. At 0.54 utilization a tile of 75 um holds 3,037 um2 of
+cells.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``nx_sequencer``
+     - run request register, step counter, last step, run-enable bit, run control
+   * - ``nx_fetch`` (x8)
+     - SRAM address and control, write data staging, fetch register, schedule bus
+   * - ``nx_sched_ram`` (x8)
+     - wrapper around ``fakeram_256x128``
+   * - ``nx_ring_ctrl``
+     - ring node 0, status and command registers, holding register, crossing to the
+       sequencer and the fetch units
+   * - ``nx_link_retime`` (x12)
+     - one register each way on each boundary link
+   * - ``nx_reset_sync`` (x2)
+     - synchronizer and pipeline register of each reset
+
+The step counter addresses all eight SRAMs with the same step. Each fetch
+register loads only in the cycle after a read, and the tile's schedule
+register takes the word one cycle later, so every tile executes the same step
+in the same cycle. The boundary retiming registers load in execute cycles
+only, so words in flight across the cluster edge hold during a stop and
+arrive at their planned step after the restart. Run enable can change only
+while ``seq_run`` is low and the sequencer is stopped, so all clusters of the
+accelerator start and stop on the common ``seq_run``.
+
+The kit's simulation model of ``fakeram_256x128`` ORs each write into the old
+word. Simulation uses the project's own model, in which a write replaces the
+word and contents are undefined until written.
+
+Floorplan
+---------
+
+The cluster outline is 400 x 200 um, a 2:1 rectangle whose sides are multiples
+of the 50 um bump pitch, so bump sites repeat from one cluster to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size at T = 71 um
+     - Rule
+   * - tile
+     - 71 x 71 um
+     - square, side T
+   * - SRAM column
+     - 22.7 um
+     - 16.72 um macro and a fetch strip of about 6 um
+   * - row channel
+     - 12 um
+     - plain, between the two tile rows
+   * - north and south strips
+     - 23 um each
+     - 94 - T
+   * - west and east strips
+     - 12.5 um each
+     - (400 - 4T - 4 x 22.7) / 2
+
+The height is 2T + 12 + 2(94 - T) = 200 um for any T. The width holds four
+tiles and four SRAM columns, which leaves room for strips and halos up to
+T = 75 um. Each SRAM is 84 um tall and is aligned to the row channel, so it
+reaches 84 - T um into its strip and leaves 10 um of strip beside the column
+end for any T. The north-row SRAM is placed MY and the south-row SRAM R180, so
+the pins face the tile and the read data pins lie beside it, and the address
+and control pins lie at the column ends. The row channel stays clear between
+the two SRAMs of a column.
+
+East-west hops between tiles cross an SRAM column on M6 over the macro, and
+north-south hops cross the row channel. The schedule buses are straight
+horizontal wires of a few microns. The sequencer and ring controller sit in the
+south strip near the centre and the west end. The step address runs along
+both strips to the column ends.
+
+Inside the tile the link registers are kept within a few microns of their
+edges, the schedule register along the west edge, and the register file and
+switch selection in the centre. The tile routes on M1 to M6. The top routes on
+M1 to M7, and over a tile only M7 is free, so horizontal top-level wires run in
+the strips and the row channel.
+
+Power
+-----
+
+The static drop limit is 3% per rail at 1.25 times the peak-workload power.
+Static drop is linear in current, so the limit is 3 / 1.25 = 2.4% at the
+measured workload power. The drops of the levels add, and the budget is split
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Measured from
+   * - tile
+     - 0.4%
+     - its M6 supply pins
+   * - top
+     - 2.0%
+     - the bumps to every pin
+
+The top takes the larger share because M9 is thin and each rail's bumps are
+100 um apart along a strap. Each schedule SRAM counts at 3 mW when read every
+cycle. The kit's SRAM Liberty has placeholder energy tables, so the power run
+uses a run-time copy without them and counts the 3 mW as the whole of the
+SRAM's power.
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, denser over the
+register file and switch, with the M6 straps as the tile's supply pins. The
+top adds M7 straps over everything, landing on the tile pins and on macro
+grids over the SRAMs (M5 and M6 to their M4 pins). M8 and M9 carry wide VDD
+and VSS straps from the bump array. Bumps sit at (25 + 50i, 25 + 50j) um, VDD
+where i + j is even and VSS where it is odd, and each feeds its net's M9 strap
+under a 16 um pad. A VDD and VSS strap pair runs on M9 under every bump column
+and on M8 under every bump row.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Plan
+   * - cluster port to tile clock pins
+     - 200 ps
+   * - tile clock pin to tile flops
+     - 180 ps
+   * - top flops and SRAM clock pins
+     - balanced to the tile flops, about 380 ps
+   * - insertion delay limit
+     - 595 ps to every flop
+   * - skew limit across the cluster
+     - 100 ps (target 60 ps)
+
+The tile tree is built first, and its insertion delay, as the tile's timing
+views give it, is allowed for by the top's tree. Clock gates sit before the
+leaves and are balanced with the free branches.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - cluster link ports, outside the cluster
+     - 40% of the core period
+   * - cluster ring ports, outside the cluster
+     - 45% of the ring period
+   * - other cluster ports
+     - 40% of their clock, in both modes
+   * - tile output register to tile pin
+     - 25% (236 ps)
+   * - tile pin to tile input register
+     - 25% (236 ps)
+   * - channel wire between tiles and clock skew
+     - the remaining 50% (471 ps)
+   * - tile schedule inputs, from the fetch register
+     - 50% inside the tile
+   * - clock domain crossings
+     - 0.943 ns of data path, hold not checked
+
+Port budgets count from the mean clock arrival at the registers. A hop between
+tiles crosses at most one SRAM column (22.7 um) or the row channel (12 um), so
+the channel share holds a few buffers and the skew between neighbours. SLVT
+cells are at most 25% of the instances at each level.
+
+Test
+----
+
+Every flop is on a scan chain, and each chain has one clock. The tile has eight
+``clk`` chains and one ``ring_clk`` chain. The cluster has sixteen ``clk``
+chains, each made of four tile chains and a segment of the top's own flops,
+balanced within 10%, and one ``ring_clk`` chain that follows the ring. Flops
+are swapped to SDFH cells after the floorplan and stitched by location after
+the first global placement. SDFH has only an inverted output, so chains
+invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a
+synchronizer's first stage.
