@@ -1,5 +1,5 @@
 module nx_tile #(
-  parameter int RF_DEPTH = 32
+  parameter int RF_DEPTH = 48
 ) (
   input  logic         clk,
   input  logic         ring_clk,
