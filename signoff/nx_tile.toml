@@ -13,3 +13,35 @@ sdc = ["constraints/nx_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nx_tile_shift.sdc"]
+
+# tile port budgets, from the hop between tiles
+[[timing.port]]
+name = ["link_*"]
+modes = ["func", "shift"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sched_*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
