@@ -1,0 +1,62 @@
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the schedule SRAM has a typical view only, so it takes 10% on each side.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# the tile views are abstracts of a separately hardened block, so they take the same 10% as a single view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */nx_tile]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */nx_tile]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# boundary links
+set link_inputs [get_ports {link_n*_in* link_s*_in* link_e*_in* link_w*_in*}]
+set link_outputs [get_ports {link_n*_out* link_s*_out* link_e*_out* link_w*_out*}]
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $link_inputs
+set_input_delay {*}$core_clock -min 0 $link_inputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# run request and clk scan chains
+set core_inputs [get_ports {seq_run scan_in*}]
+set core_outputs [get_ports {scan_out*}]
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# configuration ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_clock -max [expr {0.45 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {0.45 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# ring_clk scan chain
+set_input_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports scan_ring_in]
+set_input_delay {*}$ring_clock -min 0 [get_ports scan_ring_in]
+set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports scan_ring_out]
+set_output_delay {*}$ring_clock -min 0 [get_ports scan_ring_out]
+
+# clock domain crossings
+# The bound is one function-mode core period in both modes.
+set crossing_bound 943
+# ring requests reach the core as levels through nx_sync, and their data stays stable until acknowledged.
+# The bound keeps the crossing wires within one core period, and hold is meaningless between asynchronous clocks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# acknowledges return to the ring as levels through nx_sync, and ack_data is captured only on complete.
+# Same bound and reason as above.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

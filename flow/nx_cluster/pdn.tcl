@@ -1,0 +1,39 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and strip straps
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+
+# bump straps
+# Each pair is centred under a bump row or column at 25 + 50k um, so a 16 um pad covers both nets.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 50.0 -offset 22.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 50.0 -offset 22.2 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 and V8 cuts closer than the rules allow, so both connects take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, through their M6 supply straps
+define_pdn_grid -name tiles -macro -cells nx_tile -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# schedule SRAMs, M5 and M6 down to their M4 supply pins
+define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

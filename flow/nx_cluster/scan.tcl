@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] .. scan stitch.tcl]
+
+proc pin_place {term} {
+  set box [$term getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Each segment is {side port tile pin}. Side "before" puts its flops between the scan input and
+# the tile pin that it drives, "after" between the tile pin and the scan output that it drives.
+# Strips are cut west to east and walked in whichever direction keeps the two end wires shorter.
+proc stitch_top_segments {clock_port segments} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+    if {[scan_clock_root [$inst findITerm CLK]] ne $clock_port} continue
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      utl::error FLW 921 "stitch_top_segments: [$inst getName] is not placed"
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [$box xCenter] [$box yCenter] [$inst getName]]
+  }
+
+  set count [llength $flops]
+  set chains [llength $segments]
+  if {$count < $chains} {
+    utl::error FLW 922 "stitch_top_segments: $count flops on $clock_port for $chains chains"
+  }
+
+  set flops [lsort -integer -index 1 [lsort -index 3 $flops]]
+  set start 0
+  set sizes {}
+  foreach segment $segments {
+    lassign $segment side port tile_name tile_pin
+    set chain [llength $sizes]
+    set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set strip [lsort -integer -index 2 [lrange $flops $start [expr {$start + $size - 1}]]]
+    incr start $size
+    lappend sizes $size
+
+    set tile_term [[$block findInst $tile_name] findITerm $tile_pin]
+    set port_term [$block findBTerm $port]
+    set net [$tile_term getNet]
+    if {$net eq "NULL" || $port_term eq "NULL" || [$port_term getNet] ne $net} {
+      utl::error FLW 923 "stitch_top_segments: $port and $tile_name/$tile_pin are not on one net"
+    }
+    if {$side eq "before"} {
+      set source [pin_place $port_term]
+      set sink [pin_place $tile_term]
+      set cut $tile_term
+    } else {
+      set source [pin_place $tile_term]
+      set sink [pin_place $port_term]
+      set cut $port_term
+    }
+
+    set first [lrange [lindex $strip 0] 1 2]
+    set last [lrange [lindex $strip end] 1 2]
+    if {[distance $source $last] + [distance $first $sink] < [distance $source $first] + [distance $last $sink]} {
+      set strip [lreverse $strip]
+    }
+
+    # A synchronizer's first stage never ends a chain.
+    if {$side eq "after"} {
+      for {set index [expr {$size - 1}]} {$index > 0} {incr index -1} {
+        if {![string match *_sync.meta* [lindex $strip $index 3]]} break
+      }
+      set strip [concat [lreplace $strip $index $index] [list [lindex $strip $index]]]
+    }
+
+    $cut disconnect
+    foreach item $strip {
+      set inst [lindex $item 0]
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $block $inst]
+    }
+    $cut connect $net
+  }
+  utl::info FLW 924 "stitch_top_segments: $count flops on $clock_port, segments of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes]"
+  return $sizes
+}
+
+# clk chains
+# Chain k runs through bit k % 8 of every tile in row k / 8, from the west. Half of the chains
+# take their top flops ahead of the west tile and half behind the east tile, so that the
+# western strips feed the west tiles and the eastern strips feed the scan outputs.
+set segments {}
+foreach side {before after} {
+  for {set row 0} {$row < 2} {incr row} {
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set tile_bit [expr {$side eq "before" ? $bit : $bit + 4}]
+      set chain [expr {8 * $row + $tile_bit}]
+      if {$side eq "before"} {
+        lappend segments [list before "scan_in\[$chain\]" u_tile_r${row}_c0 "scan_in\[$tile_bit\]"]
+      } else {
+        lappend segments [list after "scan_out\[$chain\]" u_tile_r${row}_c3 "scan_out\[$tile_bit\]"]
+      }
+    }
+  }
+}
+stitch_top_segments clk $segments
+
+# The ring_clk chain follows the ring, so the ring controller and its reset synchronizer go ahead of tile (0, 0).
+stitch_top_segments ring_clk [list [list before scan_ring_in u_tile_r0_c0 scan_ring_in]]
+
+scan_check_stitched
