@@ -149,6 +149,11 @@ where A_scan is the synthesized cell area with every flop counted as an SDFHx1
 after the floorplan. At 0.54 utilization a tile of 75 um holds 3,037 um2 of
 cells.
 
+The first synthesis gave about 10,000 cells at 48 entries and 7,900 at 32,
+far below the planned 24,000 instances, so ``RF_DEPTH`` is 48 and the tile
+side is 58.05 um. The planned sizes are corrected to about 12,000 placed
+instances per tile and 11,500 synthesized instances of the top's own.
+
 Top
 ---
 
@@ -194,27 +199,33 @@ of the 50 um bump pitch, so bump sites repeat from one cluster to the next.
    :header-rows: 1
 
    * - Item
-     - Size at T = 71 um
+     - Size
      - Rule
    * - tile
-     - 71 x 71 um
-     - square, side T
+     - 58.05 x 58.05 um
+     - square, side T from the synthesized area
    * - SRAM column
-     - 22.7 um
-     - 16.72 um macro and a fetch strip of about 6 um
+     - 29.32 um
+     - 0.6 um gap, 16.72 um macro, 12 um fetch strip
+   * - column pitch
+     - 87.37 um
+     - T plus the SRAM column
    * - row channel
      - 12 um
      - plain, between the two tile rows
    * - north and south strips
-     - 23 um each
+     - 35.95 um each
      - 94 - T
    * - west and east strips
-     - 12.5 um each
-     - (400 - 4T - 4 x 22.7) / 2
+     - 25.26 um each
+     - (400 - 4 x 87.37) / 2
 
 The height is 2T + 12 + 2(94 - T) = 200 um for any T. The width holds four
 tiles and four SRAM columns, which leaves room for strips and halos up to
-T = 75 um. Each SRAM is 84 um tall and is aligned to the row channel, so it
+T = 75 um with a 6 um fetch strip. The fetch strip was planned at about 6 um
+and is 12 um wide, because at 6 um global routing overflowed beside tile
+(0, 0), where the read-back and write-data buses of the column meet the
+schedule bus. The smaller tile leaves room for it. Each SRAM is 84 um tall and is aligned to the row channel, so it
 reaches 84 - T um into its strip and leaves 10 um of strip beside the column
 end for any T. The north-row SRAM is placed MY and the south-row SRAM R180, so
 the pins face the tile and the read data pins lie beside it, and the address

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below is a case that failed on the plan as it stood, with the fix
+that the specification now carries and the test or run that covers it. Bench
+runs are named by their plusargs (``+test=NAME``) in the cluster testbench
+``nx_cluster_tb`` and the tile testbench ``nx_tile_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring write completes and leaves both toggles at 1. A ring reset alone
+       clears the ring toggle, and the core sees the change as a new request and
+       writes zeros into the last-step register. A core reset alone replays the
+       last request the same way.
+     - high
+     - Four-phase levels instead of toggles. Neither side resets the other's
+       level, the core acknowledges every request seen in its reset as refused,
+       and a ring reset only lowers the request.
+     - cluster ``resets``, ``crossing_reset``; tile ``reset_ring``
+   * - R2
+     - A ring SRAM write arrives as ``seq_run`` rises and is reported as done
+       although the fetch owns the port. A snapshot followed at once by a read
+       returns a mix of old and new words with done set.
+     - high
+     - Crossing operations are posted. Their outcome is kept in a ring-side status
+       register, a holding-register read returns the busy bit, and SRAM and
+       sequencer writes are refused while run enable is 1.
+     - cluster ``run_control``, ``snapshot``
+   * - R3
+     - The host sends a packet in the ring cycle after releasing ``ring_rst_n``.
+       The synchronizer still holds the controller in reset, the header and the
+       first payload word are dropped, and the second payload word is taken as a
+       header.
+     - high
+     - The first allowed header is stated exactly. Packets are separated by an
+       invalid word, and a node that leaves reset or sees ``valid`` fall inside a
+       packet discards words until ``valid`` has been low.
+     - cluster ``resets``, ``ring_framing``; tile ``ring``
+   * - R4
+     - A tile sends X at step 254 and Y at step 255 toward a neighbour cluster.
+       The sequencer stops, the ungated retiming registers move on to Y, and after
+       the restart the neighbour samples Y where X was planned.
+     - high
+     - The retiming registers load only in execute cycles, so the whole boundary
+       path holds during a stop.
+     - cluster ``stop_restart``
+   * - R5
+     - Two stacked 84 um SRAMs are 168 um high against 154 um between fixed
+       23 um strips.
+     - high
+     - Strips are 94 - T um, each SRAM is aligned to the row channel and reaches
+       84 - T um into its strip. North SRAMs are MY, south SRAMs R180.
+     - floorplan check in CI, placed layout picture
+   * - R6
+     - About 1,700 flops grow by 0.073 um2 each when swapped to SDFHx1, which
+       takes a tile sized at 54% to 56.5%.
+     - high
+     - The tile side is sized with every flop counted as a scan flop.
+     - floorplan check in CI (utilization after the swap)
+   * - R7
+     - ``seq_run`` falls at step 100 and rises at step 110, and the emulated cycle
+       is cut short or shifted. A last-step write while running reaches the next
+       cluster later, so two clusters run different schedule lengths.
+     - medium
+     - The sequencer samples its run inputs only while stopped and at the last
+       step, and last-step writes are refused while running.
+     - cluster ``run_control``
+   * - R8
+     - The kit SRAM model ORs each write into the old word and starts unknown, so
+       a reloaded schedule reads back as the OR of both.
+     - medium
+     - The project's own SRAM model replaces the word and leaves contents
+       undefined until written. The fetch register loads only after a read.
+     - cluster ``sram_reload``; gate-level runs from random and all-ones starts
+   * - R9
+     - The instruction fields add up to 113 bits, not 128.
+     - medium
+     - The other 15 bits are reserved and set a sticky instruction-error flag,
+       read over the ring.
+     - tile ``reserved``; cluster ``run_control``
+   * - R10
+     - At 21,500 instances with 32 entries the depth rule would pick 48 entries
+       and a 77 um tile, beyond the outline.
+     - medium
+     - The chosen depth must keep the tile side at 75 um or less.
+     - first synthesis record in runs/
+   * - R11
+     - With checkerboard bumps each rail meets a bump every 100 um along a strap,
+       and the top grid alone drops about 1.8%, more than its share.
+     - medium
+     - The split is 0.4% tile and 2.0% top, with a VDD and VSS strap pair on M9
+       under every bump column and on M8 under every bump row.
+     - IR runs at both levels with the bumps as sources
+   * - R12
+     - The only ASAP7 flop with an asynchronous reset has no scan input, so
+       asynchronously asserted reset synchronizers break full scan.
+     - medium
+     - Superseded by S2: the synchronizers assert synchronously, so they are
+       ordinary scan flops.
+     - scan shift simulation through every chain
+   * - S1
+     - The host clears run enable in every cluster over the ring. A cluster four
+       places along the ring sees its write at least 288 ns later and stops an
+       emulated cycle later than its neighbour, whose boundary registers then
+       capture stale words with good parity.
+     - high
+     - Run-enable writes are refused while ``seq_run`` is high or the sequencer
+       runs, so only the common ``seq_run`` starts and stops enabled clusters.
+     - cluster ``run_control``
+   * - S2
+     - ``ring_rst_n`` falls just before a ring edge while the core samples a held
+       SRAM write. The held address and data clear under it, and core flops that
+       see an asynchronously asserted reset in different cycles write mixed data
+       to a partly cleared address.
+     - high
+     - Both reset edges are synchronized before any logic uses them, and the held
+       request data have no reset, so the core completes the write whole or never
+       sees it.
+     - cluster ``crossing_reset``
+   * - S3
+     - Step 255 writes r5 and step 0 of the next emulated cycle reads it. Whether
+       the write drains during a stop or waits decides what step 0 reads.
+     - medium
+     - One execute enable freezes every tile pipeline stage, pending writes from
+       both ports included.
+     - tile ``stop``; cluster ``stop_restart``
+   * - S4
+     - The host loads a schedule while the sequencer still runs. The first writes
+       are refused, the later ones succeed, and the single outcome field then
+       reads done.
+     - medium
+     - A sticky refused bit beside the latest outcome, set by every refused or
+       dropped request and cleared only by a command.
+     - cluster ``schedule_load``

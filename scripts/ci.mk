@@ -1,0 +1,52 @@
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-faults
+
+CI_OUT := $(NX_ROOT)/build/ci
+SIGNOFF ?= signoff
+CI_JOBS ?= 8
+TILE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-faults
+	@echo "CI PASS"
+
+# function checks of both levels
+ci-function:
+	$(SIGNOFF) run signoff/nx_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_tile_function
+	$(SIGNOFF) run signoff/nx_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_cluster_function
+
+# the tile's flow through placement, its checks and the equivalence proof
+ci-flow: tile-place tile-eqcheck
+	mkdir -p $(CI_OUT)
+	CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_REPORT=$(CI_OUT)/tile_placement.rpt \
+		$(call router,$(NX_ROOT)/scripts/check_placed.tcl,$(CI_OUT)/tile_placed_check.log) && \
+		grep "PASS\|FAIL" $(CI_OUT)/tile_placed_check.log
+
+$(CI_OUT)/nx_tile_floorplan.def: $(TILE_RESULTS)/2_1_floorplan.odb
+	mkdir -p $(CI_OUT)
+	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
+
+$(CI_OUT)/nx_tile_placed.def: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(CI_OUT)
+	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
+
+# constraints and taps of both levels before routing
+ci-early: $(CI_OUT)/nx_tile_placed.def cluster-synth
+	$(SIGNOFF) run signoff/nx_tile.toml --early $(CI_OUT)/nx_tile_placed.def --out $(CI_OUT)/nx_tile_early
+	$(SIGNOFF) run signoff/nx_cluster.toml --early $(CLUSTER_BUILD)/synth/nx_cluster.v --out $(CI_OUT)/nx_cluster_early
+
+# floorplan and scan targets of the placed tile
+check_floorplan = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_DEF=$(3) CHECK_LEFS='$(TILE_LEFS)' CHECK_CONFIG=$(4) \
+	$(call router,$(NX_ROOT)/scripts/check_floorplan.tcl,$(5)) && grep "PASS\|FAIL" $(5)
+
+ci-floorplan: $(CI_OUT)/nx_tile_floorplan.def $(CI_OUT)/nx_tile_placed.def
+	$(call check_floorplan,tile,floorplan,$(CI_OUT)/nx_tile_floorplan.def,$(NX_ROOT)/flow/nx_tile/config.mk,$(CI_OUT)/tile_floorplan_check.log)
+	$(call check_floorplan,tile,placed,$(CI_OUT)/nx_tile_placed.def,$(NX_ROOT)/flow/nx_tile/config.mk,$(CI_OUT)/tile_placed_floorplan_check.log)
+
+# the floorplan check must fail on a wrong setting and on a pin moved to another edge
+ci-floorplan-faults: $(CI_OUT)/nx_tile_placed.def
+	python3 $(NX_ROOT)/tests/move_pin.py $< $(CI_OUT)/moved_pin.def link_n_in[0]
+	! ( $(call check_floorplan,tile,placed,$(CI_OUT)/moved_pin.def,$(NX_ROOT)/flow/nx_tile/config.mk,$(CI_OUT)/moved_pin.log) )
+	grep -q "FAIL pin_sides" $(CI_OUT)/moved_pin.log
+	! ( $(call check_floorplan,tile,placed,$<,$(NX_ROOT)/tests/cases/tile_config_top_layer_m7.mk,$(CI_OUT)/wrong_layer.log) )
+	grep -q "FAIL routing_layers" $(CI_OUT)/wrong_layer.log
+	@echo "floorplan check faults: 2 passed, 0 failed"
