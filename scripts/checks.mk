@@ -1,0 +1,106 @@
+include $(NX_ROOT)/tools/checks.mk
+
+.PHONY: scan-shift-tile xcheck-tile xcheck-tile-netlist xcheck-cluster slvt-tile slvt-cluster checks-demo
+
+CHECKS := $(NX_ROOT)/build/checks
+CHECK_TILE := $(CHECKS)/nx_tile
+CHECK_CLUSTER := $(CHECKS)/nx_cluster
+CHECK_TIMEOUT ?= 300
+
+# the most advanced tile database, placed until the routed one exists
+CHECK_TILE_STAGES := $(addprefix $(NX_ROOT)/build/nx_tile/orfs/results/asap7/nx_tile/base/,3_place.odb 5_route.odb 6_final.odb)
+CHECK_TILE_DB ?= $(or $(lastword $(wildcard $(CHECK_TILE_STAGES))),$(firstword $(CHECK_TILE_STAGES)))
+CHECK_CLUSTER_DB ?= $(NX_ROOT)/build/nx_cluster/placed.odb
+CHECK_TILE_NETLIST = $(CHECK_TILE)/$(basename $(notdir $(CHECK_TILE_DB))).v
+CHECK_TILE_MODELS = $(CHECK_TILE_NETLIST:.v=_cells.v)
+CHECK_CLUSTER_NETLIST = $(CHECK_CLUSTER)/$(basename $(notdir $(CHECK_CLUSTER_DB))).v
+CHECK_GATE_MODEL := $(NX_ROOT)/sim/ICGx1_ASAP7_75t_R.v
+
+# Netlists are written from the databases on every run, and the databases are
+# no prerequisites, so that a check never starts the layout flow. A missing
+# database fails the check.
+.PHONY: check-databases
+
+$(CHECK_TILE_NETLIST): $(NX_ROOT)/scripts/scan_shift/write_netlist.tcl check-databases
+	mkdir -p $(dir $@)
+	( CHECK_DB=$(CHECK_TILE_DB) CHECK_NETLIST=$@ $(call router,$<,$(CHECK_TILE)/netlist.log) ) || \
+		{ echo 'FAIL netlist: none written from $(CHECK_TILE_DB)'; echo '0 passed, 1 failed'; false; }
+
+$(CHECK_CLUSTER_NETLIST): $(NX_ROOT)/scripts/scan_shift/write_netlist.tcl check-databases
+	mkdir -p $(dir $@)
+	( CHECK_DB=$(CHECK_CLUSTER_DB) CHECK_NETLIST=$@ $(call router,$<,$(CHECK_CLUSTER)/netlist.log) ) || \
+		{ echo 'FAIL netlist: none written from $(CHECK_CLUSTER_DB)'; echo '0 passed, 1 failed'; false; }
+
+$(CHECK_TILE_MODELS): $(CHECK_TILE_NETLIST) $(addprefix $(NX_ROOT)/scripts/scan_shift/,models.py netlist.py)
+	python3 $(NX_ROOT)/scripts/scan_shift/models.py --netlist $< --liberty '$(SLOW_LIBERTY)' \
+		--gate-model $(CHECK_GATE_MODEL) --out $@
+
+# scan shift through every chain of the tile
+# $(call scan_shift,netlist,work folder)
+scan_shift = python3 $(NX_ROOT)/scripts/scan_shift/shift.py --netlist $(1) --liberty '$(SLOW_LIBERTY)' \
+	--gate-model $(CHECK_GATE_MODEL) --work $(2) --verilate '$(VERILATE)' --timeout $(CHECK_TIMEOUT)
+
+scan-shift-tile: $(CHECK_TILE_NETLIST)
+	@echo "scan shift of $(CHECK_TILE_DB)"
+	$(call scan_shift,$<,$(CHECK_TILE)/shift)
+
+# four-state run from an unknown start through both resets
+# $(call xcheck,file list,top,log,plusargs)
+xcheck = timeout $(CHECK_TIMEOUT) $(FOUR_STATE) -f $(1) --top $(2) $(4) > $(3) 2>&1; status=$$?; \
+	grep -v '^PASS' $(3) | tail -20; \
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(3) && exit $$status; exit 1
+
+$(CHECKS)/xcheck/tile_rtl.f: $(NX_ROOT)/scripts/checks.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' $(NX_ROOT)/scripts/xcheck/tile_tb.sv $(CHECK_GATE_MODEL) $(sort $(TILE_RTL)) > $@
+
+$(CHECKS)/xcheck/cluster_rtl.f: $(NX_ROOT)/scripts/checks.mk
+	mkdir -p $(dir $@)
+	printf '%s\n' $(NX_ROOT)/scripts/xcheck/cluster_tb.sv $(CHECK_GATE_MODEL) $(NX_ROOT)/sim/fakeram_256x128.sv \
+		$(sort $(TILE_RTL) $(CLUSTER_RTL)) > $@
+
+$(CHECKS)/xcheck/tile_netlist.f: $(CHECK_TILE_NETLIST) $(CHECK_TILE_MODELS)
+	mkdir -p $(dir $@)
+	printf '%s\n' $(NX_ROOT)/scripts/xcheck/tile_tb.sv $(CHECK_GATE_MODEL) $(CHECK_TILE_MODELS) $< > $@
+
+xcheck-tile: $(CHECKS)/xcheck/tile_rtl.f
+	$(call xcheck,$<,xcheck_tile_tb,$(CHECKS)/xcheck/tile_rtl.log)
+
+xcheck-tile-netlist: $(CHECKS)/xcheck/tile_netlist.f
+	@echo "four-state run of $(CHECK_TILE_DB)"
+	$(call xcheck,$<,xcheck_tile_tb,$(CHECKS)/xcheck/tile_netlist.log)
+
+xcheck-cluster: $(CHECKS)/xcheck/cluster_rtl.f
+	$(call xcheck,$<,xcheck_cluster_tb,$(CHECKS)/xcheck/cluster_rtl.log)
+
+# share of SLVT cells at each level
+slvt-tile: $(CHECK_TILE_NETLIST)
+	python3 $(NX_ROOT)/scripts/slvt_share.py $<
+
+slvt-cluster: $(CHECK_CLUSTER_NETLIST)
+	python3 $(NX_ROOT)/scripts/slvt_share.py $<
+
+# Each check is run once on a damaged input, and passes here only if it
+# names the damage and exits non-zero. The netlist run has no reset at all,
+# because the RTL resolves a short reset without one.
+CHECK_DEMO := $(CHECKS)/demo
+expect_fail = $(NX_ROOT)/tests/cases/expect_fail.sh
+
+checks-demo: $(CHECK_TILE_NETLIST) $(CHECKS)/xcheck/tile_rtl.f $(CHECKS)/xcheck/tile_netlist.f
+	rm -rf $(CHECK_DEMO)
+	mkdir -p $(CHECK_DEMO)/rtl
+	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py si $< $(CHECK_DEMO)/scan_si.v
+	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py se $< $(CHECK_DEMO)/scan_se.v
+	python3 $(NX_ROOT)/tests/cases/xcheck/drop_tie.py $(NX_ROOT)/rtl/nx_tile.sv $(CHECK_DEMO)/rtl/nx_tile.sv
+	sed 's|^$(NX_ROOT)/rtl/nx_tile.sv$$|$(CHECK_DEMO)/rtl/nx_tile.sv|' $(CHECKS)/xcheck/tile_rtl.f > $(CHECK_DEMO)/tile_rtl.f
+	python3 $(NX_ROOT)/tests/cases/slvt/swap_vt.py $< $(CHECK_DEMO)/slvt.v
+	{ $(expect_fail) scan_si $(CHECK_DEMO)/scan_si.log '^FAIL (trace|cover)' $(call scan_shift,$(CHECK_DEMO)/scan_si.v,$(CHECK_DEMO)/scan_si); \
+	  $(expect_fail) scan_se $(CHECK_DEMO)/scan_se.log '^FAIL shift' $(call scan_shift,$(CHECK_DEMO)/scan_se.v,$(CHECK_DEMO)/scan_se); \
+	  $(expect_fail) xcheck_no_reset $(CHECK_DEMO)/xcheck_no_reset.log '^FAIL xcheck: link_n_out' \
+		$(FOUR_STATE) -f $(CHECKS)/xcheck/tile_netlist.f --top xcheck_tile_tb +reset_cycles=0; \
+	  $(expect_fail) xcheck_no_tie $(CHECK_DEMO)/xcheck_no_tie.log '^FAIL xcheck: scan_ring_out' \
+		$(FOUR_STATE) -f $(CHECK_DEMO)/tile_rtl.f --top xcheck_tile_tb; \
+	  $(expect_fail) slvt_over $(CHECK_DEMO)/slvt.log '^FAIL slvt' python3 $(NX_ROOT)/scripts/slvt_share.py $(CHECK_DEMO)/slvt.v; \
+	} | tee $(CHECK_DEMO)/results
+	@passed=$$(grep -c '^PASS demo' $(CHECK_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(CHECK_DEMO)/results); \
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 5 && test $$failed -eq 0
