@@ -36,6 +36,9 @@ module nx_tile_tb;
   } entry_t;
 
   localparam int DEPTH = 48;
+
+  // completion of the concurrent branches of a sequence
+  bit branch_done [8];
   localparam int NORTH = 0, SOUTH = 1, EAST = 2, WEST = 3;
   localparam int MODE_IDLE = 0, MODE_RANDOM = 1, MODE_DIRECTED = 2;
   localparam int OP_NONE = 0, OP_WRITE = 1, OP_READ = 2, OP_SRAM_WRITE = 3, OP_SRAM_READ = 4,
@@ -694,17 +697,24 @@ module nx_tile_tb;
     logic [31:0] holding [4];
     core_mode = MODE_DIRECTED;
     init_regfile();
-    fork
-      begin
-        core_reset(70);
-        directed_drain();
-      end
+    begin
+      branch_done[0] = 1'b0;
+      fork
+        begin
+          begin
+            core_reset(70);
+            directed_drain();
+          end
+          branch_done[0] = 1'b1;
+        end
+      join_none
       begin
         ring_reset(9 + int'(75.0 * period_ns / ring_ns));
         snapshot(1'b1, holding);
         expect_counts(holding, '0, 1'b0, "first snapshot after power-up");
       end
-    join
+      wait (branch_done[0]);
+    end
   endtask
 
   // directed timing of the pipeline
@@ -1033,8 +1043,14 @@ module nx_tile_tb;
     value = core_rand();
     word = with_parity(core_rand(), 0);
     core_mode = MODE_IDLE;
-    fork
-      core_reset(64);
+    begin
+      branch_done[1] = 1'b0;
+      fork
+        begin
+          core_reset(64);
+          branch_done[1] = 1'b1;
+        end
+      join_none
       begin
         core_wait(2);
         instr = write_imm(k, value);
@@ -1057,7 +1073,8 @@ module nx_tile_tb;
         push_step(instr, '0, '0, 4'b1100, expected);
         core_mode = MODE_DIRECTED;
       end
-    join
+      wait (branch_done[1]);
+    end
     directed_drain();
   endtask
 
@@ -1257,16 +1274,23 @@ module nx_tile_tb;
       core_mode = MODE_RANDOM;
       allow_bad_instr = 1'b1;
       traffic_stop = 1'b0;
-      fork
-        begin
-          core_wait(200 + core_below(200));
-          core_reset(64);
-          force_step = 1'b1;
-          core_wait(300);
-          traffic_stop = 1'b1;
-        end
+      begin
+        branch_done[2] = 1'b0;
+        fork
+          begin
+            begin
+              core_wait(200 + core_below(200));
+              core_reset(64);
+              force_step = 1'b1;
+              core_wait(300);
+              traffic_stop = 1'b1;
+            end
+            branch_done[2] = 1'b1;
+          end
+        join_none
         ring_traffic_until();
-      join
+        wait (branch_done[2]);
+      end
     end
     core_mode = MODE_DIRECTED;
     snapshot(1'b0, holding);
@@ -1274,8 +1298,14 @@ module nx_tile_tb;
 
     // a snapshot while the core is in reset is refused
     earlier = holding;
-    fork
-      core_reset(220);
+    begin
+      branch_done[3] = 1'b0;
+      fork
+        begin
+          core_reset(220);
+          branch_done[3] = 1'b1;
+        end
+      join_none
       begin
         core_wait(10);
         ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
@@ -1284,7 +1314,8 @@ module nx_tile_tb;
           fail($sformatf("refused snapshot: holding %h %h, before %h %h", holding[0], holding[1],
                          earlier[0], earlier[1]));
       end
-    join
+      wait (branch_done[3]);
+    end
     push_errors(WEST, 2, 1);
     directed_drain();
     snapshot(1'b0, holding);
@@ -1314,13 +1345,20 @@ module nx_tile_tb;
     ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
     for (int i = 0; i < 4; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
     ring_word(1'b0, '0, seen_dut, seen_model);
-    fork
-      ring_reset(8);
+    begin
+      branch_done[4] = 1'b0;
+      fork
+        begin
+          ring_reset(8);
+          branch_done[4] = 1'b1;
+        end
+      join_none
       begin
         core_wait(40);
         push_errors(NORTH, 3, 0);
       end
-    join
+      wait (branch_done[4]);
+    end
     ring_packet(header(255, 0, 0, OP_READ, 0));
     ring_expect(reply_dut[0][18] === 1'b0, "node busy after ring reset");
     for (int i = 0; i < 4; i++)
@@ -1357,20 +1395,34 @@ module nx_tile_tb;
     core_mode = MODE_RANDOM;
     allow_bad_instr = 1'b1;
     traffic_stop = 1'b0;
-    fork
-      begin
-        core_wait(150);
-        traffic_stop = 1'b1;
-      end
+    begin
+      branch_done[5] = 1'b0;
+      fork
+        begin
+          begin
+            core_wait(150);
+            traffic_stop = 1'b1;
+          end
+          branch_done[5] = 1'b1;
+        end
+      join_none
       ring_traffic_until();
-    join
-    fork
-      begin
-        core_reset(64);
-        force_step = 1'b1;
-      end
+      wait (branch_done[5]);
+    end
+    begin
+      branch_done[6] = 1'b0;
+      fork
+        begin
+          begin
+            core_reset(64);
+            force_step = 1'b1;
+          end
+          branch_done[6] = 1'b1;
+        end
+      join_none
       ring_reset(8);
-    join
+      wait (branch_done[6]);
+    end
     ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
     ring_expect(reply_dut[0][19] === 1'b1, "first packet after both resets not taken");
     core_wait(200);
@@ -1384,13 +1436,20 @@ module nx_tile_tb;
     core_mode = MODE_RANDOM;
     allow_bad_instr = 1'b1;
     traffic_stop = 1'b0;
-    fork
-      begin
-        core_wait(cycles);
-        traffic_stop = 1'b1;
-      end
+    begin
+      branch_done[7] = 1'b0;
+      fork
+        begin
+          begin
+            core_wait(cycles);
+            traffic_stop = 1'b1;
+          end
+          branch_done[7] = 1'b1;
+        end
+      join_none
       while (!traffic_stop) ring_random_packet();
-    join
+      wait (branch_done[7]);
+    end
     core_mode = MODE_DIRECTED;
     core_wait(4);
   endtask
