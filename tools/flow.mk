@@ -34,6 +34,13 @@ prove = set -e; folder=$$(realpath -m $(6)); rm -rf $$folder; mkdir -p $$folder/
 		--remove-port scan_out --remove-port scan_ring_out \
 		--findings $$folder/in/findings.txt -o $$folder/in/ref.v $(2) > $$folder/ref.log 2>&1; \
 	cp $(5) $$folder/in/netlist.v; cp -r $(4) $$folder/in/stages; \
-	$(NX_ROOT)/tools/eqcheck_job.sh $(1) $(SLOW_LIBERTY) > $$folder/job.yaml; \
+	$(NX_ROOT)/tools/equivalence_job.sh $(1) $(SLOW_LIBERTY) > $$folder/job.yaml; \
 	cd $$folder; status=0; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	tail -5 eqcheck.log; exit $$status
+
+# every tool of the flow is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
