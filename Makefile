@@ -6,7 +6,7 @@ include $(NX_ROOT)/tools/flow.mk
 -include $(NX_ROOT)/tools/nx_cluster.mk
 -include $(NX_ROOT)/flow/nx_cluster/rules.mk
 
-.PHONY: tile-synth tile-place tile-timing tile-views tile-eqcheck tile-depths
+.PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-depths
 
 # tile sources
 # depth as the RTL sets it (48, nearest to the planned instance count)
@@ -29,10 +29,13 @@ $(TILE_SYNTH)/nx_tile.v: $(TILE_RTL) $(TILE_SDC) $(NX_ROOT)/tools/synth.tcl
 $(TILE_SYNTH)/floorplan.mk: $(TILE_SYNTH)/nx_tile.v $(NX_ROOT)/flow/nx_tile/size.py
 	python3 $(NX_ROOT)/flow/nx_tile/size.py $(TILE_SYNTH)/cells.txt $@
 
-# the layout flow times scan_en free, so shift paths get hold repair
+# The layout flow times scan_en free, so shift paths get hold repair. Both
+# modes hold scan_en constant, so paths from the port itself are never signed
+# off, and they are cut here, where they would bind at the core period.
 $(TILE_SYNTH)/nx_tile_flow.sdc: $(TILE_SDC)
 	mkdir -p $(dir $@)
 	printf 'set nx_scan_en_free 1\nsource $(NX_ROOT)/constraints/nx_tile_func.sdc\n' > $@
+	printf '# constant in both modes\nset_false_path -from [get_ports scan_en]\n' >> $@
 
 TILE_DEPTHS ?= 24 32 40 48
 tile-depths: $(TILE_RTL) $(TILE_SDC)
@@ -93,28 +96,86 @@ $(TILE_PLACED)/%.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(NX_ROOT)/flow/nx
 		$(call router,$(NX_ROOT)/flow/nx_tile/timing.tcl,$(TILE_PLACED)/$*.log)
 	head -12 $@
 
-# abstract for the top, one session a corner
+# clock tree, with the timing repair of its hook
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
+		$(addprefix $(NX_ROOT)/flow/nx_tile/,cts_wires.tcl cts_repair.tcl)
+	rm -f $(TILE_RESULTS)/4_1_cts.odb $@
+	$(TILE_FLOW) $@
+
+# global and detailed routing, antenna repair and fillers
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	rm -f $@
+	$(TILE_FLOW) $@
+
+$(TILE_RESULTS)/5_2_route_stock.odb: $(TILE_RESULTS)/5_1_grt.odb
+	rm -f $(TILE_RESULTS)/5_2_route.odb
+	$(TILE_FLOW) $(TILE_RESULTS)/5_2_route.odb
+	mv $(TILE_RESULTS)/5_2_route.odb $@
+
+# The stock stage can stop with a few markers left. A closing pass on its
+# wires clears them, and fails if any remain.
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/nx_tile/route_eco.tcl
+	TILE_DB_IN=$< TILE_DB_OUT=$@ TILE_ECO_REPORT=$(TILE_BUILD)/route_eco/drc.rpt \
+	TILE_ECO_ANTENNAS=$(TILE_BUILD)/route_eco/antennas.rpt \
+		$(call router,$(NX_ROOT)/flow/nx_tile/route_eco.tcl,$(TILE_BUILD)/route_eco/eco.log)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
+	rm -f $(TILE_RESULTS)/5_3_fillcell.odb $@
+	$(TILE_FLOW) $@ $(TILE_RESULTS)/5_route.sdc
+
+# final database, DEF, netlist and GDS for the sign-off
+TILE_FINAL := $(TILE_BUILD)/final
+tile-final: $(TILE_FINAL)/nx_tile.gds
+
+$(TILE_FINAL)/nx_tile.gds: $(TILE_RESULTS)/5_route.odb $(NX_ROOT)/flow/nx_tile/gds_pins.py
+	rm -f $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/nx_tile.def
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/nx_tile.v
+	python3 $(NX_ROOT)/flow/nx_tile/gds_pins.py $(TILE_RESULTS)/6_final.gds $@
+
+# abstract for the top from the routed tile, one session a corner
 TILE_VIEWS := $(TILE_BUILD)/views
-FAST_LIBERTY = $(subst _SS_,_FF_,$(SLOW_LIBERTY))
-tile-views: $(TILE_VIEWS)/nx_tile_slow.lib $(TILE_VIEWS)/nx_tile_fast.lib
+TILE_ROUTED := $(TILE_RESULTS)/6_final.odb
+VIEW_LIBERTY_slow = $(SLOW_LIBERTY)
+VIEW_LIBERTY_fast = $(subst _SS_,_FF_,$(SLOW_LIBERTY))
+VIEW_LIBERTY_typical = $(subst _SS_,_TT_,$(SLOW_LIBERTY))
+tile-views: $(TILE_VIEWS)/nx_tile_slow.lib $(TILE_VIEWS)/nx_tile_fast.lib $(TILE_VIEWS)/nx_tile_typical.lib
 
-$(TILE_VIEWS)/nx_tile_slow.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(NX_ROOT)/flow/nx_tile/views.tcl
+$(TILE_VIEWS)/nx_tile_%.lib: $(TILE_FINAL)/nx_tile.gds $(TILE_SDC) $(NX_ROOT)/flow/nx_tile/views.tcl
 	mkdir -p $(TILE_VIEWS)
-	TILE_DB=$< TILE_CORNER=slow TILE_LIBERTY='$(SLOW_LIBERTY)' TILE_VIEWS=$(TILE_VIEWS) \
-		$(call router,$(NX_ROOT)/flow/nx_tile/views.tcl,$(TILE_VIEWS)/slow.log)
+	TILE_DB=$(TILE_ROUTED) TILE_CORNER=$* TILE_LIBERTY='$(VIEW_LIBERTY_$*)' \
+	TILE_VIEWS=$(TILE_VIEWS) $(call router,$(NX_ROOT)/flow/nx_tile/views.tcl,$(TILE_VIEWS)/$*.log)
 
-$(TILE_VIEWS)/nx_tile_fast.lib: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(NX_ROOT)/flow/nx_tile/views.tcl
-	mkdir -p $(TILE_VIEWS)
-	TILE_DB=$< TILE_CORNER=fast TILE_LIBERTY='$(FAST_LIBERTY)' TILE_VIEWS=$(TILE_VIEWS) \
-		$(call router,$(NX_ROOT)/flow/nx_tile/views.tcl,$(TILE_VIEWS)/fast.log)
+# static drop of the routed tile, from a vectorless power estimate until the
+# cluster workload gives the peak
+TILE_IR := $(TILE_BUILD)/ir
+tile-ir: $(TILE_IR)/ir.rpt
 
-# equivalence of the placed netlist with the RTL
-TILE_PROOF := $(TILE_BUILD)/eqcheck
-tile-eqcheck: $(TILE_PROOF)/passed
+$(TILE_IR)/ir.rpt: $(TILE_FINAL)/nx_tile.gds $(TILE_SDC) $(NX_ROOT)/flow/nx_tile/ir.tcl
+	mkdir -p $(TILE_IR)
+	TILE_DB=$(TILE_ROUTED) TILE_LIBERTY='$(VIEW_LIBERTY_typical)' TILE_IR_REPORT=$(TILE_IR)/ir.tmp \
+	TILE_IR_ACTIVITY=0.5 TILE_IR_VOLTS=0.70 TILE_IR_LIMIT_PCT=0.4 \
+		$(call router,$(NX_ROOT)/flow/nx_tile/ir.tcl,$(TILE_IR)/ir.log)
+	mv $(TILE_IR)/ir.tmp $@
+	tail -2 $@
 
-$(TILE_PROOF)/passed: $(TILE_RESULTS)/3_place.odb $(TILE_RTL) $(NX_ROOT)/tools/eqcheck_job.sh
+# equivalence of the routed netlist with the RTL
+TILE_PROOF := $(TILE_BUILD)/equivalence
+tile-equivalence: $(TILE_PROOF)/passed
+
+$(TILE_PROOF)/passed: $(TILE_FINAL)/nx_tile.gds $(TILE_RTL) $(NX_ROOT)/tools/equivalence_job.sh
 	mkdir -p $(TILE_BUILD)/netlist
-	TILE_DB=$< TILE_NETLIST=$(TILE_BUILD)/netlist/nx_tile_placed.v \
-		$(call router,$(NX_ROOT)/tools/eqcheck_netlist.tcl,$(TILE_BUILD)/netlist/netlist.log)
-	$(call prove,nx_tile,$(TILE_RTL),$(TILE_RF_DEPTH),$(TILE_SYNTH)/stages,$(TILE_BUILD)/netlist/nx_tile_placed.v,$(TILE_PROOF))
+	TILE_DB=$(TILE_ROUTED) TILE_NETLIST=$(TILE_BUILD)/netlist/nx_tile_routed.v \
+		$(call router,$(NX_ROOT)/tools/equivalence_netlist.tcl,$(TILE_BUILD)/netlist/netlist.log)
+	$(call prove,nx_tile,$(TILE_RTL),$(TILE_RF_DEPTH),$(TILE_SYNTH)/stages,$(TILE_BUILD)/netlist/nx_tile_routed.v,$(TILE_PROOF))
 	touch $@
+
+# own checks and continuous integration
+include $(NX_ROOT)/scripts/checks.mk
+include $(NX_ROOT)/scripts/ci.mk

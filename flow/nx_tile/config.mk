@@ -28,5 +28,23 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps at the fast corner, since flat timing at the top
+# reads hold inside a block a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+# Port delays are set again from the built tree before the repair, so the
+# stock repair after the tree is off.
+export PRE_CTS_TCL = $(NX_ROOT)/flow/nx_tile/cts_wires.tcl
+export POST_CTS_TCL = $(NX_ROOT)/flow/nx_tile/cts_repair.tcl
+export TILE_FLOW_SDC = $(TILE_BUILD)/synth/nx_tile_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# A leaf slew of 55 ps at the slow corner lets each leaf drive 32 registers,
+# which takes out a level of the tree and brings the insertion delay near the
+# planned 180 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 55 \
+	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
