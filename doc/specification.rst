@@ -271,8 +271,11 @@ cycle. The kit's SRAM Liberty has placeholder energy tables, so the power run
 uses a run-time copy without them and counts the 3 mW as the whole of the
 SRAM's power.
 
-The tile grid has M1 and M2 rails and M5 and M6 straps, denser over the
-register file and switch, with the M6 straps as the tile's supply pins. The
+The tile grid has M1 and M2 rails and M5 and M6 straps, with the M6 straps
+as the tile's supply pins. The plan had the straps denser over the register
+file and switch. At 5.4 um between straps outside the centre the drop at the
+tile edges reached 0.77%, because the link registers and their clock gates sit
+there, so the straps are 2.7 um apart over the whole tile. The
 top adds M7 straps over everything, landing on the tile pins and on macro
 grids over the SRAMs (M5 and M6 to their M4 pins). M8 and M9 carry wide VDD
 and VSS straps from the bump array. Bumps sit at (25 + 50i, 25 + 50j) um, VDD

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner for
+setup and the fast corner for hold, in function mode unless noted. Placed
+figures have ideal clocks and estimated wires; routed figures are the
+sign-off command's, from extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - dfa4f51
+     - tile, top
+     - synthesis at every depth
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,621.8 (tile at 48 entries)
+   * - R02
+     - dfa4f51
+     - tile
+     - placement
+     - +54.2
+     - 0
+     - +16.9
+     - n/a
+     - n/a
+     - 1,805 after the scan swap
+   * - R03
+     - fc12512
+     - cluster
+     - placement
+     - +46.1
+     - 0
+     - -6.4
+     - 0
+     - n/a
+     - 12,686 with SRAMs
+   * - R04
+     - 5bc5265
+     - tile
+     - GDS, sign-off timing, layout, DRC and LVS
+     - +1.1
+     - 0
+     - +12.7
+     - 0 after detailed routing
+     - 0 router markers, DRC and LVS pass
+     - 2,060.8
