@@ -6,6 +6,13 @@ synth = "build/nx_tile/synth/nx_tile.v"
 def = "build/nx_tile/final/nx_tile.def"
 gds = "build/nx_tile/final/nx_tile.gds"
 
+# scan is stitched in the layout; the RTL ties its outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nx_tile_func.sdc"]
