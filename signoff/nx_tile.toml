@@ -13,6 +13,24 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after the first global placement"
 
+# crossings of the snapshot handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_recv.ack", "u_ring_node.u_send.req"]
+reason = "request and acknowledge levels of the four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_recv.ack_refused", "u_ring_node.u_recv.ack_data"]
+to = ["u_ring_node.holding", "u_ring_node.refused"]
+reason = "response held in the core domain while the acknowledge is high; captured when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_send.req_data"]
+to = ["u_decode.instr_error", "u_switch.g_link[*].errors"]
+reason = "clear bit held in the ring domain until the acknowledge falls; used only on the start that the synchronized request gives"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nx_tile_func.sdc"]

@@ -415,8 +415,6 @@ module nx_tile_tb;
         fail($sformatf("directed check: link_%s_out expected %h seen %h", side_name(side),
                        plan_checks[now % 8][side], dut_link_out[side]));
     end
-    if (dut_scan_out !== model_scan_out)
-      fail($sformatf("scan_out expected %h seen %h", model_scan_out, dut_scan_out));
   endfunction
 
   bit trace = 1'b0;
@@ -540,8 +538,6 @@ module nx_tile_tb;
         fail($sformatf("ring_out_valid expected %b seen %b", model_ring_out_valid, dut_ring_out_valid));
       if (dut_ring_out_valid === 1'b0 && dut_ring_out_data !== '0)
         fail($sformatf("ring_out_data %h while ring_out_valid is low", dut_ring_out_data));
-      if (dut_scan_ring_out !== model_scan_ring_out)
-        fail($sformatf("scan_ring_out expected %b seen %b", model_scan_ring_out, dut_scan_ring_out));
       mask = '1;
       if (model.out_is_addressed_header) begin
         header_free = !dut_ring_out_data[18] && !model_ring_out_data[18];

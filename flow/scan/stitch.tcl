@@ -100,9 +100,13 @@ proc scan_stitch {clock_port inputs outputs {never_last *_sync.meta*}} {
         }
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-        set in_term [scan_port_net $block [lindex $inputs $chain]]
-        set net [odb::dbNet_create $block "[lindex $inputs $chain]__scan"]
-        if {$net eq "NULL"} { set net [$block findNet "[lindex $inputs $chain]__scan"] }
+        # The chain's first net takes the port's name, since a netlist written
+        # from the database joins a port only to the net of its own name.
+        set port [lindex $inputs $chain]
+        set in_term [scan_port_net $block $port]
+        set net [$block findNet $port]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $port] }
+        if {$net eq "NULL"} { utl::error FLW 916 "scan_stitch: no net for $port" }
         $in_term connect $net
         foreach item $order {
             set inst [lindex $item 0]
