@@ -16,6 +16,38 @@ lib = { slow = "build/nx_tile/views/nx_tile_slow.lib", typical = "build/nx_tile/
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even, each on its
+# net's M9 strap across the 16 um pad
+[power]
+sources.VDD = [
+  ["M9", 22.2, 18.0], ["M9", 22.2, 25.0], ["M9", 22.2, 32.0], ["M9", 22.2, 118.0],
+  ["M9", 22.2, 125.0], ["M9", 22.2, 132.0], ["M9", 72.2, 68.0], ["M9", 72.2, 75.0],
+  ["M9", 72.2, 82.0], ["M9", 72.2, 168.0], ["M9", 72.2, 175.0], ["M9", 72.2, 182.0],
+  ["M9", 122.2, 18.0], ["M9", 122.2, 25.0], ["M9", 122.2, 32.0], ["M9", 122.2, 118.0],
+  ["M9", 122.2, 125.0], ["M9", 122.2, 132.0], ["M9", 172.2, 68.0], ["M9", 172.2, 75.0],
+  ["M9", 172.2, 82.0], ["M9", 172.2, 168.0], ["M9", 172.2, 175.0], ["M9", 172.2, 182.0],
+  ["M9", 222.2, 18.0], ["M9", 222.2, 25.0], ["M9", 222.2, 32.0], ["M9", 222.2, 118.0],
+  ["M9", 222.2, 125.0], ["M9", 222.2, 132.0], ["M9", 272.2, 68.0], ["M9", 272.2, 75.0],
+  ["M9", 272.2, 82.0], ["M9", 272.2, 168.0], ["M9", 272.2, 175.0], ["M9", 272.2, 182.0],
+  ["M9", 322.2, 18.0], ["M9", 322.2, 25.0], ["M9", 322.2, 32.0], ["M9", 322.2, 118.0],
+  ["M9", 322.2, 125.0], ["M9", 322.2, 132.0], ["M9", 372.2, 68.0], ["M9", 372.2, 75.0],
+  ["M9", 372.2, 82.0], ["M9", 372.2, 168.0], ["M9", 372.2, 175.0], ["M9", 372.2, 182.0],
+]
+sources.VSS = [
+  ["M9", 26.2, 68.0], ["M9", 26.2, 75.0], ["M9", 26.2, 82.0], ["M9", 26.2, 168.0],
+  ["M9", 26.2, 175.0], ["M9", 26.2, 182.0], ["M9", 76.2, 18.0], ["M9", 76.2, 25.0],
+  ["M9", 76.2, 32.0], ["M9", 76.2, 118.0], ["M9", 76.2, 125.0], ["M9", 76.2, 132.0],
+  ["M9", 126.2, 68.0], ["M9", 126.2, 75.0], ["M9", 126.2, 82.0], ["M9", 126.2, 168.0],
+  ["M9", 126.2, 175.0], ["M9", 126.2, 182.0], ["M9", 176.2, 18.0], ["M9", 176.2, 25.0],
+  ["M9", 176.2, 32.0], ["M9", 176.2, 118.0], ["M9", 176.2, 125.0], ["M9", 176.2, 132.0],
+  ["M9", 226.2, 68.0], ["M9", 226.2, 75.0], ["M9", 226.2, 82.0], ["M9", 226.2, 168.0],
+  ["M9", 226.2, 175.0], ["M9", 226.2, 182.0], ["M9", 276.2, 18.0], ["M9", 276.2, 25.0],
+  ["M9", 276.2, 32.0], ["M9", 276.2, 118.0], ["M9", 276.2, 125.0], ["M9", 276.2, 132.0],
+  ["M9", 326.2, 68.0], ["M9", 326.2, 75.0], ["M9", 326.2, 82.0], ["M9", 326.2, 168.0],
+  ["M9", 326.2, 175.0], ["M9", 326.2, 182.0], ["M9", 376.2, 18.0], ["M9", 376.2, 25.0],
+  ["M9", 376.2, 32.0], ["M9", 376.2, 118.0], ["M9", 376.2, 125.0], ["M9", 376.2, 132.0],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nx_cluster_func.sdc"]

@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
 
 # bump straps
-# Each pair is centred under a bump row or column at 25 + 50k um, so a 16 um pad covers both nets.
+# Each pair lies under a bump row or column at 25 + 50k um, so a 16 um pad covers both nets.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 50.0 -offset 22.2 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 50.0 -offset 22.2 -extend_to_boundary
 
@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, through their M6 supply straps
-define_pdn_grid -name tiles -macro -cells nx_tile -voltage_domains CORE -grid_over_boundary
+# The core straps stop 0.3 um short of each tile. At the outline itself an M6
+# strap end stood 70 nm from the tile's M6 obstruction and broke the spacing rule.
+define_pdn_grid -name tiles -macro -cells nx_tile -voltage_domains CORE -grid_over_boundary -halo 0.3
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # schedule SRAMs, M5 and M6 down to their M4 supply pins
@@ -36,4 +38,3 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
 
-pdngen

@@ -1,4 +1,4 @@
-source $platform/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the kit leaves M8 and M9 without resistance, which stops grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
