@@ -59,3 +59,13 @@ sign-off command's, from extracted parasitics.
      - 0 after detailed routing
      - 0 router markers, DRC and LVS pass
      - 2,060.8
+   * - R05
+     - 39f0d0d
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +1.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,060.8
