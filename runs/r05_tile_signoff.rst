@@ -37,6 +37,6 @@ The second run gave SIGNOFF PASS::
     SIGNOFF PASS nx_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The tile's power on its first bench run (random steps with all checks) was
-3.94 mW. That run is no peak workload, so the tile's drop at the cluster's
-peak workload is judged at the cluster level. The figures are recorded in
-runs/signoff.csv.
+3.94 mW, and its drop at that power passed the tile's 0.4% share. That run is
+no peak workload, so the tile's drop at the peak workload is still open. The
+figures are recorded in runs/signoff.csv.
