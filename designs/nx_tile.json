@@ -58,7 +58,8 @@
       "+test=resets +seed=8",
       "+test=resets +seed=9 +ring_ns=5.3 +gaps=20",
       "+test=all +seed=10 +gaps=10 +ring_ns=13.7",
-      "+test=resets +seed=11 +verilator+rand+reset+2"
+      "+test=resets +seed=11 +verilator+rand+reset+2",
+      "+test=workload +seed=12 +cycles=20000"
     ]
   },
   "spec": "doc/interface.rst",

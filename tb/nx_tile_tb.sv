@@ -262,6 +262,7 @@ module nx_tile_tb;
   int      core_reset_left = 0;
   bit      quiet = 1'b0;
   bit      allow_bad_instr = 1'b0;
+  bit      peak = 1'b0;
   bit      force_step = 1'b0;
   int      gap_left = 0;
   int      steps_issued = 0;
@@ -307,6 +308,19 @@ module nx_tile_tb;
     instr.rd_i = random_addr();
     instr.wr0_addr = random_addr();
     instr.wr1_addr = random_addr();
+    if (peak) begin
+      // every output, lane and write port busy in every step
+      instr.sel_n = 3'(1 + core_below(5));
+      instr.sel_s = 3'(1 + core_below(5));
+      instr.sel_e = 3'(1 + core_below(5));
+      instr.sel_w = 3'(1 + core_below(5));
+      instr.sel_ej = 3'(1 + core_below(5));
+      instr.expect_in = 4'b1111;
+      instr.reserved = '0;
+      instr.tt = core_below(2) ? 8'h96 : 8'h69;
+      instr.wr0_en = 1'b1;
+      instr.wr1_en = 1'b1;
+    end
     return instr;
   endfunction
 
@@ -1459,6 +1473,13 @@ module nx_tile_tb;
       "ring": test_ring();
       "resets": test_resets();
       "random": test_random(random_cycles);
+      "workload": begin
+        peak = 1'b1;
+        bad_parity_pct = 0;
+        gap_pct = 0;
+        allow_bad_instr = 1'b0;
+        test_random(random_cycles);
+      end
       "all": begin
         test_pipeline();
         test_errors();
