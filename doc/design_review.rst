@@ -25,7 +25,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - Four-phase levels instead of toggles. Neither side resets the other's
        level, the core acknowledges every request seen in its reset as refused,
        and a ring reset only lowers the request.
-     - cluster ``resets``, ``crossing_reset``; tile ``reset_ring``
+     - cluster ``resets``, ``crossing_reset``; tile ``resets``
    * - R2
      - A ring SRAM write arrives as ``seq_run`` rises and is reported as done
        although the fetch owns the port. A snapshot followed at once by a read
@@ -86,7 +86,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - medium
      - The other 15 bits are reserved and set a sticky instruction-error flag,
        read over the ring.
-     - tile ``reserved``; cluster ``run_control``
+     - tile ``errors``; cluster ``run_control``
    * - R10
      - At 21,500 instances with 32 entries the depth rule would pick 48 entries
        and a 77 um tile, beyond the outline.
@@ -132,7 +132,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - medium
      - One execute enable freezes every tile pipeline stage, pending writes from
        both ports included.
-     - tile ``stop``; cluster ``stop_restart``
+     - tile ``pipeline`` (stops with results in flight) and ``random`` with gaps; cluster ``stop_restart``
    * - S4
      - The host loads a schedule while the sequencer still runs. The first writes
        are refused, the later ones succeed, and the single outcome field then
