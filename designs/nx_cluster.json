@@ -56,13 +56,19 @@
     "data": [],
     "seconds": 25,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3 +ring_ns=10.3",
+      "+test=sweep +seed=4",
+      "+test=review +seed=6",
+      "+test=review +seed=7 +ring_ns=12.1"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/nx_cluster_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "nx_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -48,6 +48,48 @@ sources.VSS = [
   ["M9", 376.2, 32.0], ["M9", 376.2, 118.0], ["M9", 376.2, 125.0], ["M9", 376.2, 132.0],
 ]
 
+# scan is stitched in the layout; the RTL joins the tile chains only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "top flops are swapped to scan flops after the floorplan and stitched into the chains after the first global placement"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+reason = "outside reset, synchronized on both edges by two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.meta"]
+reason = "outside reset, synchronized on both edges by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.reset_n"]
+to = ["u_ring_ctrl.u_core_reset_sync.meta"]
+reason = "core reset state shown in the ring controller's status"
+
+# ring controller handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.u_cross_recv.ack", "u_ring_ctrl.u_cross_send.req"]
+reason = "request and acknowledge levels of the four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_cross_recv.ack_refused", "u_ring_ctrl.u_cross_recv.ack_data"]
+reason = "response held in the core domain while the acknowledge is high; captured when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_cross_send.req_data"]
+reason = "request held in the ring domain until the acknowledge falls; the core reads it only after the synchronized request starts it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nx_cluster_func.sdc"]

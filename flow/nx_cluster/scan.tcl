@@ -73,11 +73,19 @@ proc stitch_top_segments {clock_port segments} {
       set strip [concat [lreplace $strip $index $index] [list [lindex $strip $index]]]
     }
 
+    # The scan output's net keeps the port's name, since a netlist written from
+    # the database joins a port only to the net of its own name.
     $cut disconnect
+    if {$side eq "after"} {
+      $net rename "[$net getName]_tile"
+    }
     foreach item $strip {
       set inst [lindex $item 0]
       [$inst findITerm SI] connect $net
       set net [scan_output_net $block $inst]
+    }
+    if {$side eq "after"} {
+      $net rename $port
     }
     $cut connect $net
   }
