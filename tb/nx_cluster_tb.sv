@@ -775,6 +775,10 @@ module nx_cluster_tb;
         mismatch($sformatf("packet in the first allowed ring cycle lost: %h", dut_word));
     end
 
+    // the schedule word overwritten above goes back before the next run, since a
+    // random word there would read register-file entries that no step wrote
+    load_schedule(last, 2, 1);
+
     // seq_run in the first cycle after a ring reset starts the sequencer
     start_running(last);
     set_seq_run(0);
