@@ -179,3 +179,8 @@ $(TILE_PROOF)/passed: $(TILE_FINAL)/nx_tile.gds $(TILE_RTL) $(NX_ROOT)/tools/equ
 # own checks and continuous integration
 include $(NX_ROOT)/scripts/checks.mk
 include $(NX_ROOT)/scripts/ci.mk
+include $(NX_ROOT)/scripts/handoff.mk
+
+# every level from a clean checkout, both sign-off runs and the own checks
+.PHONY: signoff
+signoff: signoff-all
