@@ -111,12 +111,11 @@ spends 40% of the period inside the sending cluster, 40% inside the receiving
 one, and 20% on the wire and skew between. A hop between tiles of
 neighbouring clusters takes two steps more than a hop inside a cluster.
 
-Note that the pin placer put each link group somewhere within its tile's span
-and not at mirrored positions. In the current abstract 786 of the 792 link
-pins miss their partner on the facing edge, by up to 24.6 um (``link_w1_*``
-spans y = 107 to 114 um, ``link_e1_*`` 108 to 135 um). Until the cluster's
-pins are placed in mirrored pairs, abutted clusters need a routing channel
-between them, and its wire must fit in the 20% left outside the clusters.
+Each link group lies within its tile's span, and facing edges take the same
+positions with input and output of each bit swapped. Bit k of
+``link_n{i}_out`` sits above bit k of ``link_s{i}_in`` of the cluster above,
+and bit k of ``link_e{i}_out`` beside bit k of ``link_w{i}_in`` of the east
+neighbour, so abutted clusters meet pin to pin.
 
 Configuration ring
 ------------------
@@ -124,7 +123,8 @@ Configuration ring
 The ring enters at ``ring_in_*`` on the left edge and leaves at
 ``ring_out_*`` on the right edge, so clusters are chained west to east, the
 ring output of one cluster feeding the ring input of its east neighbour.
-The two groups are 70 um apart in y, so the chip routes this hop. It has
+Both groups lie in the row channel at the same heights, so the hop is pin to
+pin between abutted clusters. It has
 45% of the 8 ns ring period outside each cluster. Each cluster adds nine ring
 cycles (the ring controller and eight tiles).
 
@@ -255,13 +255,6 @@ runs, and the target fails if any of them fails.
 Open items
 ----------
 
-The cluster is not signed off. Its last layout run passes timing, clocks,
-routing and grid, but its power and drop checks end in errors, and its
-function, equivalence, design-rule and layout-versus-schematic checks have
-not been run on the final layout. The top's share of static drop (2.0%) has
-not been measured, and the tile's drop is an estimate at an assumed
-activity until the cluster workload gives its power. Lane evaluations per
-cycle have not been measured. Flat timing has been run only on the layouts of
-the current sign-off runs, and only at SS and FF. The link pins are not
-mirrored across the cluster (see `Abutment`_), and links and ring hops
+The open items of both levels stand in ``signoff/pending`` with their
+figures, and the README gives the state of each target. Links and ring hops
 between clusters have not been timed at the chip level.
