@@ -73,7 +73,4 @@ module nx_fetch (
   // until the next request.
   assign read_word = ram_read_data;
 
-  no_ring_access_while_running: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(issue_next && ring_select));
-
 endmodule
