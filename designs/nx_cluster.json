@@ -61,7 +61,8 @@
       "+test=reset +seed=3 +ring_ns=10.3",
       "+test=sweep +seed=4",
       "+test=review +seed=6",
-      "+test=review +seed=7 +ring_ns=12.1"
+      "+test=review +seed=7 +ring_ns=12.1",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/interface.rst",

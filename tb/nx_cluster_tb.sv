@@ -3,6 +3,8 @@ module nx_cluster_tb;
   timeprecision 1ps;
 
   localparam int LINKS = 12;
+  localparam int RF_ENTRIES = 48;
+  localparam int NODE_ROW [8] = '{0, 1, 1, 0, 0, 1, 1, 0};
   localparam int MAX_ERRORS = 30;
 
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -469,6 +471,16 @@ module nx_cluster_tb;
                          model_value, dut_packet.word[0], dut_value));
   endtask
 
+  // holding register of a tile read as it stands, with no snapshot before
+  task automatic tile_read(input int node, output logic [63:0] dut_value, output logic [63:0] model_value);
+    packet_t dut_packet, model_packet;
+    ring_transfer(header(0, 4'(node), OP_REG_READ, 0), no_payload, 1, dut_packet, model_packet);
+    dut_value = {dut_packet.word[2], dut_packet.word[1]};
+    model_value = {model_packet.word[2], model_packet.word[1]};
+    if (dut_value !== model_value)
+      mismatch($sformatf("tile node %0d holding register expected %h seen %h", node, model_value, dut_value));
+  endtask
+
   task automatic check_tiles(input bit clear);
     logic [63:0] dut_value, model_value;
     for (int node = 1; node <= 8; node++) tile_snapshot(node, clear, dut_value, model_value);
@@ -492,11 +504,13 @@ module nx_cluster_tb;
     bit  random_expect;
     int  reserved_node;
     int  reserved_step;
+    bit  readback;
+    bit  carry;
   } schedule_style_t;
 
   // addresses 48 to 63 lie above every allowed register file depth and read zero
-  function automatic logic [5:0] read_address(input int step, input int initialised);
-    int limit = step < initialised ? step - 1 : initialised;
+  function automatic logic [5:0] read_address(input int step, input int initialised, input bit carry);
+    int limit = carry ? RF_ENTRIES : step < initialised ? step - 1 : initialised;
     if (limit <= 0 || random_below(16) == 0) return 6'(48 + random_below(16));
     return 6'(random_below(limit));
   endfunction
@@ -508,27 +522,28 @@ module nx_cluster_tb;
   endfunction
 
   // registers written by port 1 in the first steps before any read of them, to keep the
-  // register file, which has no reset, out of the compared results
+  // register file, which has no reset, out of the compared results, except with carry set,
+  // where an earlier schedule has written every entry
   function automatic logic [127:0] random_instruction(input int step, input int last, input bit idle_selects,
-                                                      input bit random_expect);
+                                                      input bit random_expect, input bit carry);
     logic [127:0] instruction = '0;
-    int initialised = last + 1 < 32 ? last + 1 : 32;
+    int initialised = last + 1 < RF_ENTRIES ? last + 1 : RF_ENTRIES;
     instruction[31:0] = random32();
     instruction[34:32] = select_code(step, idle_selects);
     instruction[37:35] = select_code(step, idle_selects);
     instruction[40:38] = select_code(step, idle_selects);
     instruction[43:41] = select_code(step, idle_selects);
     instruction[46:44] = select_code(step, 1);
-    instruction[52:47] = read_address(step, initialised);
-    instruction[58:53] = read_address(step, initialised);
-    instruction[64:59] = read_address(step, initialised);
-    instruction[70:65] = read_address(step, initialised);
+    instruction[52:47] = read_address(step, initialised, carry);
+    instruction[58:53] = read_address(step, initialised, carry);
+    instruction[64:59] = read_address(step, initialised, carry);
+    instruction[70:65] = read_address(step, initialised, carry);
     instruction[76:71] = 6'(random_below(64));
     instruction[77] = random_below(4) != 0;
     if (step < initialised) begin
       instruction[83:78] = 6'(step);
       instruction[84] = 1'b1;
-      instruction[85] = 1'b1;
+      instruction[85] = random_below(2);
     end else begin
       instruction[83:78] = 6'(random_below(64));
       instruction[84] = random_below(2);
@@ -543,7 +558,24 @@ module nx_cluster_tb;
   task automatic make_schedule(input schedule_style_t style);
     for (int node = 0; node < 8; node++)
       for (int step = 0; step <= style.last; step++)
-        schedule[node][step] = random_instruction(step, style.last, style.idle_selects, style.random_expect);
+        schedule[node][step] = random_instruction(step, style.last, style.idle_selects, style.random_expect,
+                                                  style.carry);
+
+    // read back the entry that port 1 wrote two steps earlier and drive it out on the
+    // boundary side of the tile, so that every register-file entry reaches a pin (always
+    // for the first writes of the emulated cycle, at random for later ones)
+    if (style.readback)
+      for (int node = 0; node < 8; node++)
+        for (int step = 2; step < style.last; step++) begin
+          logic [127:0] written = schedule[node][step - 2];
+          if (written[84] && written[83:78] < RF_ENTRIES
+              && (step < RF_ENTRIES + 2 || random_below(2) == 0)) begin
+            schedule[node][step][70:65] = written[83:78];
+            if (NODE_ROW[node] == 1) schedule[node][step + 1][34:32] = 3'd5;
+            else schedule[node][step + 1][37:35] = 3'd5;
+          end
+        end
+
     if (style.reserved_node >= 0) begin
       schedule[style.reserved_node][style.reserved_step][113 + random_below(15)] = 1'b1;
     end
@@ -552,9 +584,10 @@ module nx_cluster_tb;
   // schedule load, one write every spacing ring cycles with no status poll between
   int load_spacing = 14;
 
-  task automatic load_schedule(input int last, input int first_node = 0, input int nodes = 8);
+  task automatic load_schedule(input int last, input int first_node = 0, input int nodes = 8,
+                               input int first_step = 0);
     logic [31:0] dut_status, model_status;
-    for (int step = 0; step <= last; step++)
+    for (int step = first_step; step <= last; step++)
       for (int node = first_node; node < first_node + nodes; node++) begin
         ring_push(1'b1, header(0, 0, OP_SRAM_WRITE, {3'(node), 8'(step)}));
         for (int i = 0; i < 4; i++) ring_push(1'b1, words_of(schedule[node][step], i));
@@ -610,7 +643,8 @@ module nx_cluster_tb;
 
   // workload
   task automatic test_workload();
-    schedule_style_t style = '{last: 255, idle_selects: 0, random_expect: 0, reserved_node: -1, reserved_step: 0};
+    schedule_style_t style = '{last: 255, idle_selects: 0, random_expect: 0, reserved_node: -1, reserved_step: 0,
+                                 readback: 0, carry: 0};
     logic [31:0] dut_status, model_status;
     int lane_evals;
     power_up();
@@ -662,7 +696,8 @@ module nx_cluster_tb;
   endtask
 
   task automatic small_schedule_run(input int last);
-    schedule_style_t style = '{last: last, idle_selects: 1, random_expect: 1, reserved_node: -1, reserved_step: 0};
+    schedule_style_t style = '{last: last, idle_selects: 1, random_expect: 1, reserved_node: -1, reserved_step: 0,
+                               readback: 1, carry: 0};
     make_schedule(style);
     load_schedule(last);
     drive_links = 1;
@@ -672,10 +707,42 @@ module nx_cluster_tb;
   task automatic test_reset();
     logic [31:0] dut_status, model_status;
     logic [127:0] dut_word, model_word, before_word;
-    int last = 15;
+    logic [63:0] dut_tile, model_tile;
+    logic [63:0] held [9];
+    schedule_style_t style;
+    int last = 47;
     power_up();
     small_schedule_run(last);
     core_wait(200);
+
+    // a port-1 write still pending at a stop is dropped by a core reset. Step 5 and the last
+    // step write one entry with different values and step 2 reads it, so a write that
+    // survives the reset is seen on the boundary link at step 3.
+    stop_running(last);
+    style = '{last: 15, idle_selects: 1, random_expect: 1, reserved_node: -1, reserved_step: 0, readback: 1,
+              carry: 1};
+    make_schedule(style);
+    for (int node = 0; node < 8; node++) begin
+      logic [5:0] entry = 6'(16 + random_below(RF_ENTRIES - 16));
+      logic [31:0] first_value = random32();
+      schedule[node][5][85:78] = {2'b11, entry};
+      schedule[node][5][31:0] = first_value;
+      schedule[node][last][85:78] = {2'b11, entry};
+      schedule[node][last][31:0] = ~first_value;
+      schedule[node][2][70:65] = entry;
+      if (NODE_ROW[node] == 1) schedule[node][3][34:32] = 3'd5;
+      else schedule[node][3][37:35] = 3'd5;
+    end
+    load_schedule(15);
+    load_schedule(last, 0, 8, last);
+    start_running(last);
+    core_wait(2 * (last + 1) + 20);
+    set_seq_run(0);
+    core_wait(last + 12);
+    core_reset_pulse(64);
+    core_wait(8);
+    start_running(last);
+    core_wait(2 * (last + 1) + 20);
 
     // core reset alone, minimum length, with packets passing
     background_packets(12);
@@ -711,6 +778,37 @@ module nx_cluster_tb;
     core_wait(last + 12);
     check_tiles(0);
 
+    // snapshot and clear, then a snapshot that the core answers but a ring reset cuts before
+    // the node takes the answer, so the core's response differs from the holding register
+    for (int node = 1; node <= 8; node++) begin
+      tile_snapshot(node, 1, dut_tile, model_tile);
+      held[node] = dut_tile;
+    end
+    ring_flush();
+    @(negedge clk);
+    hold_clock = 1;
+    for (int node = 1; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4);
+      ring_idle(1);
+    end
+    ring_flush();
+
+    // the nodes are reset at the third ring edge after the marked word lowers the pin. The
+    // core clock restarts after the second edge, so the acknowledge arrives too late.
+    ring_queue.push_back('{valid: 1'b0, data: 32'd0, strict: 1, reset_n: 1'b0, mark: 1});
+    ring_queue_reset(7);
+    @(marked_word_driven);
+    ring_wait(2);
+    hold_clock = 0;
+    ring_flush();
+    ring_wait(10);
+    for (int node = 1; node <= 8; node++) begin
+      tile_read(node, dut_tile, model_tile);
+      if (dut_tile !== held[node])
+        mismatch($sformatf("tile node %0d holding register changed by a cut snapshot: %h, before %h", node,
+                           dut_tile, held[node]));
+    end
+
     // a request made while the core is in reset is refused, and status shows the reset
     @(negedge clk);
     rst_n = 1'b0;
@@ -720,6 +818,14 @@ module nx_cluster_tb;
     read_status(dut_status, model_status);
     if (dut_status[3] !== 1'b1 || model_status[3] !== 1'b1)
       mismatch($sformatf("core reset not shown in status, model %h seen %h", model_status, dut_status));
+
+    // refused tile snapshots set only the refused bit
+    for (int node = 1; node <= 8; node++) begin
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (dut_tile !== (held[node] | 64'h2_0000_0000))
+        mismatch($sformatf("tile node %0d refused snapshot: holding register %h expected %h", node, dut_tile,
+                           held[node] | 64'h2_0000_0000));
+    end
     @(negedge clk);
     rst_n = 1'b1;
     core_wait(60);
@@ -887,14 +993,16 @@ module nx_cluster_tb;
     logic [127:0] dut_word, model_word, old_word, new_word;
     logic [63:0] dut_tile, model_tile;
     packet_t dut_packet, model_packet;
-    int last = 15;
+    logic [63:0] held [9];
+    int counted = 0;
+    int last = 47;
     int reserved_node = random_below(8);
     int invalid_node = (reserved_node + 1 + random_below(7)) % 8;
     power_up();
 
     // first schedule, with a reserved bit in one tile and an invalid select in another
     style = '{last: last, idle_selects: 1, random_expect: 1, reserved_node: reserved_node,
-              reserved_step: random_below(last + 1)};
+              reserved_step: random_below(last + 1), readback: 1, carry: 0};
     make_schedule(style);
     schedule[invalid_node][1 + random_below(last)][34 + 3 * random_below(4) -: 3] = 3'(6 + random_below(2));
     load_schedule(last);
@@ -944,6 +1052,59 @@ module nx_cluster_tb;
     tile_snapshot(invalid_node + 1, 0, dut_tile, model_tile);
     if (dut_tile[32] !== 1'b1) mismatch($sformatf("invalid select did not set the instruction-error flag: %h", dut_tile));
 
+    // snapshot-and-clear packets cut after one to three payload words leave the counters
+    for (int node = 1; node <= 8; node++)
+      for (int words = 1; words < 4; words++) begin
+        send_packet(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), {4{random32()}}, words);
+        ring_idle(2);
+      end
+    ring_flush();
+    for (int node = 1; node <= 8; node++) begin
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      held[node] = dut_tile;
+      if (model_tile[31:0] != 0) counted++;
+    end
+    if (counted == 0) mismatch("no tile counted a parity error, the cut packets were not checked");
+
+    // a snapshot-and-clear behind a pending snapshot at the same tile is dropped, with the
+    // core clock held to keep the first one pending
+    ring_flush();
+    @(negedge clk);
+    hold_clock = 1;
+    for (int node = 1; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4);
+      ring_idle(1);
+    end
+    for (int node = 1; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), 128'd0, 4);
+      ring_idle(1);
+    end
+    ring_wait_sent();
+    ring_wait(14);
+    if (dut_packets.size() != 16) begin
+      mismatch($sformatf("snapshots while pending: packets returned expected 16 seen %0d", dut_packets.size()));
+    end else begin
+      for (int i = 8; i < 16; i++)
+        if (dut_packets[i].word[0][18] !== 1'b1)
+          mismatch($sformatf("second snapshot at tile node %0d: header expected busy, seen %h", i - 7,
+                             dut_packets[i].word[0]));
+    end
+    dut_packets.delete();
+    model_packets.delete();
+    hold_clock = 0;
+    core_wait(8);
+    ring_wait(8);
+    for (int node = 1; node <= 8; node++) begin
+      tile_read(node, dut_tile, model_tile);
+      if (dut_tile !== held[node])
+        mismatch($sformatf("tile node %0d holding register after a dropped snapshot: %h expected %h", node,
+                           dut_tile, held[node]));
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (dut_tile !== held[node])
+        mismatch($sformatf("tile node %0d counters after a dropped snapshot and clear: %h expected %h", node,
+                           dut_tile, held[node]));
+    end
+
     // stopped but enabled: the port stays with the sequencer
     set_last_step(7, OUT_REFUSED);
     sram_write(0, 0, {4{random32()}}, OUT_REFUSED);
@@ -964,7 +1125,8 @@ module nx_cluster_tb;
 
     // a schedule load while the sequencer still runs, first refused, then accepted
     old_word = schedule[6][5];
-    style = '{last: last, idle_selects: 1, random_expect: 0, reserved_node: -1, reserved_step: 0};
+    style = '{last: last, idle_selects: 1, random_expect: 0, reserved_node: -1, reserved_step: 0, readback: 1,
+              carry: 1};
     make_schedule(style);
     for (int step = 0; step < 3; step++) sram_write(6, step, schedule[6][step], OUT_REFUSED);
     set_run_enable(0, OUT_REFUSED);
@@ -1087,7 +1249,8 @@ module nx_cluster_tb;
     clear_sticky();
 
     // results in flight at a stop are written at their compiled step after the restart
-    style = '{last: last, idle_selects: 1, random_expect: 1, reserved_node: -1, reserved_step: 0};
+    style = '{last: last, idle_selects: 1, random_expect: 1, reserved_node: -1, reserved_step: 0, readback: 1,
+              carry: 1};
     make_schedule(style);
     for (int node = 0; node < 8; node++) begin
       schedule[node][last][77:71] = {1'b1, 6'd3};
