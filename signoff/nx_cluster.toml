@@ -16,36 +16,84 @@ lib = { slow = "build/nx_tile/views/nx_tile_slow.lib", typical = "build/nx_tile/
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even, each on its
-# net's M9 strap across the 16 um pad
+# bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even, each fed at
+# three points along every M9 strap of its net under the 16 um pad
 [power]
 sources.VDD = [
-  ["M9", 22.2, 18.0], ["M9", 22.2, 25.0], ["M9", 22.2, 32.0], ["M9", 22.2, 118.0],
-  ["M9", 22.2, 125.0], ["M9", 22.2, 132.0], ["M9", 72.2, 68.0], ["M9", 72.2, 75.0],
-  ["M9", 72.2, 82.0], ["M9", 72.2, 168.0], ["M9", 72.2, 175.0], ["M9", 72.2, 182.0],
-  ["M9", 122.2, 18.0], ["M9", 122.2, 25.0], ["M9", 122.2, 32.0], ["M9", 122.2, 118.0],
-  ["M9", 122.2, 125.0], ["M9", 122.2, 132.0], ["M9", 172.2, 68.0], ["M9", 172.2, 75.0],
-  ["M9", 172.2, 82.0], ["M9", 172.2, 168.0], ["M9", 172.2, 175.0], ["M9", 172.2, 182.0],
-  ["M9", 222.2, 18.0], ["M9", 222.2, 25.0], ["M9", 222.2, 32.0], ["M9", 222.2, 118.0],
-  ["M9", 222.2, 125.0], ["M9", 222.2, 132.0], ["M9", 272.2, 68.0], ["M9", 272.2, 75.0],
-  ["M9", 272.2, 82.0], ["M9", 272.2, 168.0], ["M9", 272.2, 175.0], ["M9", 272.2, 182.0],
-  ["M9", 322.2, 18.0], ["M9", 322.2, 25.0], ["M9", 322.2, 32.0], ["M9", 322.2, 118.0],
-  ["M9", 322.2, 125.0], ["M9", 322.2, 132.0], ["M9", 372.2, 68.0], ["M9", 372.2, 75.0],
-  ["M9", 372.2, 82.0], ["M9", 372.2, 168.0], ["M9", 372.2, 175.0], ["M9", 372.2, 182.0],
+  ["M9", 18.0, 18.0], ["M9", 18.0, 25.0], ["M9", 18.0, 32.0], ["M9", 23.6, 18.0],
+  ["M9", 23.6, 25.0], ["M9", 23.6, 32.0], ["M9", 29.2, 18.0], ["M9", 29.2, 25.0],
+  ["M9", 29.2, 32.0], ["M9", 118.0, 18.0], ["M9", 118.0, 25.0], ["M9", 118.0, 32.0],
+  ["M9", 123.6, 18.0], ["M9", 123.6, 25.0], ["M9", 123.6, 32.0], ["M9", 129.2, 18.0],
+  ["M9", 129.2, 25.0], ["M9", 129.2, 32.0], ["M9", 218.0, 18.0], ["M9", 218.0, 25.0],
+  ["M9", 218.0, 32.0], ["M9", 223.6, 18.0], ["M9", 223.6, 25.0], ["M9", 223.6, 32.0],
+  ["M9", 229.2, 18.0], ["M9", 229.2, 25.0], ["M9", 229.2, 32.0], ["M9", 318.0, 18.0],
+  ["M9", 318.0, 25.0], ["M9", 318.0, 32.0], ["M9", 323.6, 18.0], ["M9", 323.6, 25.0],
+  ["M9", 323.6, 32.0], ["M9", 329.2, 18.0], ["M9", 329.2, 25.0], ["M9", 329.2, 32.0],
+  ["M9", 68.0, 68.0], ["M9", 68.0, 75.0], ["M9", 68.0, 82.0], ["M9", 73.6, 68.0],
+  ["M9", 73.6, 75.0], ["M9", 73.6, 82.0], ["M9", 79.2, 68.0], ["M9", 79.2, 75.0],
+  ["M9", 79.2, 82.0], ["M9", 168.0, 68.0], ["M9", 168.0, 75.0], ["M9", 168.0, 82.0],
+  ["M9", 173.6, 68.0], ["M9", 173.6, 75.0], ["M9", 173.6, 82.0], ["M9", 179.2, 68.0],
+  ["M9", 179.2, 75.0], ["M9", 179.2, 82.0], ["M9", 268.0, 68.0], ["M9", 268.0, 75.0],
+  ["M9", 268.0, 82.0], ["M9", 273.6, 68.0], ["M9", 273.6, 75.0], ["M9", 273.6, 82.0],
+  ["M9", 279.2, 68.0], ["M9", 279.2, 75.0], ["M9", 279.2, 82.0], ["M9", 368.0, 68.0],
+  ["M9", 368.0, 75.0], ["M9", 368.0, 82.0], ["M9", 373.6, 68.0], ["M9", 373.6, 75.0],
+  ["M9", 373.6, 82.0], ["M9", 379.2, 68.0], ["M9", 379.2, 75.0], ["M9", 379.2, 82.0],
+  ["M9", 18.0, 118.0], ["M9", 18.0, 125.0], ["M9", 18.0, 132.0], ["M9", 23.6, 118.0],
+  ["M9", 23.6, 125.0], ["M9", 23.6, 132.0], ["M9", 29.2, 118.0], ["M9", 29.2, 125.0],
+  ["M9", 29.2, 132.0], ["M9", 118.0, 118.0], ["M9", 118.0, 125.0], ["M9", 118.0, 132.0],
+  ["M9", 123.6, 118.0], ["M9", 123.6, 125.0], ["M9", 123.6, 132.0], ["M9", 129.2, 118.0],
+  ["M9", 129.2, 125.0], ["M9", 129.2, 132.0], ["M9", 218.0, 118.0], ["M9", 218.0, 125.0],
+  ["M9", 218.0, 132.0], ["M9", 223.6, 118.0], ["M9", 223.6, 125.0], ["M9", 223.6, 132.0],
+  ["M9", 229.2, 118.0], ["M9", 229.2, 125.0], ["M9", 229.2, 132.0], ["M9", 318.0, 118.0],
+  ["M9", 318.0, 125.0], ["M9", 318.0, 132.0], ["M9", 323.6, 118.0], ["M9", 323.6, 125.0],
+  ["M9", 323.6, 132.0], ["M9", 329.2, 118.0], ["M9", 329.2, 125.0], ["M9", 329.2, 132.0],
+  ["M9", 68.0, 168.0], ["M9", 68.0, 175.0], ["M9", 68.0, 182.0], ["M9", 73.6, 168.0],
+  ["M9", 73.6, 175.0], ["M9", 73.6, 182.0], ["M9", 79.2, 168.0], ["M9", 79.2, 175.0],
+  ["M9", 79.2, 182.0], ["M9", 168.0, 168.0], ["M9", 168.0, 175.0], ["M9", 168.0, 182.0],
+  ["M9", 173.6, 168.0], ["M9", 173.6, 175.0], ["M9", 173.6, 182.0], ["M9", 179.2, 168.0],
+  ["M9", 179.2, 175.0], ["M9", 179.2, 182.0], ["M9", 268.0, 168.0], ["M9", 268.0, 175.0],
+  ["M9", 268.0, 182.0], ["M9", 273.6, 168.0], ["M9", 273.6, 175.0], ["M9", 273.6, 182.0],
+  ["M9", 279.2, 168.0], ["M9", 279.2, 175.0], ["M9", 279.2, 182.0], ["M9", 368.0, 168.0],
+  ["M9", 368.0, 175.0], ["M9", 368.0, 182.0], ["M9", 373.6, 168.0], ["M9", 373.6, 175.0],
+  ["M9", 373.6, 182.0], ["M9", 379.2, 168.0], ["M9", 379.2, 175.0], ["M9", 379.2, 182.0],
 ]
 sources.VSS = [
-  ["M9", 26.2, 68.0], ["M9", 26.2, 75.0], ["M9", 26.2, 82.0], ["M9", 26.2, 168.0],
-  ["M9", 26.2, 175.0], ["M9", 26.2, 182.0], ["M9", 76.2, 18.0], ["M9", 76.2, 25.0],
-  ["M9", 76.2, 32.0], ["M9", 76.2, 118.0], ["M9", 76.2, 125.0], ["M9", 76.2, 132.0],
-  ["M9", 126.2, 68.0], ["M9", 126.2, 75.0], ["M9", 126.2, 82.0], ["M9", 126.2, 168.0],
-  ["M9", 126.2, 175.0], ["M9", 126.2, 182.0], ["M9", 176.2, 18.0], ["M9", 176.2, 25.0],
-  ["M9", 176.2, 32.0], ["M9", 176.2, 118.0], ["M9", 176.2, 125.0], ["M9", 176.2, 132.0],
-  ["M9", 226.2, 68.0], ["M9", 226.2, 75.0], ["M9", 226.2, 82.0], ["M9", 226.2, 168.0],
-  ["M9", 226.2, 175.0], ["M9", 226.2, 182.0], ["M9", 276.2, 18.0], ["M9", 276.2, 25.0],
-  ["M9", 276.2, 32.0], ["M9", 276.2, 118.0], ["M9", 276.2, 125.0], ["M9", 276.2, 132.0],
-  ["M9", 326.2, 68.0], ["M9", 326.2, 75.0], ["M9", 326.2, 82.0], ["M9", 326.2, 168.0],
-  ["M9", 326.2, 175.0], ["M9", 326.2, 182.0], ["M9", 376.2, 18.0], ["M9", 376.2, 25.0],
-  ["M9", 376.2, 32.0], ["M9", 376.2, 118.0], ["M9", 376.2, 125.0], ["M9", 376.2, 132.0],
+  ["M9", 70.8, 18.0], ["M9", 70.8, 25.0], ["M9", 70.8, 32.0], ["M9", 76.4, 18.0],
+  ["M9", 76.4, 25.0], ["M9", 76.4, 32.0], ["M9", 82.0, 18.0], ["M9", 82.0, 25.0],
+  ["M9", 82.0, 32.0], ["M9", 170.8, 18.0], ["M9", 170.8, 25.0], ["M9", 170.8, 32.0],
+  ["M9", 176.4, 18.0], ["M9", 176.4, 25.0], ["M9", 176.4, 32.0], ["M9", 182.0, 18.0],
+  ["M9", 182.0, 25.0], ["M9", 182.0, 32.0], ["M9", 270.8, 18.0], ["M9", 270.8, 25.0],
+  ["M9", 270.8, 32.0], ["M9", 276.4, 18.0], ["M9", 276.4, 25.0], ["M9", 276.4, 32.0],
+  ["M9", 282.0, 18.0], ["M9", 282.0, 25.0], ["M9", 282.0, 32.0], ["M9", 370.8, 18.0],
+  ["M9", 370.8, 25.0], ["M9", 370.8, 32.0], ["M9", 376.4, 18.0], ["M9", 376.4, 25.0],
+  ["M9", 376.4, 32.0], ["M9", 382.0, 18.0], ["M9", 382.0, 25.0], ["M9", 382.0, 32.0],
+  ["M9", 20.8, 68.0], ["M9", 20.8, 75.0], ["M9", 20.8, 82.0], ["M9", 26.4, 68.0],
+  ["M9", 26.4, 75.0], ["M9", 26.4, 82.0], ["M9", 32.0, 68.0], ["M9", 32.0, 75.0],
+  ["M9", 32.0, 82.0], ["M9", 120.8, 68.0], ["M9", 120.8, 75.0], ["M9", 120.8, 82.0],
+  ["M9", 126.4, 68.0], ["M9", 126.4, 75.0], ["M9", 126.4, 82.0], ["M9", 132.0, 68.0],
+  ["M9", 132.0, 75.0], ["M9", 132.0, 82.0], ["M9", 220.8, 68.0], ["M9", 220.8, 75.0],
+  ["M9", 220.8, 82.0], ["M9", 226.4, 68.0], ["M9", 226.4, 75.0], ["M9", 226.4, 82.0],
+  ["M9", 232.0, 68.0], ["M9", 232.0, 75.0], ["M9", 232.0, 82.0], ["M9", 320.8, 68.0],
+  ["M9", 320.8, 75.0], ["M9", 320.8, 82.0], ["M9", 326.4, 68.0], ["M9", 326.4, 75.0],
+  ["M9", 326.4, 82.0], ["M9", 332.0, 68.0], ["M9", 332.0, 75.0], ["M9", 332.0, 82.0],
+  ["M9", 70.8, 118.0], ["M9", 70.8, 125.0], ["M9", 70.8, 132.0], ["M9", 76.4, 118.0],
+  ["M9", 76.4, 125.0], ["M9", 76.4, 132.0], ["M9", 82.0, 118.0], ["M9", 82.0, 125.0],
+  ["M9", 82.0, 132.0], ["M9", 170.8, 118.0], ["M9", 170.8, 125.0], ["M9", 170.8, 132.0],
+  ["M9", 176.4, 118.0], ["M9", 176.4, 125.0], ["M9", 176.4, 132.0], ["M9", 182.0, 118.0],
+  ["M9", 182.0, 125.0], ["M9", 182.0, 132.0], ["M9", 270.8, 118.0], ["M9", 270.8, 125.0],
+  ["M9", 270.8, 132.0], ["M9", 276.4, 118.0], ["M9", 276.4, 125.0], ["M9", 276.4, 132.0],
+  ["M9", 282.0, 118.0], ["M9", 282.0, 125.0], ["M9", 282.0, 132.0], ["M9", 370.8, 118.0],
+  ["M9", 370.8, 125.0], ["M9", 370.8, 132.0], ["M9", 376.4, 118.0], ["M9", 376.4, 125.0],
+  ["M9", 376.4, 132.0], ["M9", 382.0, 118.0], ["M9", 382.0, 125.0], ["M9", 382.0, 132.0],
+  ["M9", 20.8, 168.0], ["M9", 20.8, 175.0], ["M9", 20.8, 182.0], ["M9", 26.4, 168.0],
+  ["M9", 26.4, 175.0], ["M9", 26.4, 182.0], ["M9", 32.0, 168.0], ["M9", 32.0, 175.0],
+  ["M9", 32.0, 182.0], ["M9", 120.8, 168.0], ["M9", 120.8, 175.0], ["M9", 120.8, 182.0],
+  ["M9", 126.4, 168.0], ["M9", 126.4, 175.0], ["M9", 126.4, 182.0], ["M9", 132.0, 168.0],
+  ["M9", 132.0, 175.0], ["M9", 132.0, 182.0], ["M9", 220.8, 168.0], ["M9", 220.8, 175.0],
+  ["M9", 220.8, 182.0], ["M9", 226.4, 168.0], ["M9", 226.4, 175.0], ["M9", 226.4, 182.0],
+  ["M9", 232.0, 168.0], ["M9", 232.0, 175.0], ["M9", 232.0, 182.0], ["M9", 320.8, 168.0],
+  ["M9", 320.8, 175.0], ["M9", 320.8, 182.0], ["M9", 326.4, 168.0], ["M9", 326.4, 175.0],
+  ["M9", 326.4, 182.0], ["M9", 332.0, 168.0], ["M9", 332.0, 175.0], ["M9", 332.0, 182.0],
 ]
 
 # scan is stitched in the layout; the RTL joins the tile chains only
