@@ -181,6 +181,16 @@ include $(NX_ROOT)/scripts/checks.mk
 include $(NX_ROOT)/scripts/ci.mk
 include $(NX_ROOT)/scripts/handoff.mk
 
+# SRAM view for power
+# The kit's SRAM Liberty has placeholder energy tables, and each SRAM counts
+# 3 mW in all at sign-off, so its power groups are removed from a copy.
+SRAM_POWER_LIB := $(NX_ROOT)/build/sram/fakeram_256x128.lib
+$(SRAM_POWER_LIB): $(NX_ROOT)/scripts/sram_liberty.py
+	mkdir -p $(dir $@)
+	python3 $< $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $@
+
+cluster-final ci-function ci-early: $(SRAM_POWER_LIB)
+
 # every level from a clean checkout, both sign-off runs and the own checks
 .PHONY: signoff
-signoff: signoff-all
+signoff: $(SRAM_POWER_LIB) signoff-all

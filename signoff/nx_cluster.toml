@@ -12,9 +12,12 @@ lef = "build/nx_tile/views/nx_tile.lef"
 gds = "build/nx_tile/final/nx_tile.gds"
 lib = { slow = "build/nx_tile/views/nx_tile_slow.lib", typical = "build/nx_tile/views/nx_tile_typical.lib", fast = "build/nx_tile/views/nx_tile_fast.lib" }
 
+# the kit's placeholder energy tables removed, so that the SRAM counts only
+# its 3 mW of [power] in all
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+lib = { slow = "build/sram/fakeram_256x128.lib", typical = "build/sram/fakeram_256x128.lib", fast = "build/sram/fakeram_256x128.lib" }
 
 # bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even, each fed at
 # three points along every M9 strap of its net under the 16 um pad
