@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each finding below is a case that failed on the plan as it stood, with the fix
 that the specification now carries and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``) in the cluster testbench
-``nx_cluster_tb`` and the tile testbench ``nx_tile_tb``.
+``nx_cluster_tb`` and the tile testbench ``nx_tile_tb``. Rows R1 to R12 are
+the findings on the first plan. Rows S1 to S4 are cases from a second reading
+of the plan, each of which held for it.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - Four-phase levels instead of toggles. Neither side resets the other's
        level, the core acknowledges every request seen in its reset as refused,
        and a ring reset only lowers the request.
-     - cluster ``resets``, ``crossing_reset``; tile ``resets``
+     - cluster ``reset`` (each reset alone, together and from a random start) and ``sweep`` (a reset in each cycle of a crossing); tile ``resets``
    * - R2
      - A ring SRAM write arrives as ``seq_run`` rises and is reported as done
        although the fetch owns the port. A snapshot followed at once by a read
@@ -34,7 +36,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - Crossing operations are posted. Their outcome is kept in a ring-side status
        register, a holding-register read returns the busy bit, and SRAM and
        sequencer writes are refused while run enable is 1.
-     - cluster ``run_control``, ``snapshot``
+     - cluster ``review``
    * - R3
      - The host sends a packet in the ring cycle after releasing ``ring_rst_n``.
        The synchronizer still holds the controller in reset, the header and the
@@ -44,7 +46,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - The first allowed header is stated exactly. Packets are separated by an
        invalid word, and a node that leaves reset or sees ``valid`` fall inside a
        packet discards words until ``valid`` has been low.
-     - cluster ``resets``, ``ring_framing``; tile ``ring``
+     - cluster ``reset``, ``review``; tile ``ring``
    * - R4
      - A tile sends X at step 254 and Y at step 255 toward a neighbour cluster.
        The sequencer stops, the ungated retiming registers move on to Y, and after
@@ -52,7 +54,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - high
      - The retiming registers load only in execute cycles, so the whole boundary
        path holds during a stop.
-     - cluster ``stop_restart``
+     - cluster ``review``
    * - R5
      - Two stacked 84 um SRAMs are 168 um high against 154 um between fixed
        23 um strips.
@@ -73,20 +75,20 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - medium
      - The sequencer samples its run inputs only while stopped and at the last
        step, and last-step writes are refused while running.
-     - cluster ``run_control``
+     - cluster ``review``
    * - R8
      - The kit SRAM model ORs each write into the old word and starts unknown, so
        a reloaded schedule reads back as the OR of both.
      - medium
      - The project's own SRAM model replaces the word and leaves contents
        undefined until written. The fetch register loads only after a read.
-     - cluster ``sram_reload``; gate-level runs from random and all-ones starts
+     - cluster ``review``; gate-level runs from random and all-ones starts
    * - R9
      - The instruction fields add up to 113 bits, not 128.
      - medium
      - The other 15 bits are reserved and set a sticky instruction-error flag,
        read over the ring.
-     - tile ``errors``; cluster ``run_control``
+     - tile ``errors``; cluster ``review``
    * - R10
      - At 21,500 instances with 32 entries the depth rule would pick 48 entries
        and a 77 um tile, beyond the outline.
@@ -115,7 +117,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - high
      - Run-enable writes are refused while ``seq_run`` is high or the sequencer
        runs, so only the common ``seq_run`` starts and stops enabled clusters.
-     - cluster ``run_control``
+     - cluster ``review``
    * - S2
      - ``ring_rst_n`` falls just before a ring edge while the core samples a held
        SRAM write. The held address and data clear under it, and core flops that
@@ -125,14 +127,14 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - Both reset edges are synchronized before any logic uses them, and the held
        request data have no reset, so the core completes the write whole or never
        sees it.
-     - cluster ``crossing_reset``
+     - cluster ``sweep``
    * - S3
      - Step 255 writes r5 and step 0 of the next emulated cycle reads it. Whether
        the write drains during a stop or waits decides what step 0 reads.
      - medium
      - One execute enable freezes every tile pipeline stage, pending writes from
        both ports included.
-     - tile ``pipeline`` (stops with results in flight) and ``random`` with gaps; cluster ``stop_restart``
+     - tile ``pipeline`` (stops with results in flight) and ``random`` with gaps; cluster ``review``
    * - S4
      - The host loads a schedule while the sequencer still runs. The first writes
        are refused, the later ones succeed, and the single outcome field then
@@ -140,4 +142,4 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
      - medium
      - A sticky refused bit beside the latest outcome, set by every refused or
        dropped request and cleared only by a command.
-     - cluster ``schedule_load``
+     - cluster ``review``

@@ -279,9 +279,11 @@ there, so the straps are 2.7 um apart over the whole tile. The
 top adds M7 straps over everything, landing on the tile pins and on macro
 grids over the SRAMs (M5 and M6 to their M4 pins). M8 and M9 carry wide VDD
 and VSS straps from the bump array. Bumps sit at (25 + 50i, 25 + 50j) um, VDD
-where i + j is even and VSS where it is odd, and each feeds its net's M9 strap
-under a 16 um pad. A VDD and VSS strap pair runs on M9 under every bump column
-and on M8 under every bump row.
+where i + j is even and VSS where it is odd, and each feeds its net's M9
+straps under a 16 um pad. Three VDD and VSS strap pairs run on M9 under every
+bump column and on M8 under every bump row, 1.8 um wide and 1.0 um apart, so
+that the pad covers all six. A single 1.6 um pair dropped 3.1% at the SRAMs,
+most of it along the M8 strap of the bump row, against the top's 2.0%.
 
 Clock tree
 ----------

@@ -8,7 +8,7 @@ SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
 # so that flat timing sees exactly the layouts that were judged.
 FLAT := $(NX_ROOT)/build/flat
 FLAT_TILE_RUN ?= $(SIGNOFF_RUNS)/nx_tile_full
-FLAT_CLUSTER_RUN ?= $(SIGNOFF_RUNS)/nx_cluster_layout
+FLAT_CLUSTER_RUN ?= $(SIGNOFF_RUNS)/nx_cluster_full
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SETUP_LIMIT ?= 0
