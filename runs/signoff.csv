@@ -7,7 +7,7 @@ nx_tile,exceptions,6
 nx_tile,hold_slack_ns,0.012699
 nx_tile,max_delays_ns,0.943
 nx_tile,period_ns,0.943
-nx_tile,power_mw,3.936
+nx_tile,power_mw,7.43182
 nx_tile,setup_slack_ns,0.001096
 nx_tile,synth_cells,9953
 nx_tile,timed_endpoints,10532
