@@ -94,26 +94,20 @@ proc stitch_top_segments {clock_port segments} {
 }
 
 # clk chains
-# Chain k runs through bit k % 8 of every tile in row k / 8, from the west. Half of the chains
-# take their top flops ahead of the west tile and half behind the east tile, so that the
-# western strips feed the west tiles and the eastern strips feed the scan outputs.
+# Chain k runs through bit k % 8 of every tile in row k / 8, from the west, and then through
+# a strip of the top's flops to its scan output. Every top segment follows the last tile, so
+# the tiles' scan inputs stay joined to the cluster's scan inputs as in the RTL.
 set segments {}
-foreach side {before after} {
-  for {set row 0} {$row < 2} {incr row} {
-    for {set bit 0} {$bit < 4} {incr bit} {
-      set tile_bit [expr {$side eq "before" ? $bit : $bit + 4}]
-      set chain [expr {8 * $row + $tile_bit}]
-      if {$side eq "before"} {
-        lappend segments [list before "scan_in\[$chain\]" u_tile_r${row}_c0 "scan_in\[$tile_bit\]"]
-      } else {
-        lappend segments [list after "scan_out\[$chain\]" u_tile_r${row}_c3 "scan_out\[$tile_bit\]"]
-      }
-    }
+for {set row 0} {$row < 2} {incr row} {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set chain [expr {8 * $row + $bit}]
+    lappend segments [list after "scan_out\[$chain\]" u_tile_r${row}_c3 "scan_out\[$bit\]"]
   }
 }
 stitch_top_segments clk $segments
 
-# The ring_clk chain follows the ring, so the ring controller and its reset synchronizer go ahead of tile (0, 0).
-stitch_top_segments ring_clk [list [list before scan_ring_in u_tile_r0_c0 scan_ring_in]]
+# The ring_clk chain follows the ring through the tiles and ends in the ring controller and its
+# reset synchronizer.
+stitch_top_segments ring_clk [list [list after scan_ring_out u_tile_r0_c3 scan_ring_out]]
 
 scan_check_stitched
