@@ -6,7 +6,7 @@ include $(NX_ROOT)/tools/flow.mk
 -include $(NX_ROOT)/tools/nx_cluster.mk
 -include $(NX_ROOT)/flow/nx_cluster/rules.mk
 
-.PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-depths
+.PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-equivalence-placed tile-depths
 
 # tile sources
 # depth as the RTL sets it (48, nearest to the planned instance count)
@@ -119,6 +119,7 @@ $(TILE_RESULTS)/5_2_route_stock.odb: $(TILE_RESULTS)/5_1_grt.odb
 # The stock stage can stop with a few markers left. A closing pass on its
 # wires clears them, and fails if any remain.
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/nx_tile/route_eco.tcl
+	mkdir -p $(TILE_BUILD)/route_eco
 	TILE_DB_IN=$< TILE_DB_OUT=$@ TILE_ECO_REPORT=$(TILE_BUILD)/route_eco/drc.rpt \
 	TILE_ECO_ANTENNAS=$(TILE_BUILD)/route_eco/antennas.rpt \
 		$(call router,$(NX_ROOT)/flow/nx_tile/route_eco.tcl,$(TILE_BUILD)/route_eco/eco.log)
@@ -174,6 +175,17 @@ $(TILE_PROOF)/passed: $(TILE_FINAL)/nx_tile.gds $(TILE_RTL) $(NX_ROOT)/tools/equ
 	TILE_DB=$(TILE_ROUTED) TILE_NETLIST=$(TILE_BUILD)/netlist/nx_tile_routed.v \
 		$(call router,$(NX_ROOT)/tools/equivalence_netlist.tcl,$(TILE_BUILD)/netlist/netlist.log)
 	$(call prove,nx_tile,$(TILE_RTL),$(TILE_RF_DEPTH),$(TILE_SYNTH)/stages,$(TILE_BUILD)/netlist/nx_tile_routed.v,$(TILE_PROOF))
+	touch $@
+
+# equivalence of the placed netlist with the RTL, the last netlist of the CI flow
+TILE_PLACED_PROOF := $(TILE_BUILD)/equivalence_placed
+tile-equivalence-placed: $(TILE_PLACED_PROOF)/passed
+
+$(TILE_PLACED_PROOF)/passed: $(TILE_RESULTS)/3_place.odb $(TILE_RTL) $(NX_ROOT)/tools/equivalence_job.sh
+	mkdir -p $(TILE_BUILD)/netlist
+	TILE_DB=$< TILE_NETLIST=$(TILE_BUILD)/netlist/nx_tile_placed.v \
+		$(call router,$(NX_ROOT)/tools/equivalence_netlist.tcl,$(TILE_BUILD)/netlist/placed_netlist.log)
+	$(call prove,nx_tile,$(TILE_RTL),$(TILE_RF_DEPTH),$(TILE_SYNTH)/stages,$(TILE_BUILD)/netlist/nx_tile_placed.v,$(TILE_PLACED_PROOF))
 	touch $@
 
 # own checks and continuous integration

@@ -11,11 +11,11 @@ ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-faults
 
 # function checks of both levels
 ci-function:
-	$(SIGNOFF) run signoff/nx_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_tile_function
-	$(SIGNOFF) run signoff/nx_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_cluster_function
+	$(SIGNOFF) run signoff/nx_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_tile_function
+	$(SIGNOFF) run signoff/nx_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/nx_cluster_function
 
 # the tile's flow through placement, its checks and the equivalence proof
-ci-flow: tile-place tile-equivalence
+ci-flow: tile-place tile-equivalence-placed
 	mkdir -p $(CI_OUT)
 	CHECK_DB=$(TILE_RESULTS)/3_place.odb CHECK_REPORT=$(CI_OUT)/tile_placement.rpt \
 		$(call router,$(NX_ROOT)/scripts/check_placed.tcl,$(CI_OUT)/tile_placed_check.log) && \
