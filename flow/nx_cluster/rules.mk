@@ -9,40 +9,28 @@ CLUSTER_RTL := $(addprefix $(NX_ROOT)/rtl/,nx_sync.sv nx_clock_gate.sv nx_cross_
 CLUSTER_SDC := $(addprefix $(NX_ROOT)/constraints/,nx_cluster_common.sdc nx_cluster_func.sdc nx_cluster_shift.sdc)
 CLUSTER_SCRIPTS := $(NX_ROOT)/flow/nx_cluster
 
-# tile views, or the stand-in until the hardened tile has them
-# The tile's own views are taken as they are and never rebuilt from here.
+# tile views
+# The layout reads copies, refreshed only when the tile's own change, so that
+# a tile rebuilt during a run is seen by the next one.
 TILE_VIEW_DIR := $(NX_ROOT)/build/nx_tile/views
 TILE_GDS := $(NX_ROOT)/build/nx_tile/final/nx_tile.gds
-ifeq ($(words $(wildcard $(TILE_VIEW_DIR)/nx_tile.lef $(TILE_VIEW_DIR)/nx_tile_slow.lib $(TILE_VIEW_DIR)/nx_tile_fast.lib)),3)
 CLUSTER_TILE_SOURCE := $(TILE_VIEW_DIR)
-CLUSTER_TILE_DEPS :=
-else
-CLUSTER_TILE_SOURCE := $(CLUSTER_BUILD)/standin
-CLUSTER_TILE_DEPS := $(CLUSTER_TILE_SOURCE)/nx_tile.lef $(CLUSTER_TILE_SOURCE)/nx_tile_slow.lib
-endif
+CLUSTER_TILE_DEPS := $(TILE_VIEW_DIR)/nx_tile_slow.lib $(TILE_VIEW_DIR)/nx_tile_fast.lib
 CLUSTER_TILE_LIB := $(CLUSTER_TILE_SOURCE)/nx_tile_slow.lib
 
-$(CLUSTER_BUILD)/standin/nx_tile.lef $(CLUSTER_BUILD)/standin/nx_tile_slow.lib \
-$(CLUSTER_BUILD)/standin/nx_tile_fast.lib &: $(CLUSTER_SCRIPTS)/tile_standin.py
-	python3 $< $(CLUSTER_BUILD)/standin
+# the slow corner's session writes the abstract too
+$(TILE_VIEW_DIR)/nx_tile.lef: $(TILE_VIEW_DIR)/nx_tile_slow.lib
 
-# The layout reads copies, refreshed only when the tile's own change, so that
-# views rewritten during a run are seen by the next one. The tile's files are
-# never prerequisites here, since their rules belong to the tile's flow.
 CLUSTER_TILE := $(CLUSTER_BUILD)/tile
 CLUSTER_TILE_VIEWS := $(addprefix $(CLUSTER_TILE)/,nx_tile.lef nx_tile_slow.lib nx_tile_fast.lib)
 
-$(CLUSTER_TILE_VIEWS): $(CLUSTER_TILE)/%: $(CLUSTER_TILE_DEPS) cluster-tile-check
+$(CLUSTER_TILE_VIEWS): $(CLUSTER_TILE)/%: $(CLUSTER_TILE_SOURCE)/%
 	mkdir -p $(dir $@)
-	cmp -s $(CLUSTER_TILE_SOURCE)/$* $@ || cp $(CLUSTER_TILE_SOURCE)/$* $@
+	cmp -s $< $@ || cp $< $@
 
-$(CLUSTER_TILE)/nx_tile.gds: cluster-tile-check
-	test -f $(TILE_GDS)
+$(CLUSTER_TILE)/nx_tile.gds: $(TILE_GDS)
 	mkdir -p $(dir $@)
-	cmp -s $(TILE_GDS) $@ || cp $(TILE_GDS) $@
-
-.PHONY: cluster-tile-check
-cluster-tile-check:
+	cmp -s $< $@ || cp $< $@
 
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CLUSTER_BUILD) \
 	TILE_LEF=$(CLUSTER_TILE)/nx_tile.lef TILE_LIB=$(CLUSTER_TILE)/nx_tile_slow.lib
