@@ -1013,8 +1013,10 @@ module nx_cluster_tb;
     // refused while running
     set_run_enable(0, OUT_REFUSED);
     set_last_step(7, OUT_REFUSED);
-    read_holding(1, old_word, model_word);
-    sram_read(3, 4, OUT_REFUSED, dut_word, model_word);
+    // nothing has loaded the holding register since power-up, so its contents
+    // are undefined and only kept from one read to the next
+    read_holding(0, old_word, model_word);
+    sram_read(3, 4, OUT_REFUSED, dut_word, model_word, 0);
     check_word("holding register after a refused SRAM read", dut_word, old_word);
     sram_write(3, 4, {4{random32()}}, OUT_REFUSED);
     check_sequencer("running", 1);
