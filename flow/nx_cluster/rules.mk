@@ -70,7 +70,8 @@ $(CLUSTER_RESULTS)/1_2_yosys.sdc: $(CLUSTER_BUILD)/synth/nx_cluster_flow.sdc
 
 # The stock flow does not know the hooks, so a stage whose hook changed is
 # removed and made again, and the flow redoes the stages after it.
-$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc
+$(CLUSTER_RESULTS)/1_synth.odb: $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_2_yosys.sdc \
+		$(CLUSTER_TILE_VIEWS) $(CLUSTER_TILE)/nx_tile.gds
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
