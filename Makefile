@@ -6,7 +6,7 @@ include $(NX_ROOT)/tools/flow.mk
 -include $(NX_ROOT)/tools/nx_cluster.mk
 -include $(NX_ROOT)/flow/nx_cluster/rules.mk
 
-.PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-equivalence-placed tile-depths
+.PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-equivalence-placed tile-image tile-depths
 
 # tile sources
 # depth as the RTL sets it (48, nearest to the planned instance count)
@@ -139,6 +139,14 @@ $(TILE_FINAL)/nx_tile.gds: $(TILE_RESULTS)/5_route.odb $(NX_ROOT)/flow/nx_tile/g
 	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/nx_tile.def
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/nx_tile.v
 	python3 $(NX_ROOT)/flow/nx_tile/gds_pins.py $(TILE_RESULTS)/6_final.gds $@
+
+# picture of the routed tile
+tile-image: $(TILE_BUILD)/routed.png
+
+$(TILE_BUILD)/routed.png: $(TILE_FINAL)/nx_tile.gds $(NX_ROOT)/flow/nx_tile/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(TILE_FINAL)/nx_tile.def IMAGE_PNG=$@ \
+		openroad -threads $(THREADS) -no_init -exit $(NX_ROOT)/flow/nx_tile/image.tcl > $(TILE_BUILD)/image.log 2>&1
+	test -s $@
 
 # abstract for the top from the routed tile, one session a corner
 TILE_VIEWS := $(TILE_BUILD)/views
