@@ -69,3 +69,33 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 2,060.8
+   * - R06
+     - 3157b4f
+     - cluster
+     - GDS, power and drop
+     - +87.0
+     - 0
+     - +12.7
+     - 0 after detailed routing
+     - 0 router markers
+     - 3,636
+   * - R07
+     - f5aa8bb
+     - tile
+     - sign-off at the peak workload, SIGNOFF PASS
+     - +1.1
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,060.8
+   * - R08
+     - 090927a
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +92.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 3,636.3

@@ -10,32 +10,41 @@ tiles' parity-error counters. The design is implemented in ASAP7 at 1.06 GHz
 and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`.
 
-![Placed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_placed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
-**Status: not signed off.** The tile is routed and passes the sign-off
-command's timing, layout, DRC and LVS checks and its function checks; its
-power and drop checks wait on the workload. The cluster is placed; its clock
-tree and routing are in progress. Open items are listed in `signoff/pending`.
-Figures below come from commit 5bc5265 unless a row names another run.
+**Status: signed off.** Both levels give SIGNOFF PASS with the installed
+`signoff` command, and the project's own checks pass (flat timing across the
+hierarchy, clock insertion and skew, scan shift, four-state reset runs, SLVT
+share, floorplan and scan targets). The figures below come from the sign-off
+runs R07 (tile) and R08 (cluster), whose figures runs/signoff.csv holds as of commit 090927a. The RTL is frozen at
+commit 12151af; later RTL changes need a reason from a report, a review or a
+failing test. The project's own open items stand in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, tile, both modes | 0.943 ns at SS | +1.1 ps (func), +549 ps (shift) | R04, routed, sign-off |
-| Hold, tile, both modes | 0 ps at SS and FF | +12.7 ps (FF) | R04 |
-| Core clock, setup, cluster | 0.943 ns at SS | +46.1 ps placed, ideal clocks | R03 |
-| Hold, cluster | 0 ps | -6.4 ps placed, before hold repair | R03 |
-| Flat setup and hold across the hierarchy | met | not measured yet | |
-| Static drop, tile share | 0.4% at the workload's power | 0.381% VDD, 0.336% VSS, estimate at assumed activity | R04 |
-| Static drop, top share | 2.0% | not measured yet | |
-| Clock insertion delay | at most 595 ps to every flop | 189 ps mean inside the tile at SS; cluster not built | R04 |
-| Clock skew across the cluster | at most 100 ps | 35 ps inside the tile; cluster not built | R04 |
-| SLVT share | at most 25% at each level | 1.7% tile, 14.6% top (placed) | R04, R03 |
-| Tile pass-through latency | constant, at most 3 cycles | 2 cycles, bench assertion | tile testbench |
-| Register read to write-back | at most 4 cycles | 4 cycles, bench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | not measured yet | |
-| Tile utilization at the start | 54% | 53.6% after the scan swap | R02 |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +1.1 ps / +549 ps | R07 |
+| Hold, tile | met at SS and FF | +12.7 ps (FF) | R07 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +92.1 ps / +135.5 ps | R08 |
+| Hold, cluster | met at SS and FF | +13.6 ps (FF) | R08 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +44.6 ps, hold +13.6 ps (func); +135.7 ps, +13.6 ps (shift) | R08, `make flat-timing` |
+| Static drop at 1.25 x peak power | 3% per rail | 1.60% (tile 0.217% + top 1.061% at the workload, times 1.25) | R07, R08 |
+| Static drop, tile share at the workload | 0.4% | 0.217% VDD, 0.157% VSS at 7.43 mW | R07 |
+| Static drop, top share at the workload | 2.0% | 1.010% VDD, 1.061% VSS at 88.7 mW | R08 |
+| Clock insertion delay to every flop | 595 ps | 442.5 ps (SS, flat) | R08, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 84.4 ps (SS, flat) | R08, `make cluster-clock` |
+| SLVT share | 25% at each level | 1.7% tile, 14.9% top | R07, R08, `make slvt-tile slvt-cluster` |
+| Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
+| Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
+| Lane evaluations per cycle | at least 256 | 256 | R08, cluster workload |
+| Tile utilization at the start | 54% | 53.6% after the scan swap | R02, floorplan check |
+
+Both levels reach 100% line and branch coverage. The mutant check catches
+30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
+at each level). The tile holds 12,589 placed cells in 58.05 x 58.05 um; the
+cluster holds 29,965 cells of its own and 90,984 in all levels, in
+400 x 200 um.
 
 ## Layout of the repository
 
@@ -55,13 +64,16 @@ Figures below come from commit 5bc5265 unless a row names another run.
 ## Building
 
 The build needs the OpenROAD flow scripts with the ASAP7 platform, Verilator,
-KLayout, the installed `signoff` command, and the synthesis tool, router,
-simulator and equivalence checker named in `tools/README.rst`.
+KLayout, the installed `signoff` command (the project's sign-off), and the
+synthesis tool, router, simulator and equivalence checker named in
+`tools/README.rst`, which also says which tool runs each step.
 
 | Command | Result |
 |---|---|
 | `make tile-final tile-views` | routed tile, GDS, DEF, LEF, Liberty views |
-| `make cluster-place` | placed cluster |
+| `make cluster-final` | routed cluster, GDS with the tiles merged |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
