@@ -70,7 +70,7 @@ sign-off command's, from extracted parasitics.
      - 0
      - 2,060.8
    * - R06
-     - 3157b4f
+     - f523287
      - cluster
      - GDS, power and drop
      - +87.0
