@@ -30,7 +30,7 @@ $(CI_OUT)/nx_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
 
 # constraints and taps of both levels before routing
-ci-early: $(CI_OUT)/nx_tile_placed.def cluster-synth
+ci-early: $(CI_OUT)/nx_tile_placed.def cluster-synth tile-views
 	$(SIGNOFF) run signoff/nx_tile.toml --early $(CI_OUT)/nx_tile_placed.def --out $(CI_OUT)/nx_tile_early
 	$(SIGNOFF) run signoff/nx_cluster.toml --early $(CLUSTER_BUILD)/synth/nx_cluster.v --out $(CI_OUT)/nx_cluster_early
 
