@@ -59,3 +59,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_evals_per_cycle"
 min = 256
+
+# outline at RTL freeze: the smallest 2:1 rectangle on the 50 um bump pitch that holds two stacked schedule SRAM rows
+[[goal]]
+figure = "die_area_um2"
+max = 80000

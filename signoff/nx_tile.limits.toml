@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline: a square tile whose core starts at 54% utilization with a 1.08 um core margin, 60.21 um on a side
+# at the frozen netlist's area, with room for one more row (60.48 um) should review fixes add cells
+[[goal]]
+figure = "die_area_um2"
+max = 3660
