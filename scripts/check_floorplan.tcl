@@ -131,9 +131,11 @@ result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] scan_swap \
     "$scan_flops scan flops, [llength $plain_flops] flops without scan [lrange $plain_flops 0 3]"
 
 if {$level eq "tile" && $stage eq "floorplan"} {
-    set utilization [expr {100.0 * $cell_area / ($width * $height)}]
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set utilization [expr {100.0 * $cell_area / $core_area}]
     result [expr {$utilization >= 52.5 && $utilization <= 55.5}] utilization \
-        [format "%.1f%% of the tile after the scan swap, plan 54%%" $utilization]
+        [format "%.1f%% of the %.1f um2 core after the scan swap, plan 54%%" $utilization $core_area]
 }
 
 # tile regions

@@ -29,14 +29,16 @@ def main():
     cells, flops, area = read_usage(usage)
     scan_area = area + flops * SCAN_GROWTH
     exact = math.sqrt(scan_area / UTILIZATION)
-    side = math.ceil(exact / GRID - 1e-9) * GRID
+    core = math.ceil(exact / GRID - 1e-9) * GRID
+    side = core + 2 * MARGIN
     status = "within" if side <= LIMIT else "over"
     with open(output, "w") as out:
         out.write(f"# {cells} cells, {flops} flops, {area:.1f} um2, {scan_area:.1f} um2 as scan flops\n")
-        out.write(f"# side {exact:.2f} um, {side:.2f} um on the row grid, {status} the {LIMIT:.0f} um limit\n")
+        out.write(f"# core side {exact:.2f} um, {core:.2f} um on the row grid, {100 * scan_area / core ** 2:.1f}% utilization\n")
+        out.write(f"# die side {side:.2f} um with the core margin, {status} the {LIMIT:.0f} um limit\n")
         out.write(f"export DIE_AREA = 0 0 {side:.2f} {side:.2f}\n")
         out.write(f"export CORE_AREA = {MARGIN:.2f} {MARGIN:.2f} {side - MARGIN:.2f} {side - MARGIN:.2f}\n")
-    print(f"cells {cells} flops {flops} area {area:.1f} scan_area {scan_area:.1f} side {side:.2f}")
+    print(f"cells {cells} flops {flops} area {area:.1f} scan_area {scan_area:.1f} core {core:.2f} side {side:.2f}")
     if side > LIMIT:
         sys.exit(f"tile side {side:.2f} um is over {LIMIT:.0f} um")
 
