@@ -1,6 +1,6 @@
 include $(NX_ROOT)/tools/checks.mk
 
-.PHONY: scan-shift-tile xcheck-tile xcheck-tile-netlist xcheck-cluster slvt-tile slvt-cluster checks-demo
+.PHONY: scan-shift-tile xcheck-tile xcheck-tile-netlist xcheck-cluster slvt-tile slvt-cluster checks-demo hold-classes
 
 CHECKS := $(NX_ROOT)/build/checks
 CHECK_TILE := $(CHECKS)/nx_tile
@@ -79,6 +79,15 @@ slvt-tile: $(CHECK_TILE_NETLIST)
 
 slvt-cluster: $(CHECK_CLUSTER_NETLIST)
 	python3 $(NX_ROOT)/scripts/slvt_share.py $<
+
+# hold buffers of the tile by path class, with the worst paths of each at the
+# fast corner, in the flow's own constraints
+CHECK_HOLD := $(CHECK_TILE)/hold
+hold-classes: check-databases
+	mkdir -p $(CHECK_HOLD)
+	HOLD_DB=$(CHECK_TILE_DB) HOLD_SDC=$(TILE_SYNTH)/nx_tile_flow.sdc HOLD_LIBERTY='$(VIEW_LIBERTY_fast)' \
+	HOLD_REPORT=$(CHECK_HOLD)/classes.rpt $(call router,$(NX_ROOT)/scripts/hold_classes.tcl,$(CHECK_HOLD)/classes.log)
+	cat $(CHECK_HOLD)/classes.rpt
 
 # Each check is run once on a damaged input, and passes here only if it
 # names the damage and exits non-zero. The netlist run has no reset at all,
