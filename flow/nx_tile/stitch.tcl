@@ -13,6 +13,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend core_chains "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
-scan_stitch clk $core_chains $core_outputs
-scan_stitch ring_clk {scan_ring_in} {scan_ring_out}
+set rows [scan_stitch clk rst_n $core_chains $core_outputs]
+lappend rows {*}[scan_stitch ring_clk ring_rst_n {scan_ring_in} {scan_ring_out}]
 scan_check_stitched
+scan_write_chains $::env(REPORTS_DIR)/scan_chains.tsv $rows

@@ -59,11 +59,90 @@ proc scan_port_net {block port} {
     return $bterm
 }
 
+# The scan output gets a buffer of its own and a net of the port's name, so
+# that the end flop's net keeps its loads and name and a netlist written from
+# the database joins the port without an assign.
+proc scan_port_driver {block net port {buffer_master BUFx2_ASAP7_75t_R}} {
+    set bterm [scan_port_net $block $port]
+    if {[$block findNet $port] ne "NULL"} {
+        utl::error FLW 917 "scan_stitch: a net named $port is still in use"
+    }
+    set master [[ord::get_db] findMaster $buffer_master]
+    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $port]_driver"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block $port]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            $buffer setLocation {*}[[$term getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    return $buffer
+}
+
+# Flops of one clock that the reset of their domain holds at a constant, with
+# that value. Case analysis on the asserted reset is carried through one
+# register stage per pass, so that flops behind the reset pipeline are found
+# too. Only the domain's own flops carry it, so that no flop counts as cleared
+# through a crossing that needs the other clock.
+proc scan_reset_values {clock_port reset_port} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && [scan_clock_root [$inst findITerm CLK]] eq $clock_port} {
+            lappend flops $inst
+        }
+    }
+    set_case_analysis 0 [get_ports $reset_port]
+    set cases {}
+    set values {}
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set found 0
+        foreach inst $flops {
+            if {[dict exists $values [$inst getName]]} continue
+            set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+            if {$value ni {0 1}} continue
+            dict set values [$inst getName] $value
+            set output [sta::db_to_sta_pin [$inst findITerm QN]]
+            set_case_analysis [expr {1 - $value}] $output
+            lappend cases $output
+            incr found
+        }
+        if {$found == 0} break
+    }
+    foreach pin $cases { unset_case_analysis $pin }
+    unset_case_analysis [get_ports $reset_port]
+    return $values
+}
+
+# End a chain on a flop that the reset clears to 0, never on a synchronizer's
+# first stage. The candidate latest in the order is moved to the end. Returns
+# the order, or {} if the piece holds no candidate.
+proc scan_end_last {order values never_last} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [lindex $order $index 3]
+        if {![string match $never_last $name] && [dict exists $values $name] && [dict get $values $name] == 0} {
+            return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        }
+    }
+    return {}
+}
+
+proc scan_distance {first second} {
+    expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
+}
+
 # Each chain takes a strip of equal flop count, ordered west to east, and runs
 # north along the strip's west half and back south along its east half, so it
-# starts and ends near the south edge.
-proc scan_stitch {clock_port inputs outputs {never_last *_sync.meta*}} {
+# starts and ends near the south edge. A chain whose strip holds no flop that
+# may end it takes one from another chain, in exchange for its own last flop.
+proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}} {
     set block [ord::get_db_block]
+    set values [scan_reset_values $clock_port $reset_port]
+
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -83,22 +162,58 @@ proc scan_stitch {clock_port inputs outputs {never_last *_sync.meta*}} {
     }
 
     set flops [lsort -integer -index 1 [lsort -index 3 $flops]]
-    set start 0
+    set pieces {}
+    set first 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-        set strip [lrange $flops $start [expr {$start + $size - 1}]]
-        incr start $size
-
+        set strip [lrange $flops $first [expr {$first + $size - 1}]]
+        incr first $size
         set half [expr {($size + 1) / 2}]
-        set order [concat \
+        lappend pieces [concat \
             [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
             [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+    }
 
-        # A synchronizer's first stage never ends a chain.
-        for {set index [expr {$size - 1}]} {$index > 0} {incr index -1} {
-            if {![string match $never_last [lindex $order $index 3]]} break
+    # chain ends
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set piece [scan_end_last [lindex $pieces $chain] $values $never_last]
+        if {[llength $piece]} {
+            lset pieces $chain $piece
+            continue
         }
-        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        set piece [lindex $pieces $chain]
+        set last [lindex $piece end]
+        set donor ""
+        set best_distance ""
+        for {set other 0} {$other < $chains} {incr other} {
+            if {$other == $chain} continue
+            set members [lindex $pieces $other]
+            set limit [expr {$other < $chain ? [llength $members] - 1 : [llength $members]}]
+            for {set index 0} {$index < $limit} {incr index} {
+                set name [lindex $members $index 3]
+                if {[string match $never_last $name] || ![dict exists $values $name] || [dict get $values $name] != 0} continue
+                if {$other > $chain && [llength [scan_end_last [lreplace $members $index $index] $values $never_last]] == 0} continue
+                set distance [scan_distance $last [lindex $members $index]]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set donor [list $other $index]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$donor eq ""} {
+            utl::error FLW 918 "scan_stitch: no flop that the reset clears can end chain [lindex $outputs $chain]"
+        }
+        lassign $donor other index
+        set members [lindex $pieces $other]
+        utl::info FLW 919 "scan_stitch: [lindex $outputs $chain] ends on [lindex $members $index 3] from the piece of [lindex $outputs $other]"
+        lset pieces $chain end [lindex $members $index]
+        lset members $index $last
+        lset pieces $other $members
+    }
+
+    set rows {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set piece [lindex $pieces $chain]
 
         # The chain's first net takes the port's name, since a netlist written
         # from the database joins a port only to the net of its own name.
@@ -108,15 +223,18 @@ proc scan_stitch {clock_port inputs outputs {never_last *_sync.meta*}} {
         if {$net eq "NULL"} { set net [odb::dbNet_create $block $port] }
         if {$net eq "NULL"} { utl::error FLW 916 "scan_stitch: no net for $port" }
         $in_term connect $net
-        foreach item $order {
+        foreach item $piece {
             set inst [lindex $item 0]
             [$inst findITerm SI] connect $net
             set net [scan_output_net $block $inst]
         }
-        [scan_port_net $block [lindex $outputs $chain]] connect $net
-        utl::info FLW 914 "scan_stitch: chain [lindex $inputs $chain] to [lindex $outputs $chain], $size flops on $clock_port"
+        scan_port_driver $block $net [lindex $outputs $chain]
+
+        set end [lindex $piece end 3]
+        utl::info FLW 914 "scan_stitch: chain $port to [lindex $outputs $chain], [llength $piece] flops on $clock_port, last $end"
+        lappend rows [list $port [lindex $outputs $chain] $clock_port [llength $piece] $end [dict get $values $end]]
     }
-    return $count
+    return $rows
 }
 
 proc scan_check_stitched {} {
@@ -129,4 +247,13 @@ proc scan_check_stitched {} {
     if {[llength $open]} {
         utl::error FLW 915 "scan_stitch: [llength $open] scan flops on no chain, such as [lindex $open 0]"
     }
+}
+
+proc scan_write_chains {path rows} {
+    set channel [open $path w]
+    puts $channel "input\toutput\tclock\tflops\tlast\tlast_reset_value"
+    foreach row $rows {
+        puts $channel [join $row \t]
+    }
+    close $channel
 }
