@@ -21,6 +21,24 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
+# clock gate nearest above a clock pin, or "" where none gates it
+proc scan_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} { return "" }
+        set net [$next getNet]
+    }
+    return ""
+}
+
 proc scan_output_net {block inst} {
     set term [$inst findITerm QN]
     set net [$term getNet]
@@ -135,10 +153,58 @@ proc scan_distance {first second} {
     expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
 }
 
-# Each chain takes a strip of equal flop count, ordered west to east, and runs
-# north along the strip's west half and back south along its east half, so it
-# starts and ends near the south edge. A chain whose strip holds no flop that
-# may end it takes one from another chain, in exchange for its own last flop.
+# Flops of one clock gate follow one another, so that chain neighbours share a
+# leaf of the clock tree. Neighbours under two gates see the gates' own
+# delays as skew, which shift paths then need hold buffers for. Gates are
+# visited nearest first, and the flops of each gate by nearest neighbour.
+proc scan_order {flops start} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 4] $flop
+    }
+    set here $start
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        set best_distance ""
+        foreach gate [lsort [dict keys $groups]] {
+            foreach flop [dict get $groups $gate] {
+                set distance [scan_distance $here $flop]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $gate
+                    set best_distance $distance
+                }
+            }
+        }
+        set members [dict get $groups $best]
+        dict unset groups $best
+        while {[llength $members]} {
+            set nearest 0
+            set nearest_distance ""
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                set distance [scan_distance $here [lindex $members $index]]
+                if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $distance
+                }
+            }
+            set here [lindex $members $nearest]
+            lappend order $here
+            set members [lreplace $members $nearest $nearest]
+        }
+    }
+    return $order
+}
+
+proc scan_pin_place {bterm} {
+    set box [$bterm getBBox]
+    list $bterm [$box xCenter] [$box yCenter]
+}
+
+# Every flop of one clock is ordered by clock gate and placement, starting
+# at the first scan input, and the order is cut into chains of equal length.
+# A chain whose piece holds no flop that may end it takes one from another
+# chain, in exchange for its own last flop.
 proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}} {
     set block [ord::get_db_block]
     set values [scan_reset_values $clock_port $reset_port]
@@ -152,7 +218,8 @@ proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}
             utl::error FLW 912 "scan_stitch: [$inst getName] is not placed"
         }
         set box [$inst getBBox]
-        lappend flops [list $inst [$box xCenter] [$box yCenter] [$inst getName]]
+        lappend flops [list $inst [$box xCenter] [$box yCenter] [$inst getName] \
+            [scan_clock_gate [$inst findITerm CLK]]]
     }
 
     set count [llength $flops]
@@ -161,17 +228,14 @@ proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}
         utl::error FLW 913 "scan_stitch: $count flops on $clock_port for $chains chains"
     }
 
-    set flops [lsort -integer -index 1 [lsort -index 3 $flops]]
+    set start [scan_pin_place [$block findBTerm [lindex $inputs 0]]]
+    set order [scan_order [lsort -index 3 $flops] $start]
     set pieces {}
     set first 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-        set strip [lrange $flops $first [expr {$first + $size - 1}]]
+        lappend pieces [lrange $order $first [expr {$first + $size - 1}]]
         incr first $size
-        set half [expr {($size + 1) / 2}]
-        lappend pieces [concat \
-            [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
     }
 
     # chain ends
