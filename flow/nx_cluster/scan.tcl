@@ -12,8 +12,10 @@ proc distance {from to} {
 # Each segment is {side port tile pin}. Side "before" puts its flops between the scan input and
 # the tile pin that it drives, "after" between the tile pin and the scan output that it drives.
 # Strips are cut west to east and walked in whichever direction keeps the two end wires shorter.
-proc stitch_top_segments {clock_port segments} {
+# A segment before a scan output ends on a flop that the reset clears, as the tile's chains do.
+proc stitch_top_segments {clock_port reset_port segments} {
   set block [ord::get_db_block]
+  set values [scan_reset_values $clock_port $reset_port]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -34,14 +36,13 @@ proc stitch_top_segments {clock_port segments} {
 
   set flops [lsort -integer -index 1 [lsort -index 3 $flops]]
   set start 0
-  set sizes {}
+  set strips {}
   foreach segment $segments {
     lassign $segment side port tile_name tile_pin
-    set chain [llength $sizes]
+    set chain [llength $strips]
     set size [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
     set strip [lsort -integer -index 2 [lrange $flops $start [expr {$start + $size - 1}]]]
     incr start $size
-    lappend sizes $size
 
     set tile_term [[$block findInst $tile_name] findITerm $tile_pin]
     set port_term [$block findBTerm $port]
@@ -52,31 +53,45 @@ proc stitch_top_segments {clock_port segments} {
     if {$side eq "before"} {
       set source [pin_place $port_term]
       set sink [pin_place $tile_term]
-      set cut $tile_term
     } else {
       set source [pin_place $tile_term]
       set sink [pin_place $port_term]
-      set cut $port_term
     }
-
     set first [lrange [lindex $strip 0] 1 2]
     set last [lrange [lindex $strip end] 1 2]
     if {[distance $source $last] + [distance $first $sink] < [distance $source $first] + [distance $last $sink]} {
       set strip [lreverse $strip]
     }
+    lappend strips $strip
+  }
 
-    # A synchronizer's first stage never ends a chain.
-    if {$side eq "after"} {
-      for {set index [expr {$size - 1}]} {$index > 0} {incr index -1} {
-        if {![string match *_sync.meta* [lindex $strip $index 3]]} break
-      }
-      set strip [concat [lreplace $strip $index $index] [list [lindex $strip $index]]]
+  # ends of the segments before a scan output
+  set ending {}
+  set ports {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {[lindex $segments $chain 0] eq "after"} {
+      lappend ending $chain
+      lappend ports [lindex $segments $chain 1]
     }
+  }
+  set pieces [scan_choose_ends [lmap chain $ending { lindex $strips $chain }] $ports $values *_sync.meta*]
+  foreach chain $ending piece $pieces {
+    lset strips $chain $piece
+  }
 
-    # The scan output's net keeps the port's name, since a netlist written from
-    # the database joins a port only to the net of its own name.
-    $cut disconnect
-    if {$side eq "after"} {
+  set sizes {}
+  foreach segment $segments strip $strips {
+    lassign $segment side port tile_name tile_pin
+    set tile_term [[$block findInst $tile_name] findITerm $tile_pin]
+    set net [$tile_term getNet]
+    lappend sizes [llength $strip]
+
+    # A segment after a tile takes the tile's net off the scan output, whose
+    # name stays free for the port's own net.
+    if {$side eq "before"} {
+      $tile_term disconnect
+    } else {
+      [$block findBTerm $port] disconnect
       $net rename "[$net getName]_tile"
     }
     foreach item $strip {
@@ -84,10 +99,13 @@ proc stitch_top_segments {clock_port segments} {
       [$inst findITerm SI] connect $net
       set net [scan_output_net $block $inst]
     }
-    if {$side eq "after"} {
-      $net rename $port
+    if {$side eq "before"} {
+      $tile_term connect $net
+    } else {
+      scan_port_driver $block $net $port
+      set end [lindex $strip end 3]
+      utl::info FLW 925 "stitch_top_segments: $port after $tile_name, [llength $strip] flops on $clock_port, last $end"
     }
-    $cut connect $net
   }
   utl::info FLW 924 "stitch_top_segments: $count flops on $clock_port, segments of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes]"
   return $sizes
@@ -104,10 +122,9 @@ for {set row 0} {$row < 2} {incr row} {
     lappend segments [list after "scan_out\[$chain\]" u_tile_r${row}_c3 "scan_out\[$bit\]"]
   }
 }
-stitch_top_segments clk $segments
+stitch_top_segments clk rst_n $segments
 
-# The ring_clk chain follows the ring through the tiles and ends in the ring controller and its
-# reset synchronizer.
-stitch_top_segments ring_clk [list [list after scan_ring_out u_tile_r0_c3 scan_ring_out]]
+# The ring_clk chain follows the ring through the tiles and then through the ring controller.
+stitch_top_segments ring_clk ring_rst_n [list [list after scan_ring_out u_tile_r0_c3 scan_ring_out]]
 
 scan_check_stitched

@@ -101,11 +101,37 @@ proc scan_port_driver {block net port {buffer_master BUFx2_ASAP7_75t_R}} {
     return $buffer
 }
 
-# Flops of one clock that the reset of their domain holds at a constant, with
-# that value. Case analysis on the asserted reset is carried through one
-# register stage per pass, so that flops behind the reset pipeline are found
-# too. Only the domain's own flops carry it, so that no flop counts as cleared
-# through a crossing that needs the other clock.
+# Flops held at a constant with the port at the given value, with their
+# values. Case analysis on the port is carried through one register stage per
+# pass, so that flops behind the reset pipeline are found too.
+proc scan_constant_flops {flops port value} {
+    set_case_analysis $value [get_ports $port]
+    set cases {}
+    set values {}
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set found 0
+        foreach inst $flops {
+            if {[dict exists $values [$inst getName]]} continue
+            set state [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+            if {$state ni {0 1}} continue
+            dict set values [$inst getName] $state
+            set output [sta::db_to_sta_pin [$inst findITerm QN]]
+            set_case_analysis [expr {1 - $state}] $output
+            lappend cases $output
+            incr found
+        }
+        if {$found == 0} break
+    }
+    foreach pin $cases { unset_case_analysis $pin }
+    unset_case_analysis [get_ports $port]
+    return $values
+}
+
+# Flops of one clock that the reset of their domain clears, with the value it
+# clears them to. Only the domain's own flops carry the reset, so that no flop
+# counts as cleared through a crossing that needs the other clock. The reset
+# pipeline, whose flops are constant with the reset released too, is left
+# out, so that a chain end keeps its value after the reset.
 proc scan_reset_values {clock_port reset_port} {
     set block [ord::get_db_block]
     set flops {}
@@ -114,25 +140,10 @@ proc scan_reset_values {clock_port reset_port} {
             lappend flops $inst
         }
     }
-    set_case_analysis 0 [get_ports $reset_port]
-    set cases {}
-    set values {}
-    for {set pass 0} {$pass < 16} {incr pass} {
-        set found 0
-        foreach inst $flops {
-            if {[dict exists $values [$inst getName]]} continue
-            set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
-            if {$value ni {0 1}} continue
-            dict set values [$inst getName] $value
-            set output [sta::db_to_sta_pin [$inst findITerm QN]]
-            set_case_analysis [expr {1 - $value}] $output
-            lappend cases $output
-            incr found
-        }
-        if {$found == 0} break
+    set values [scan_constant_flops $flops $reset_port 0]
+    foreach name [dict keys [scan_constant_flops $flops $reset_port 1]] {
+        dict unset values $name
     }
-    foreach pin $cases { unset_case_analysis $pin }
-    unset_case_analysis [get_ports $reset_port]
     return $values
 }
 
@@ -151,6 +162,49 @@ proc scan_end_last {order values never_last} {
 
 proc scan_distance {first second} {
     expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}
+}
+
+# Each piece ends on the candidate latest in its order. A piece without one
+# takes the nearest candidate of another piece, in exchange for its own last
+# flop, as long as that piece keeps a candidate of its own.
+proc scan_choose_ends {pieces outputs values never_last} {
+    set chains [llength $pieces]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set piece [scan_end_last [lindex $pieces $chain] $values $never_last]
+        if {[llength $piece]} {
+            lset pieces $chain $piece
+            continue
+        }
+        set piece [lindex $pieces $chain]
+        set last [lindex $piece end]
+        set donor ""
+        set best_distance ""
+        for {set other 0} {$other < $chains} {incr other} {
+            if {$other == $chain} continue
+            set members [lindex $pieces $other]
+            set limit [expr {$other < $chain ? [llength $members] - 1 : [llength $members]}]
+            for {set index 0} {$index < $limit} {incr index} {
+                set name [lindex $members $index 3]
+                if {[string match $never_last $name] || ![dict exists $values $name] || [dict get $values $name] != 0} continue
+                if {$other > $chain && [llength [scan_end_last [lreplace $members $index $index] $values $never_last]] == 0} continue
+                set distance [scan_distance $last [lindex $members $index]]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set donor [list $other $index]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$donor eq ""} {
+            utl::error FLW 918 "scan_stitch: no flop that the reset clears can end chain [lindex $outputs $chain]"
+        }
+        lassign $donor other index
+        set members [lindex $pieces $other]
+        utl::info FLW 919 "scan_stitch: [lindex $outputs $chain] ends on [lindex $members $index 3] from the piece of [lindex $outputs $other]"
+        lset pieces $chain end [lindex $members $index]
+        lset members $index $last
+        lset pieces $other $members
+    }
+    return $pieces
 }
 
 # Flops of one clock gate follow one another, so that chain neighbours share a
@@ -203,8 +257,6 @@ proc scan_pin_place {bterm} {
 
 # Every flop of one clock is ordered by clock gate and placement, starting
 # at the first scan input, and the order is cut into chains of equal length.
-# A chain whose piece holds no flop that may end it takes one from another
-# chain, in exchange for its own last flop.
 proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}} {
     set block [ord::get_db_block]
     set values [scan_reset_values $clock_port $reset_port]
@@ -238,42 +290,7 @@ proc scan_stitch {clock_port reset_port inputs outputs {never_last *_sync.meta*}
         incr first $size
     }
 
-    # chain ends
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set piece [scan_end_last [lindex $pieces $chain] $values $never_last]
-        if {[llength $piece]} {
-            lset pieces $chain $piece
-            continue
-        }
-        set piece [lindex $pieces $chain]
-        set last [lindex $piece end]
-        set donor ""
-        set best_distance ""
-        for {set other 0} {$other < $chains} {incr other} {
-            if {$other == $chain} continue
-            set members [lindex $pieces $other]
-            set limit [expr {$other < $chain ? [llength $members] - 1 : [llength $members]}]
-            for {set index 0} {$index < $limit} {incr index} {
-                set name [lindex $members $index 3]
-                if {[string match $never_last $name] || ![dict exists $values $name] || [dict get $values $name] != 0} continue
-                if {$other > $chain && [llength [scan_end_last [lreplace $members $index $index] $values $never_last]] == 0} continue
-                set distance [scan_distance $last [lindex $members $index]]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set donor [list $other $index]
-                    set best_distance $distance
-                }
-            }
-        }
-        if {$donor eq ""} {
-            utl::error FLW 918 "scan_stitch: no flop that the reset clears can end chain [lindex $outputs $chain]"
-        }
-        lassign $donor other index
-        set members [lindex $pieces $other]
-        utl::info FLW 919 "scan_stitch: [lindex $outputs $chain] ends on [lindex $members $index 3] from the piece of [lindex $outputs $other]"
-        lset pieces $chain end [lindex $members $index]
-        lset members $index $last
-        lset pieces $other $members
-    }
+    set pieces [scan_choose_ends $pieces $outputs $values $never_last]
 
     set rows {}
     for {set chain 0} {$chain < $chains} {incr chain} {
