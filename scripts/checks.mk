@@ -1,6 +1,7 @@
 include $(NX_ROOT)/tools/checks.mk
 
-.PHONY: scan-shift-tile xcheck-tile xcheck-tile-netlist xcheck-cluster slvt-tile slvt-cluster checks-demo hold-classes
+.PHONY: scan-shift-tile scan-shift-cluster xcheck-tile xcheck-tile-netlist xcheck-cluster xcheck-cluster-netlist \
+	netlist-drivers slvt-tile slvt-cluster checks-demo hold-classes
 
 CHECKS := $(NX_ROOT)/build/checks
 CHECK_TILE := $(CHECKS)/nx_tile
@@ -10,11 +11,18 @@ CHECK_TIMEOUT ?= 300
 # the most advanced tile database, placed until the routed one exists
 CHECK_TILE_STAGES := $(addprefix $(NX_ROOT)/build/nx_tile/orfs/results/asap7/nx_tile/base/,3_place.odb 5_route.odb 6_final.odb)
 CHECK_TILE_DB ?= $(or $(lastword $(wildcard $(CHECK_TILE_STAGES))),$(firstword $(CHECK_TILE_STAGES)))
-CHECK_CLUSTER_DB ?= $(NX_ROOT)/build/nx_cluster/placed.odb
+CHECK_CLUSTER_STAGES := $(addprefix $(CLUSTER_RESULTS)/,3_place.odb 5_route.odb 6_final.odb)
+CHECK_CLUSTER_DB ?= $(or $(lastword $(wildcard $(CHECK_CLUSTER_STAGES))),$(firstword $(CHECK_CLUSTER_STAGES)))
 CHECK_TILE_NETLIST = $(CHECK_TILE)/$(basename $(notdir $(CHECK_TILE_DB))).v
 CHECK_TILE_MODELS = $(CHECK_TILE_NETLIST:.v=_cells.v)
 CHECK_CLUSTER_NETLIST = $(CHECK_CLUSTER)/$(basename $(notdir $(CHECK_CLUSTER_DB))).v
+CHECK_CLUSTER_MODELS = $(CHECK_CLUSTER_NETLIST:.v=_cells.v)
 CHECK_GATE_MODEL := $(NX_ROOT)/sim/ICGx1_ASAP7_75t_R.v
+CHECK_SRAM_MODEL := $(NX_ROOT)/sim/fakeram_256x128.sv
+
+# chain lengths as the stitch reported them
+CHECK_TILE_CHAINS ?= $(TILE_BUILD)/orfs/reports/asap7/nx_tile/base/scan_chains.tsv
+CHECK_CLUSTER_CHAINS ?= $(CLUSTER_BUILD)/orfs/reports/asap7/nx_cluster/base/scan_chains.tsv
 
 # Netlists are written from the databases on every run, and the databases are
 # no prerequisites, so that a check never starts the layout flow. A missing
@@ -35,14 +43,35 @@ $(CHECK_TILE_MODELS): $(CHECK_TILE_NETLIST) $(addprefix $(NX_ROOT)/scripts/scan_
 	python3 $(NX_ROOT)/scripts/scan_shift/models.py --netlist $< --liberty '$(SLOW_LIBERTY)' \
 		--gate-model $(CHECK_GATE_MODEL) --out $@
 
-# scan shift through every chain of the tile
-# $(call scan_shift,netlist,work folder)
+$(CHECK_CLUSTER_MODELS): $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST) $(addprefix $(NX_ROOT)/scripts/scan_shift/,models.py netlist.py)
+	python3 $(NX_ROOT)/scripts/scan_shift/models.py --netlist $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST) \
+		--liberty '$(SLOW_LIBERTY)' --gate-model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) --out $@
+
+# scan shift through every chain of the tile, and of the cluster with the
+# tile netlist in each of its copies
+# $(call scan_shift,netlist,work folder,chain report,more options)
 scan_shift = python3 $(NX_ROOT)/scripts/scan_shift/shift.py --netlist $(1) --liberty '$(SLOW_LIBERTY)' \
-	--gate-model $(CHECK_GATE_MODEL) --work $(2) --verilate '$(VERILATE)' --timeout $(CHECK_TIMEOUT)
+	--chains $(3) --work $(2) --verilate '$(VERILATE)' --timeout $(CHECK_TIMEOUT) $(4)
+scan_shift_tile = $(call scan_shift,$(1),$(2),$(CHECK_TILE_CHAINS),--gate-model $(CHECK_GATE_MODEL))
+scan_shift_cluster = $(call scan_shift,$(1),$(2),$(CHECK_CLUSTER_CHAINS),--block-netlist $(CHECK_TILE_NETLIST) \
+	--block-chains $(CHECK_TILE_CHAINS) --gate-model '$(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL)')
 
 scan-shift-tile: $(CHECK_TILE_NETLIST)
 	@echo "scan shift of $(CHECK_TILE_DB)"
-	$(call scan_shift,$<,$(CHECK_TILE)/shift)
+	$(call scan_shift_tile,$<,$(CHECK_TILE)/shift)
+
+scan-shift-cluster: $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST)
+	@echo "scan shift of $(CHECK_CLUSTER_DB) with $(CHECK_TILE_DB)"
+	$(call scan_shift_cluster,$<,$(CHECK_CLUSTER)/shift)
+
+# one driver for every net of both netlists, and no assign
+# $(call netlist_drivers,netlists)
+netlist_drivers = python3 $(NX_ROOT)/scripts/scan_shift/drivers.py --netlist $(1) --liberty '$(SLOW_LIBERTY)' \
+	--model $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL)
+
+netlist-drivers: $(CHECK_TILE_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	@echo "drivers of $(CHECK_TILE_DB) and $(CHECK_CLUSTER_DB)"
+	$(call netlist_drivers,$^)
 
 # four-state run from an unknown start through both resets
 # $(call xcheck,file list,top,log,plusargs)
@@ -63,6 +92,11 @@ $(CHECKS)/xcheck/tile_netlist.f: $(CHECK_TILE_NETLIST) $(CHECK_TILE_MODELS)
 	mkdir -p $(dir $@)
 	printf '%s\n' $(NX_ROOT)/scripts/xcheck/tile_tb.sv $(CHECK_GATE_MODEL) $(CHECK_TILE_MODELS) $< > $@
 
+$(CHECKS)/xcheck/cluster_netlist.f: $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_CLUSTER_MODELS)
+	mkdir -p $(dir $@)
+	printf '%s\n' $(NX_ROOT)/scripts/xcheck/cluster_tb.sv $(CHECK_GATE_MODEL) $(CHECK_SRAM_MODEL) $(CHECK_CLUSTER_MODELS) \
+		$(CHECK_TILE_NETLIST) $(CHECK_CLUSTER_NETLIST) > $@
+
 xcheck-tile: $(CHECKS)/xcheck/tile_rtl.f
 	$(call xcheck,$<,xcheck_tile_tb,$(CHECKS)/xcheck/tile_rtl.log)
 
@@ -72,6 +106,10 @@ xcheck-tile-netlist: $(CHECKS)/xcheck/tile_netlist.f
 
 xcheck-cluster: $(CHECKS)/xcheck/cluster_rtl.f
 	$(call xcheck,$<,xcheck_cluster_tb,$(CHECKS)/xcheck/cluster_rtl.log)
+
+xcheck-cluster-netlist: $(CHECKS)/xcheck/cluster_netlist.f
+	@echo "four-state run of $(CHECK_CLUSTER_DB) with $(CHECK_TILE_DB)"
+	$(call xcheck,$<,xcheck_cluster_tb,$(CHECKS)/xcheck/cluster_netlist.log)
 
 # share of SLVT cells at each level
 slvt-tile: $(CHECK_TILE_NETLIST)
@@ -95,21 +133,39 @@ hold-classes: check-databases
 CHECK_DEMO := $(CHECKS)/demo
 expect_fail = $(NX_ROOT)/tests/cases/expect_fail.sh
 
-checks-demo: $(CHECK_TILE_NETLIST) $(CHECKS)/xcheck/tile_rtl.f $(CHECKS)/xcheck/tile_netlist.f
+checks-demo: $(CHECK_TILE_NETLIST) $(CHECK_CLUSTER_NETLIST) $(CHECKS)/xcheck/tile_rtl.f $(CHECKS)/xcheck/tile_netlist.f \
+		$(CHECKS)/xcheck/cluster_netlist.f
 	rm -rf $(CHECK_DEMO)
 	mkdir -p $(CHECK_DEMO)/rtl
 	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py si $< $(CHECK_DEMO)/scan_si.v
 	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py se $< $(CHECK_DEMO)/scan_se.v
+	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py si $(CHECK_CLUSTER_NETLIST) $(CHECK_DEMO)/cluster_si.v
+	python3 $(NX_ROOT)/tests/cases/scan_shift/damage.py se $(CHECK_CLUSTER_NETLIST) $(CHECK_DEMO)/cluster_se.v
+	awk -F '\t' -v OFS='\t' '$$2 == "scan_out[3]" { $$4 = $$4 - 1 } 1' $(CHECK_TILE_CHAINS) > $(CHECK_DEMO)/short_chain.tsv
+	python3 $(NX_ROOT)/tests/cases/scan_shift/join_port.py $< $(CHECK_DEMO)/joined.v 'scan_out[3]'
+	python3 $(NX_ROOT)/tests/cases/xcheck/end_on_data.py $< $(CHECK_DEMO)/data_end.v 'scan_out[5]'
+	sed 's|^$(CHECK_TILE_NETLIST)$$|$(CHECK_DEMO)/data_end.v|' $(CHECKS)/xcheck/tile_netlist.f > $(CHECK_DEMO)/data_end.f
 	python3 $(NX_ROOT)/tests/cases/xcheck/drop_tie.py $(NX_ROOT)/rtl/nx_tile.sv $(CHECK_DEMO)/rtl/nx_tile.sv
 	sed 's|^$(NX_ROOT)/rtl/nx_tile.sv$$|$(CHECK_DEMO)/rtl/nx_tile.sv|' $(CHECKS)/xcheck/tile_rtl.f > $(CHECK_DEMO)/tile_rtl.f
 	python3 $(NX_ROOT)/tests/cases/slvt/swap_vt.py $< $(CHECK_DEMO)/slvt.v
-	{ $(expect_fail) scan_si $(CHECK_DEMO)/scan_si.log '^FAIL (trace|cover)' $(call scan_shift,$(CHECK_DEMO)/scan_si.v,$(CHECK_DEMO)/scan_si); \
-	  $(expect_fail) scan_se $(CHECK_DEMO)/scan_se.log '^FAIL shift' $(call scan_shift,$(CHECK_DEMO)/scan_se.v,$(CHECK_DEMO)/scan_se); \
+	{ $(expect_fail) scan_si $(CHECK_DEMO)/scan_si.log '^FAIL (trace|cover)' $(call scan_shift_tile,$(CHECK_DEMO)/scan_si.v,$(CHECK_DEMO)/scan_si); \
+	  $(expect_fail) scan_se $(CHECK_DEMO)/scan_se.log '^FAIL shift' $(call scan_shift_tile,$(CHECK_DEMO)/scan_se.v,$(CHECK_DEMO)/scan_se); \
+	  $(expect_fail) scan_report $(CHECK_DEMO)/scan_report.log '^FAIL length: scan_out\[3\]' \
+		$(call scan_shift,$<,$(CHECK_DEMO)/scan_report,$(CHECK_DEMO)/short_chain.tsv,--gate-model $(CHECK_GATE_MODEL)); \
+	  $(expect_fail) scan_cluster_si $(CHECK_DEMO)/scan_cluster_si.log '^FAIL (trace|cover)' \
+		$(call scan_shift_cluster,$(CHECK_DEMO)/cluster_si.v,$(CHECK_DEMO)/scan_cluster_si); \
+	  $(expect_fail) scan_cluster_se $(CHECK_DEMO)/scan_cluster_se.log '^FAIL shift' \
+		$(call scan_shift_cluster,$(CHECK_DEMO)/cluster_se.v,$(CHECK_DEMO)/scan_cluster_se); \
+	  $(expect_fail) drivers_joined $(CHECK_DEMO)/drivers_joined.log '^FAIL drivers' $(call netlist_drivers,$(CHECK_DEMO)/joined.v); \
 	  $(expect_fail) xcheck_no_reset $(CHECK_DEMO)/xcheck_no_reset.log '^FAIL xcheck: link_n_out' \
 		$(FOUR_STATE) -f $(CHECKS)/xcheck/tile_netlist.f --top xcheck_tile_tb +reset_cycles=0; \
+	  $(expect_fail) xcheck_data_end $(CHECK_DEMO)/xcheck_data_end.log '^FAIL xcheck: scan_out' \
+		$(FOUR_STATE) -f $(CHECK_DEMO)/data_end.f --top xcheck_tile_tb; \
+	  $(expect_fail) xcheck_cluster_no_reset $(CHECK_DEMO)/xcheck_cluster_no_reset.log '^FAIL xcheck: link_n0_out' \
+		$(FOUR_STATE) -f $(CHECKS)/xcheck/cluster_netlist.f --top xcheck_cluster_tb +reset_cycles=0; \
 	  $(expect_fail) xcheck_no_tie $(CHECK_DEMO)/xcheck_no_tie.log '^FAIL xcheck: scan_ring_out' \
 		$(FOUR_STATE) -f $(CHECK_DEMO)/tile_rtl.f --top xcheck_tile_tb; \
 	  $(expect_fail) slvt_over $(CHECK_DEMO)/slvt.log '^FAIL slvt' python3 $(NX_ROOT)/scripts/slvt_share.py $(CHECK_DEMO)/slvt.v; \
 	} | tee $(CHECK_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(CHECK_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(CHECK_DEMO)/results); \
-	echo "$$passed passed, $$failed failed"; test $$passed -eq 5 && test $$failed -eq 0
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 11 && test $$failed -eq 0

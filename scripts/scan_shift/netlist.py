@@ -18,6 +18,7 @@ class Netlist:
         self.port_order = []
         self.instances = {}
         self.alias = {}
+        self.assigns = []
         module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;", text, re.S)
         if not module:
             raise ValueError(f"{path}: no module")
@@ -34,6 +35,7 @@ class Netlist:
                 continue
             elif keyword == "assign":
                 left, right = statement[len("assign"):].split("=", 1)
+                self.assigns.append((plain(left), plain(right)))
                 self._join(plain(left), plain(right))
             else:
                 self._instance(statement)
@@ -54,7 +56,13 @@ class Netlist:
         cell, name, body = match.group(1), plain(match.group(2)), match.group(3)
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", body):
-            if net.strip():
+            net = net.strip()
+            if net.startswith("{"):
+                # a bus pin of a module, most significant bit first
+                bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            elif net:
                 pins[pin] = plain(net)
         self.instances[name] = (cell, pins)
 
@@ -143,6 +151,23 @@ class Library:
 
     def direction(self, cell, pin):
         return self.cells[cell]["pins"][pin]["direction"]
+
+
+def module_ports(path):
+    # port directions of the modules in a model file, ANSI or not
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    modules = {}
+    for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+        ports = {}
+        for declaration in re.finditer(r"\b(input|output|inout)\b([^;)]*?)(?=[;)]|\b(?:input|output|inout)\b)",
+                                       module.group(2), re.S):
+            rest = re.sub(r"\b(wire|logic|reg|signed)\b", "", declaration.group(2))
+            width = re.search(r"\[(\d+):(\d+)\]", rest)
+            rest = re.sub(r"\[[^\]]*\]", "", rest)
+            for name in re.findall(r"[A-Za-z_]\w*", rest):
+                ports[name] = (declaration.group(1), (int(width.group(1)), int(width.group(2))) if width else None)
+        modules[module.group(1)] = ports
+    return modules
 
 
 def verilog_expression(function):
