@@ -39,26 +39,6 @@ proc input_term {inst} {
     return NULL
 }
 
-# loads behind a hold buffer, through the hold buffers after it
-proc buffer_ends {inst} {
-    set ends {}
-    set net [[output_term $inst] getNet]
-    if {$net eq "NULL"} { return $ends }
-    foreach bterm [$net getBTerms] {
-        lappend ends [list port [$bterm getName]]
-    }
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set load [$term getInst]
-        if {[is_hold_buffer $load]} {
-            lappend ends {*}[buffer_ends $load]
-        } else {
-            lappend ends [list pin $term]
-        }
-    }
-    return $ends
-}
-
 # driver ahead of a net, through buffers and inverters, as {port name} or {pin iterm}
 proc net_source {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -100,10 +80,6 @@ proc clock_gate {inst} {
     return ""
 }
 
-proc is_scan_input {term} {
-    expr {[[$term getMTerm] getName] eq "SI" && [string match SDF* [[[$term getInst] getMaster] getName]]}
-}
-
 # cells and hold buffers
 set cells 0
 set buffers {}
@@ -114,9 +90,13 @@ foreach inst [$block getInsts] {
 }
 
 # classes
-# A buffer that delays a scan input fed by a register lies on a shift path
-# between chain neighbours, even where it delays a data input as well. The
-# others are named by the port or register that feeds them.
+# Each buffer takes the class of the worst hold path through it: a shift path
+# from a register into a scan input, a path from a link input port or from
+# another input port, or any other path.
+proc compare_slack {first second} {
+    expr {[get_property $first slack] < [get_property $second slack] ? -1 : 1}
+}
+
 set classes {shift link input other}
 foreach class $classes {
     dict set count $class 0
@@ -125,31 +105,23 @@ foreach class $classes {
 }
 set buffered_inputs {}
 foreach inst $buffers {
-    set loads [buffer_ends $inst]
-    lassign [net_source [[input_term $inst] getNet]] kind source
-    set scan_load 0
-    foreach load $loads {
-        lassign $load load_kind object
-        if {$load_kind eq "pin" && [is_scan_input $object]} { set scan_load 1 }
-    }
-    if {$kind eq "pin" && $scan_load && [is_register $source]} {
-        set class shift
-    } elseif {$kind eq "port" && [string match link_*_in* $source]} {
-        set class link
-    } elseif {$kind eq "port"} {
-        set class input
-    } else {
-        set class other
+    set output [sta::db_to_sta_pin [output_term $inst]]
+    set paths [find_timing_paths -path_delay min -through $output -group_path_count 1 -endpoint_path_count 1]
+    set class other
+    if {[llength $paths]} {
+        set path [lindex [lsort -command compare_slack $paths] 0]
+        set start [get_property $path startpoint]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[get_property $start direction] eq "input"} {
+            set class [expr {[string match link_*_in* [get_full_name $start]] ? "link" : "input"}]
+        } elseif {[string match */SI $end]} {
+            set class shift
+            dict set buffered_inputs [file dirname $end] 1
+        }
+        dict lappend ends $class $end
     }
     dict incr count $class
-    dict lappend outputs $class [sta::db_to_sta_pin [output_term $inst]]
-    foreach load $loads {
-        lassign $load load_kind object
-        if {$load_kind eq "pin"} {
-            dict lappend ends $class $object
-            if {[is_scan_input $object]} { dict set buffered_inputs [[$object getInst] getName] 1 }
-        }
-    }
+    dict lappend outputs $class $output
 }
 
 # chain neighbours by clock branch
@@ -176,16 +148,16 @@ foreach inst [$block getInsts] {
         set branch other_gate
     }
     dict incr pairs $branch
-    if {[dict exists $buffered_inputs [$inst getName]]} { dict incr buffered_pairs $branch }
+    if {[dict exists $buffered_inputs [get_full_name [sta::db_to_sta_inst $inst]]]} { dict incr buffered_pairs $branch }
 }
 
 set report [open $::env(HOLD_REPORT) w]
 set total [llength $buffers]
 puts $report [format "hold buffers %d in %d cells (%.1f%%)" $total $cells [expr {100.0 * $total / max(1, $cells)}]]
 puts $report ""
-puts $report [format "%-8s %8s %8s" class buffers ends]
+puts $report [format "%-8s %8s %10s" class buffers endpoints]
 foreach class $classes {
-    puts $report [format "%-8s %8d %8d" $class [dict get $count $class] [llength [lsort -unique [dict get $ends $class]]]]
+    puts $report [format "%-8s %8d %10d" $class [dict get $count $class] [llength [lsort -unique [dict get $ends $class]]]]
 }
 puts $report ""
 puts $report [format "%-12s %8s %14s" neighbours pairs "with buffers"]
@@ -199,10 +171,6 @@ proc clock_arrival {pin} {
     format %.1f [get_property $pin arrival_min_rise]
 }
 
-proc compare_slack {first second} {
-    expr {[get_property $first slack] < [get_property $second slack] ? -1 : 1}
-}
-
 proc launch_clock_pin {start} {
     if {[get_property $start direction] eq "input"} { return "" }
     set term [sta::sta_to_db_pin $start]
@@ -213,12 +181,12 @@ proc launch_clock_pin {start} {
 }
 
 set summary [open [file rootname $::env(HOLD_REPORT)].tsv w]
-puts $summary "class\tbuffers\tends\tworst_hold_ps"
+puts $summary "class\tbuffers\tendpoints\tworst_hold_ps"
 foreach class $classes {
     set terms [lsort -unique [dict get $ends $class]]
     puts $report ""
     puts $report "worst hold paths, $class"
-    if {![llength $terms]} {
+    if {![llength [dict get $outputs $class]]} {
         puts $summary "$class\t0\t0\t"
         continue
     }
