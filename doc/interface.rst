@@ -138,7 +138,8 @@ Tile ports
 
 In the RTL ``scan_out`` and ``scan_ring_out`` are tied low and ``scan_in`` and
 ``scan_ring_in`` are unread. The chains are stitched after placement. In
-function mode ``scan_en`` is 0.
+function mode ``scan_en`` is 0. What the scan outputs show then is given
+under `Scan outputs in function mode`_.
 
 Cluster ports
 -------------
@@ -214,6 +215,43 @@ and column c (0 west to 3 east).
 Inside the cluster tile (r, c) drives ``link_e_out`` into ``link_w_in`` of
 tile (r, c+1) and ``link_n_out`` of tile (0, c) into ``link_s_in`` of tile
 (1, c), and the reverse directions alike, with no register between.
+
+Scan outputs in function mode
+-----------------------------
+
+Every chain ends on a flop of its own clock domain that the domain's reset
+clears to 0. It is never a synchronizer stage or a register of the reset
+pipeline, whose values follow the reset pin. A scan output equals the
+inverted output (``QN``) of its end flop, so in function mode it is 1 from
+the edge that clears the end flop until that flop is first loaded in
+operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Level
+     - Chain ends on
+     - After reset
+   * - ``scan_out[7:0]``
+     - tile
+     - a ``clk`` flop that ``rst_n`` clears
+     - 1
+   * - ``scan_ring_out``
+     - tile
+     - a ``ring_clk`` flop that ``ring_rst_n`` clears
+     - 1
+   * - ``scan_out[15:0]``
+     - cluster
+     - a top ``clk`` flop that the synchronized ``rst_n`` clears
+     - 1
+   * - ``scan_ring_out``
+     - cluster
+     - a ring controller flop that the synchronized ``ring_rst_n`` clears
+     - 1
+
+The flop that ends each chain of a layout is listed in the stitch report,
+``scan_chains.tsv`` among the layout flow's reports of each level.
 
 Instruction format
 ------------------
