@@ -103,7 +103,4 @@ namespace eval plan {
     [list 0 0 $west_strip [expr {$south_strip - 1.0}]] \
     [list $west_strip 0 [tile_x 0] [expr {$ram_end_height - 0.5}]] \
     [list [tile_x 0] 0 $ring_split [expr {$south_strip - 1.0}]]]
-
-  # The sequencer sits under the middle SRAM column, next to the clock and reset pins.
-  ::fence sequencer u_sequencer.* [list [list $middle 0 [expr {$middle + $ram_width}] [expr {$ram_end_height - 0.5}]]]
 }

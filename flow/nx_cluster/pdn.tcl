@@ -1,3 +1,5 @@
+source [file join $::env(NX_ROOT) flow nx_cluster plan.tcl]
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -9,7 +11,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $plan::m7_width -spacing $plan::m7_spacing -pitch $plan::m7_pitch \
+  -offset $plan::m7_offset
 
 # bump straps
 # Three VDD and VSS pairs, 1.8 um wide and 1.0 um apart, span 15.8 um under each
@@ -18,13 +21,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -off
 # of the supply on the way to the SRAMs.
 # Each group is one call with -number_of_straps, because pdngen left out some
 # straps of each further call on the same layer.
-foreach row {0 1 2 3} {
-  add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -number_of_straps 3 \
-    -offset [expr {18.0 + 50 * $row}] -extend_to_boundary
-}
-foreach column {0 1 2 3 4 5 6 7} {
-  add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -number_of_straps 3 \
-    -offset [expr {18.0 + 50 * $column}] -extend_to_boundary
+# The gaps between the groups stay open for chip routes down to the broadcast pins.
+namespace eval plan {
+  for {set row 0} {$row < $die_height / $bump_pitch} {incr row} {
+    add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+      -pitch $bump_strap_pitch -number_of_straps $bump_strap_pairs \
+      -offset [expr {$bump_strap_offset + $bump_pitch * $row}] -extend_to_boundary
+  }
+  for {set column 0} {$column < $die_width / $bump_pitch} {incr column} {
+    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
+      -pitch $bump_strap_pitch -number_of_straps $bump_strap_pairs \
+      -offset [expr {$bump_strap_offset + $bump_pitch * $column}] -extend_to_boundary
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,13 +1,5 @@
 source [file join $::env(NX_ROOT) flow nx_cluster plan.tcl]
 
-proc plan::ports {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-  }
-  return $names
-}
-
 proc plan::span {from to} {
   format "%.2f-%.2f" $from $to
 }
@@ -63,13 +55,53 @@ namespace eval plan {
   place_row west $ring_in [expr {$channel_bottom + 0.5}] [expr {$channel_top - 0.5}]
   place_row east $ring_out [expr {$channel_bottom + 0.5}] [expr {$channel_top - 0.5}]
 
-  # Clocks and resets sit under the middle SRAM column, scan and run request under the two beside it.
-  set_io_pin_constraint -pin_names [ports clk ring_clk rst_n ring_rst_n] \
-    -region bottom:[span [expr {$middle + 1.0}] [expr {$middle + $ram_width - 1.0}]]
-  set_io_pin_constraint -pin_names [ports seq_run scan_en scan_in* scan_ring_in] \
-    -region bottom:[span [expr {$middle - $column_pitch + 1.0}] [expr {$middle - $column_pitch + $ram_width - 1.0}]]
-  set_io_pin_constraint -pin_names [ports scan_out* scan_ring_out] \
-    -region bottom:[span [expr {$middle + $column_pitch + 1.0}] [expr {$middle + $column_pitch + $ram_width - 1.0}]]
+  # broadcast ports, two to each M7 window
+  # Each pin sits on an M7 track with a strap of its own net under it, so that
+  # the pin is drawn metal and not only a port shape.
+  set block [ord::get_db_block]
+  set m7 [[$block getDataBase] getTech]
+  set m7 [$m7 findLayer M7]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set broadcast {ring_clk ring_rst_n clk rst_n seq_run scan_en}
+  foreach window [lrange $broadcast_windows 0 2] {
+    lassign $window west east
+    set centre [expr {($west + $east) / 2}]
+    foreach name [lrange $broadcast 0 1] offset {-1.5 1.5} {
+      set wanted [expr {round(($centre + $offset) * $dbu)}]
+      set track [lindex $tracks 0]
+      foreach candidate $tracks {
+        if {abs($candidate - $wanted) < abs($track - $wanted)} { set track $candidate }
+      }
+      place_pin -pin_name $name -layer M7 -location [list [expr {$track / double($dbu)}] $broadcast_y] -pin_size {0.032 0.576}
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      if {[llength [$net getSWires]] == 0} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set wire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $wire $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+    }
+    set broadcast [lrange $broadcast 2 end]
+  }
 
-  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+  # Scan data enters on the west edge and leaves on the east edge at the same
+  # heights, so that the chains of abutting clusters join pin to pin.
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+  }
+  lappend scan_inputs scan_ring_in
+  lappend scan_outputs scan_ring_out
+  set scan_bottom [expr {$south_strip / 2 - 9.0}]
+  place_row west $scan_inputs $scan_bottom [expr {$scan_bottom + 18.0}]
+  place_row east $scan_outputs $scan_bottom [expr {$scan_bottom + 18.0}]
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { lappend unplaced [$bterm getName] }
+  }
+  if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no place in the plan, such as [lindex $unplaced 0]"
+  }
 }

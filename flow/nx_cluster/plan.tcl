@@ -20,8 +20,12 @@ namespace eval plan {
   variable column_pitch [expr {$tile_side + $column_width}]
   variable west_strip [expr {($die_width - 4 * $column_pitch) / 2}]
   variable south_strip [expr {($die_height - 2 * $tile_side - $row_channel) / 2}]
-  variable channel_bottom [expr {$south_strip + $tile_side}]
-  variable channel_top [expr {$channel_bottom + $row_channel}]
+  # Tiles snap to the 0.048 um pin grid, so the upper row is rounded down to
+  # keep the row channel at 12 um or less.
+  variable tile_grid 0.048
+  variable row_bottom [expr {ceil($south_strip / $tile_grid - 1e-6) * $tile_grid}]
+  variable channel_bottom [expr {$row_bottom + $tile_side}]
+  variable channel_top [expr {floor(($channel_bottom + $row_channel) / $tile_grid + 1e-6) * $tile_grid}]
   variable ram_end_height [expr {$channel_bottom - $ram_height}]
   variable middle [expr {$west_strip + 2 * $column_pitch + $ram_gap}]
 
@@ -29,17 +33,60 @@ namespace eval plan {
     error "tile side $tile_side um leaves no room for the strips in $die_width x $die_height um"
   }
 
+  # supply straps, shared by the grid and the pins that sit between them
+  # M7 pairs repeat seven times a column and start 2 um east of each SRAM, so
+  # none lies over the edge of a tile or SRAM. At a 10.8 um pitch one pair lay
+  # over the 0.6 um gap between a tile and an SRAM, where the V6 arrays of the
+  # two block grids met 4 nm apart.
+  variable m7_pitch [expr {round($column_pitch / 7 * 1000) / 1000.0}]
+  variable m7_offset [expr {fmod($west_strip + $ram_gap + $ram_width + 2.0, $m7_pitch)}]
+  variable m7_width 0.544
+  variable m7_spacing 0.512
+  variable bump_pitch 50.0
+  variable bump_strap_offset 18.0
+  variable bump_strap_width 1.8
+  variable bump_strap_spacing 1.0
+  variable bump_strap_pitch 5.6
+  variable bump_strap_pairs 3
+  variable bump_strap_span [expr {($bump_strap_pairs - 1) * $bump_strap_pitch + 2 * $bump_strap_width + $bump_strap_spacing}]
+
+  # Broadcast pins sit on M7 in the row channel, under the gap between the
+  # M9 strap groups nearest the die centre, which the M8 straps leave open too.
+  # A chip route reaches them from above in any abutted array.
+  variable broadcast_y [expr {($channel_bottom + $channel_top) / 2}]
+  set gap_west [expr {$bump_strap_offset + $bump_strap_span + \
+    floor(($die_width / 2 - $bump_strap_offset - $bump_strap_span) / $bump_pitch) * $bump_pitch}]
+  set gap_east [expr {$gap_west + $bump_pitch - $bump_strap_span}]
+  variable broadcast_windows {}
+  for {set strap_end [expr {$m7_offset + 2 * $m7_width + $m7_spacing}]} {$strap_end < $gap_east} {set strap_end [expr {$strap_end + $m7_pitch}]} {
+    set west [expr {max($strap_end, $gap_west) + 1.0}]
+    set east [expr {min($strap_end + $m7_pitch - 2 * $m7_width - $m7_spacing, $gap_east) - 1.0}]
+    if {$east - $west >= 4.0} {
+      lappend broadcast_windows [list $west $east]
+    }
+  }
+  for {set row 0} {$row < $die_height / $bump_pitch} {incr row} {
+    set bottom [expr {$bump_strap_offset + $row * $bump_pitch}]
+    if {$broadcast_y + 0.5 > $bottom && $broadcast_y - 0.5 < $bottom + $bump_strap_span} {
+      error "broadcast pins at y $broadcast_y um fall under the M8 straps at $bottom um"
+    }
+  }
+  if {[llength $broadcast_windows] < 3} {
+    error "only [llength $broadcast_windows] M7 windows between $gap_west and $gap_east um for the broadcast pins"
+  }
+
   proc tile_x {column} {
     variable west_strip
     variable column_pitch
     variable column_width
-    expr {$west_strip + $column * $column_pitch + $column_width}
+    variable tile_grid
+    expr {round(($west_strip + $column * $column_pitch + $column_width) / $tile_grid) * $tile_grid}
   }
 
   proc tile_y {row} {
-    variable south_strip
+    variable row_bottom
     variable channel_top
-    expr {$row == 0 ? $south_strip : $channel_top}
+    expr {$row == 0 ? $row_bottom : $channel_top}
   }
 
   proc ram_x {column} {

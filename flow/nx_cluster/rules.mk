@@ -83,7 +83,7 @@ $(CLUSTER_RESULTS)/2_1_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb \
 	grep "^plan:\|FLW-0902" $(CLUSTER_BUILD)/orfs/logs/asap7/nx_cluster/base/2_1_floorplan.log
 
 $(CLUSTER_RESULTS)/2_4_floorplan_pdn.odb: $(CLUSTER_RESULTS)/2_1_floorplan.odb \
-		$(addprefix $(CLUSTER_SCRIPTS)/,taps.tcl pdn.tcl)
+		$(addprefix $(CLUSTER_SCRIPTS)/,plan.tcl taps.tcl pdn.tcl)
 	rm -f $(CLUSTER_RESULTS)/2_3_floorplan_tapcell.odb $@
 	$(CLUSTER_FLOW) $@
 
