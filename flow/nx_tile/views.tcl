@@ -32,7 +32,7 @@ report_clock_latency -include_internal_latency > $views/latency_$corner.rpt
 
 proc write_pin_order {path} {
     set block [ord::get_db_block]
-    set side [[$block getDieArea] dx]
+    set die [$block getDieArea]
     set margin [ord::microns_to_dbu 1.0]
     set pins {}
     foreach bterm [$block getBTerms] {
@@ -41,13 +41,13 @@ proc write_pin_order {path} {
             foreach box [$bpin getBoxes] {
                 set x [$box xCenter]
                 set y [$box yCenter]
-                if {$y >= $side - $margin} {
+                if {$y >= [$die yMax] - $margin} {
                     set edge north; set position $x
-                } elseif {$y <= $margin} {
+                } elseif {$y <= [$die yMin] + $margin} {
                     set edge south; set position $x
-                } elseif {$x >= $side - $margin} {
+                } elseif {$x >= [$die xMax] - $margin} {
                     set edge east; set position $y
-                } elseif {$x <= $margin} {
+                } elseif {$x <= [$die xMin] + $margin} {
                     set edge west; set position $y
                 } else {
                     set edge inside; set position $x
