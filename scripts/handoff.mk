@@ -48,52 +48,24 @@ flat-timing:
 	exit $$status
 
 # hand-off views of both levels
+# Views are made under work/, and the hand-off folders are then filled
+# afresh, so that no file of an earlier hand-off stays. The SDCs go with the
+# common file they source, and with the port-budget procedures of
+# /opt/signoff/sdc.tcl that they read.
 HANDOFF := $(NX_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/nx_tile
 HANDOFF_CLUSTER := $(HANDOFF)/nx_cluster
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_VIEWS := $(HANDOFF_WORK)/views
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 CLUSTER_ROUTED := $(CLUSTER_RESULTS)/6_final.odb
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # cluster abstract, Liberty and parasitics, one session a corner
 # The SDC copy leaves out set_driving_cell, which the timing model would
 # otherwise count into every arc. The sessions take the tile view of their own
-# corner and keep scan_en free, so that the scan ports keep their arcs.
-define cluster_views_tcl
-set platform $$::env(PLATFORM_DIR)
-set corner $$::env(VIEW_CORNER)
-set views $$::env(VIEW_FOLDER)
-
-read_lef $$platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $$platform/lef/asap7sc7p5t_28_$${flavor}_1x_220121a.lef
-}
-read_lef $$platform/lef/fakeram_256x128.lef
-read_lef $$::env(VIEW_TILE_LEF)
-foreach library $$::env(VIEW_LIBERTY) {
-  read_liberty $$library
-}
-read_liberty $$platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $$::env(VIEW_TILE_LIB)
-read_db $$::env(VIEW_DB)
-
-source $$platform/setRC.tcl
-extract_parasitics -ext_model_file $$platform/rcx_patterns.rules
-write_spef $$views/nx_cluster_$$corner.spef
-read_spef $$views/nx_cluster_$$corner.spef
-
-set ::clock_tree_built 1
-set nx_scan_en_free 1
-read_sdc $$::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name nx_cluster_$$corner $$views/nx_cluster_$$corner.lib
-report_clock_latency -include_internal_latency > $$::env(VIEW_REPORTS)/latency_$$corner.rpt
-
-if {$$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $$views/nx_cluster.lef
-}
-endef
-
-HANDOFF_WORK := $(HANDOFF)/work
+# corner.
 CLUSTER_VIEW_SDC := $(HANDOFF_WORK)/nx_cluster_func.sdc
 
 $(CLUSTER_VIEW_SDC): $(CLUSTER_SDC)
@@ -102,43 +74,61 @@ $(CLUSTER_VIEW_SDC): $(CLUSTER_SDC)
 	grep -v '^set_driving_cell' $(NX_ROOT)/constraints/nx_cluster_common.sdc > $(dir $@)nx_cluster_common.sdc
 	! grep -q set_driving_cell $@ $(dir $@)nx_cluster_common.sdc
 
-$(HANDOFF_WORK)/cluster_views.tcl: export CLUSTER_VIEWS_TCL = $(cluster_views_tcl)
-$(HANDOFF_WORK)/cluster_views.tcl: $(NX_ROOT)/scripts/handoff.mk
-	mkdir -p $(dir $@)
-	printf '%s\n' "$$CLUSTER_VIEWS_TCL" > $@
-
 # The final database has no rule here, so that a hand-off never starts the
 # layout flow. A missing one fails.
-$(HANDOFF_CLUSTER)/nx_cluster_%.lib: $(CLUSTER_ROUTED) $(CLUSTER_VIEW_SDC) $(HANDOFF_WORK)/cluster_views.tcl
-	mkdir -p $(HANDOFF_CLUSTER)
-	VIEW_CORNER=$* VIEW_FOLDER=$(HANDOFF_CLUSTER) VIEW_REPORTS=$(HANDOFF_WORK) VIEW_DB=$(CLUSTER_ROUTED) VIEW_SDC=$(CLUSTER_VIEW_SDC) \
-	VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' VIEW_TILE_LEF=$(TILE_VIEWS)/nx_tile.lef VIEW_TILE_LIB=$(TILE_VIEWS)/nx_tile_$*.lib \
-		$(call router,$(HANDOFF_WORK)/cluster_views.tcl,$(HANDOFF_WORK)/cluster_$*.log)
-	test -s $@ && test -s $(HANDOFF_CLUSTER)/nx_cluster_$*.spef
+$(HANDOFF_VIEWS)/nx_cluster_%.lib: $(CLUSTER_ROUTED) $(CLUSTER_VIEW_SDC) $(NX_ROOT)/scripts/cluster_views.tcl
+	mkdir -p $(HANDOFF_VIEWS)
+	VIEW_CORNER=$* VIEW_FOLDER=$(HANDOFF_VIEWS) VIEW_REPORTS=$(HANDOFF_VIEWS) VIEW_DB=$(CLUSTER_ROUTED) \
+	VIEW_SDC=$(CLUSTER_VIEW_SDC) VIEW_LEF=$(HANDOFF_VIEWS)/nx_cluster_blocked.lef VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
+	VIEW_TILE_LEF=$(TILE_VIEWS)/nx_tile.lef VIEW_TILE_LIB=$(TILE_VIEWS)/nx_tile_$*.lib \
+		$(call router,$(NX_ROOT)/scripts/cluster_views.tcl,$(HANDOFF_VIEWS)/cluster_$*.log)
+	test -s $@ && test -s $(HANDOFF_VIEWS)/nx_cluster_$*.spef
 
-$(HANDOFF_CLUSTER)/nx_cluster.lef: $(HANDOFF_CLUSTER)/nx_cluster_slow.lib
+$(HANDOFF_VIEWS)/nx_cluster_blocked.lef: $(HANDOFF_VIEWS)/nx_cluster_slow.lib
 	test -s $@
 
-handoff-cluster-views: $(addprefix $(HANDOFF_CLUSTER)/nx_cluster_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	$(HANDOFF_CLUSTER)/nx_cluster.lef
+# Pins inside the outline get openings on M8 and M9, so that a chip route can
+# drop onto them between the bump straps. The openings reach 0.5 um beyond
+# each pin, so that the via stack and its wire keep their spacing to the
+# blockage, and any strap they cross stays blocked.
+ABSTRACT_WINDOW_LAYERS := M8,M9
+ABSTRACT_WINDOW_MARGIN := 0.5
 
-# Everything else is copied from the final databases and the tile's views.
-# The SDCs go with the common file they source, and with the port-budget
-# procedures of /opt/signoff/sdc.tcl that they read.
+$(HANDOFF_VIEWS)/nx_cluster.lef: $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(NX_ROOT)/scripts/open_windows.py
+	python3 $(NX_ROOT)/scripts/open_windows.py --lef-in $< --lef-out $@ --gds $(CLUSTER_FINAL)/nx_cluster.gds \
+		--layer-map $(LAYER_MAP) --layers $(ABSTRACT_WINDOW_LAYERS) --margin $(ABSTRACT_WINDOW_MARGIN)
+
+handoff-cluster-views: $(addprefix $(HANDOFF_VIEWS)/nx_cluster_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	$(HANDOFF_VIEWS)/nx_cluster.lef
+
+# The abstracts are checked against the GDS of their level, pin by pin, and
+# the tile leaves M7 to M9 free for the top.
+check_abstract = python3 $(NX_ROOT)/scripts/check_abstract.py --layer-map $(LAYER_MAP)
+TILE_BLOCKED := M1,M2,M3,M4,M5,M6
+TILE_FREE := M7,M8,M9
+CLUSTER_BLOCKED := M1,M2,M3,M4,M5,M6,M7,M8,M9
+
+HANDOFF_FILES := $(addprefix nx_tile/,nx_tile.gds nx_tile.lef nx_tile.v nx_tile_pins.tsv \
+		$(foreach mode,common $(HANDOFF_MODES),nx_tile_$(mode).sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),nx_tile_$(corner).lib nx_tile_$(corner).spef)) \
+	$(addprefix nx_cluster/,nx_cluster.gds nx_cluster.lef nx_cluster.v \
+		$(foreach mode,common $(HANDOFF_MODES),nx_cluster_$(mode).sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),nx_cluster_$(corner).lib nx_cluster_$(corner).spef))
+
 handoff: handoff-cluster-views
+	rm -rf $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/MANIFEST.tsv
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
-	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(HANDOFF_TILE)/
-	cp $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
+	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/nx_tile_$(corner).lib $(TILE_VIEWS)/nx_tile_$(corner).spef) $(HANDOFF_TILE)/
+	cp $(CLUSTER_FINAL)/nx_cluster.gds $(CLUSTER_FINAL)/nx_cluster.v $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_CLUSTER)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/nx_cluster_$(corner).lib $(HANDOFF_VIEWS)/nx_cluster_$(corner).spef) $(HANDOFF_CLUSTER)/
 	cp $(TILE_SDC) $(HANDOFF_TILE)/
-	cp $(CLUSTER_FINAL)/nx_cluster.gds $(CLUSTER_FINAL)/nx_cluster.v $(HANDOFF_CLUSTER)/
 	cp $(CLUSTER_SDC) $(HANDOFF_CLUSTER)/
-	cd $(HANDOFF) && find nx_tile nx_cluster -type f -printf '%p\t%s\n' | sort > $(HANDOFF_WORK)/sizes.tsv
-	cd $(HANDOFF) && { printf 'file\tbytes\tsha256\n'; \
-		while IFS="$$(printf '\t')" read -r name bytes; do \
-			printf '%s\t%s\t%s\n' "$$name" "$$bytes" "$$(sha256sum "$$name" | cut -d' ' -f1)"; \
-		done < $(HANDOFF_WORK)/sizes.tsv; } > MANIFEST.tsv
-	test $$(tail -n +2 $(HANDOFF)/MANIFEST.tsv | wc -l) -eq 25
+	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
+		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
+	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN)
+	python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
 	column -t $(HANDOFF)/MANIFEST.tsv
 
 # every level from a clean checkout to GDS, both sign-off runs, then the own
