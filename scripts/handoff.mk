@@ -1,4 +1,4 @@
-.PHONY: flat-timing handoff handoff-cluster-views signoff-all
+.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc signoff-all
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
@@ -48,10 +48,8 @@ flat-timing:
 	exit $$status
 
 # hand-off views of both levels
-# Views are made under work/, and the hand-off folders are then filled
-# afresh, so that no file of an earlier hand-off stays. The SDCs go with the
-# common file they source, and with the port-budget procedures of
-# /opt/signoff/sdc.tcl that they read.
+# Views and constraints are made under work/, and the hand-off folders are
+# then filled afresh, so that no file of an earlier hand-off stays.
 HANDOFF := $(NX_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/nx_tile
 HANDOFF_CLUSTER := $(HANDOFF)/nx_cluster
@@ -101,6 +99,22 @@ $(HANDOFF_VIEWS)/nx_cluster.lef: $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(NX_RO
 handoff-cluster-views: $(addprefix $(HANDOFF_VIEWS)/nx_cluster_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	$(HANDOFF_VIEWS)/nx_cluster.lef
 
+# self-contained constraints of each level and mode
+# $(call handoff_sdc,top,mode,netlist,parasitics,liberty)
+HANDOFF_SDC := $(HANDOFF_WORK)/sdc
+handoff_sdc = ( NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_TOP=$(1) \
+	SDC_SOURCE=$(NX_ROOT)/constraints/$(1)_$(2).sdc SDC_NETLIST=$(3) SDC_SPEF=$(4) SDC_LIBERTY='$(5)' \
+	SDC_OUT=$(HANDOFF_SDC)/$(1)_$(2).sdc $(call router,$(NX_ROOT)/scripts/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)_$(2).log) )
+
+handoff-sdc: handoff-cluster-views
+	rm -rf $(HANDOFF_SDC) && mkdir -p $(HANDOFF_SDC)
+	$(foreach mode,$(HANDOFF_MODES),\
+		$(call handoff_sdc,nx_tile,$(mode),$(TILE_FINAL)/nx_tile.v,$(TILE_VIEWS)/nx_tile_slow.spef,$(SLOW_LIBERTY)) && \
+		$(call handoff_sdc,nx_cluster,$(mode),$(CLUSTER_FINAL)/nx_cluster.v,$(HANDOFF_VIEWS)/nx_cluster_slow.spef,\
+			$(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/nx_tile_slow.lib) && ) true
+	grep -h '^sdc ' $(HANDOFF_SDC)/*.log
+	python3 $(NX_ROOT)/scripts/check_sdc.py $(foreach top,nx_tile nx_cluster,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(top)_$(mode).sdc))
+
 # The abstracts are checked against the GDS of their level, pin by pin, and
 # the tile leaves M7 to M9 free for the top.
 check_abstract = python3 $(NX_ROOT)/scripts/check_abstract.py --layer-map $(LAYER_MAP)
@@ -109,21 +123,21 @@ TILE_FREE := M7,M8,M9
 CLUSTER_BLOCKED := M1,M2,M3,M4,M5,M6,M7,M8,M9
 
 HANDOFF_FILES := $(addprefix nx_tile/,nx_tile.gds nx_tile.lef nx_tile.v nx_tile_pins.tsv \
-		$(foreach mode,common $(HANDOFF_MODES),nx_tile_$(mode).sdc) \
+		$(foreach mode,$(HANDOFF_MODES),nx_tile_$(mode).sdc) \
 		$(foreach corner,$(HANDOFF_CORNERS),nx_tile_$(corner).lib nx_tile_$(corner).spef)) \
 	$(addprefix nx_cluster/,nx_cluster.gds nx_cluster.lef nx_cluster.v \
-		$(foreach mode,common $(HANDOFF_MODES),nx_cluster_$(mode).sdc) \
+		$(foreach mode,$(HANDOFF_MODES),nx_cluster_$(mode).sdc) \
 		$(foreach corner,$(HANDOFF_CORNERS),nx_cluster_$(corner).lib nx_cluster_$(corner).spef))
 
-handoff: handoff-cluster-views
+handoff: handoff-cluster-views handoff-sdc
 	rm -rf $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/MANIFEST.tsv
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
 	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/nx_tile_$(corner).lib $(TILE_VIEWS)/nx_tile_$(corner).spef) $(HANDOFF_TILE)/
 	cp $(CLUSTER_FINAL)/nx_cluster.gds $(CLUSTER_FINAL)/nx_cluster.v $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_CLUSTER)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/nx_cluster_$(corner).lib $(HANDOFF_VIEWS)/nx_cluster_$(corner).spef) $(HANDOFF_CLUSTER)/
-	cp $(TILE_SDC) $(HANDOFF_TILE)/
-	cp $(CLUSTER_SDC) $(HANDOFF_CLUSTER)/
+	cp $(HANDOFF_SDC)/nx_tile_*.sdc $(HANDOFF_TILE)/
+	cp $(HANDOFF_SDC)/nx_cluster_*.sdc $(HANDOFF_CLUSTER)/
 	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
 		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
 	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
