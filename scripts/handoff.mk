@@ -1,4 +1,4 @@
-.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports signoff-all
+.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports chip-links signoff-all
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
@@ -161,6 +161,43 @@ handoff: handoff-cluster-views handoff-sdc handoff-reports
 		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN)
 	python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
 	column -t $(HANDOFF)/MANIFEST.tsv
+
+# chip-level hops between abutted clusters, from the hand-off views
+# The views are the files that make handoff copies, so that the hops can be
+# timed without a whole hand-off. Setup is timed at the slow corner and hold
+# at the fast one, one session each, in both modes.
+LINKS := $(NX_ROOT)/build/chip_links
+LINKS_SESSIONS := func_slow func_fast shift_slow shift_fast
+LINKS_SETUP_LIMIT ?= 0
+LINKS_HOLD_LIMIT ?= 0
+LINKS_NETLIST ?= $(CLUSTER_FINAL)/nx_cluster.v
+LINKS_SPEF_slow ?= $(HANDOFF_VIEWS)/nx_cluster_slow.spef
+LINKS_SPEF_fast ?= $(HANDOFF_VIEWS)/nx_cluster_fast.spef
+LINKS_CLOCK_REPORT ?= $(CLUSTER_BUILD)/clock/clock.rpt
+links_check_slow := setup
+links_check_fast := hold
+
+# $(call links_session,mode,corner,parasitics,folder)
+# The wrapper of four clusters and the parasitics of the nets that join them
+# are written first, from the corner's cluster parasitics.
+links_session = ( mkdir -p $(4)/$(1)_$(2) && python3 $(NX_ROOT)/scripts/chip_wrapper.py --netlist $(LINKS_NETLIST) \
+	--spef $(3) --out $(4)/$(1)_$(2) > $(4)/$(1)_$(2)/wrapper.log && \
+	NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) LINKS_MODE=$(1) LINKS_CORNER=$(2) \
+	LINKS_CHECK=$(links_check_$(2)) LINKS_LIBERTY='$(VIEW_LIBERTY_$(2))' \
+	LINKS_TILE_LIBERTY=$(TILE_VIEWS)/nx_tile_$(2).lib LINKS_NETLIST=$(LINKS_NETLIST) LINKS_SPEF=$(3) \
+	LINKS_WORK=$(4)/$(1)_$(2) LINKS_REPORT=$(4)/$(1)_$(2).rpt LINKS_TABLE=$(4)/$(1)_$(2).tsv \
+	$(call router,$(NX_ROOT)/scripts/chip_links.tcl,$(4)/$(1)_$(2).log) )
+links_summary = python3 $(NX_ROOT)/scripts/chip_links_summary.py --setup-limit $(LINKS_SETUP_LIMIT) \
+	--hold-limit $(LINKS_HOLD_LIMIT) --clock-report $(LINKS_CLOCK_REPORT)
+
+# Every session runs, and the summary fails on a session that left no table.
+chip-links: handoff-cluster-views
+	rm -rf $(LINKS) && mkdir -p $(LINKS)
+	@status=0; \
+	$(foreach session,$(LINKS_SESSIONS),$(call links_session,$(firstword $(subst _, ,$(session))),$(lastword \
+		$(subst _, ,$(session))),$(LINKS_SPEF_$(lastword $(subst _, ,$(session)))),$(LINKS)) || status=1;) \
+	$(links_summary) $(foreach session,$(LINKS_SESSIONS),$(LINKS)/$(session).tsv) > $(LINKS)/summary.txt || status=1; \
+	cat $(LINKS)/summary.txt; exit $$status
 
 # every level from a clean checkout to GDS, both sign-off runs, then the own
 # checks
