@@ -1,4 +1,4 @@
-.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports chip-links signoff-all
+.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links signoff-all
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
@@ -198,6 +198,49 @@ chip-links: handoff-cluster-views
 		$(subst _, ,$(session))),$(LINKS_SPEF_$(lastword $(subst _, ,$(session)))),$(LINKS)) || status=1;) \
 	$(links_summary) $(foreach session,$(LINKS_SESSIONS),$(LINKS)/$(session).tsv) > $(LINKS)/summary.txt || status=1; \
 	cat $(LINKS)/summary.txt; exit $$status
+
+# Each check of the hand-off is run once on a damaged input, and passes here
+# only if it names the damage and exits non-zero. An inner pin clear of the
+# straps must pass once its windows are opened.
+HANDOFF_DEMO := $(NX_ROOT)/build/handoff_demo
+CASES := $(NX_ROOT)/tests/cases
+
+handoff-demo: handoff-cluster-views
+	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/links $(HANDOFF_DEMO)/manifest/nx_tile
+	python3 $(CASES)/chip_links/long_wire.py $(LINKS_SPEF_slow) $(HANDOFF_DEMO)/long_wire.spef 'link_e0_out[5]' 4000
+	-$(call links_session,func,slow,$(HANDOFF_DEMO)/long_wire.spef,$(HANDOFF_DEMO)/links)
+	python3 $(CASES)/abstract/shift_pin.py $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_DEMO)/shifted.lef 'link_n2_out[7]'
+	python3 $(CASES)/abstract/inner_pin.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \
+		$(HANDOFF_DEMO)/free_blocked.lef $(HANDOFF_DEMO)/free.gds $(LAYER_MAP) seq_run free
+	python3 $(CASES)/abstract/inner_pin.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \
+		$(HANDOFF_DEMO)/strap_blocked.lef $(HANDOFF_DEMO)/strap.gds $(LAYER_MAP) scan_en strap
+	$(foreach case,free strap,python3 $(NX_ROOT)/scripts/open_windows.py --lef-in $(HANDOFF_DEMO)/$(case)_blocked.lef \
+		--lef-out $(HANDOFF_DEMO)/$(case).lef --gds $(HANDOFF_DEMO)/$(case).gds --layer-map $(LAYER_MAP) \
+		--layers $(ABSTRACT_WINDOW_LAYERS) --margin $(ABSTRACT_WINDOW_MARGIN) &&) true
+	printf 'tile\n' > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.lef
+	: > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.v
+	{ $(expect_fail) chip_links_long_wire $(HANDOFF_DEMO)/links.log '^FAIL func slow setup u_west.link_e0_out' \
+		$(links_summary) $(HANDOFF_DEMO)/links/func_slow.tsv; \
+	  $(expect_fail) sdc_sourced $(HANDOFF_DEMO)/sdc.log '^FAIL sdc .*source is no SDC command' \
+		python3 $(NX_ROOT)/scripts/check_sdc.py $(NX_ROOT)/constraints/nx_cluster_func.sdc; \
+	  $(expect_fail) abstract_shifted_pin $(HANDOFF_DEMO)/shifted.log '^FAIL nx_cluster pins: link_n2_out\[7\]' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/shifted.lef --gds $(CLUSTER_FINAL)/nx_cluster.gds \
+		--blocked $(CLUSTER_BLOCKED); \
+	  $(expect_fail) abstract_no_window $(HANDOFF_DEMO)/no_window.log '^FAIL nx_cluster blockages: M8 is blocked over seq_run' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free_blocked.lef --gds $(HANDOFF_DEMO)/free.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+	  $(expect_fail) abstract_under_strap $(HANDOFF_DEMO)/under_strap.log '^FAIL nx_cluster blockages: M9 is blocked over scan_en' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/strap.lef --gds $(HANDOFF_DEMO)/strap.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+	  $(expect_fail) manifest_empty $(HANDOFF_DEMO)/manifest.log '^FAIL manifest: nx_tile/nx_tile.v is empty' \
+		python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF_DEMO)/manifest nx_tile/nx_tile.lef nx_tile/nx_tile.v; \
+	  if $(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free.lef --gds $(HANDOFF_DEMO)/free.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN) \
+		> $(HANDOFF_DEMO)/window.log 2>&1; then echo "PASS demo abstract_window: seq_run open on M8 and M9"; \
+		else echo "FAIL demo abstract_window: see $(HANDOFF_DEMO)/window.log"; fi; \
+	} | tee $(HANDOFF_DEMO)/results
+	@passed=$$(grep -c '^PASS demo' $(HANDOFF_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(HANDOFF_DEMO)/results); \
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 7 && test $$failed -eq 0
 
 # every level from a clean checkout to GDS, both sign-off runs, then the own
 # checks
