@@ -155,11 +155,15 @@ Chains invert, because SDFH has only an inverted output. In shift mode
 10 ns. In function mode ``scan_en`` is held low. The chip can concatenate
 clusters' chains by connecting ``scan_out`` of one to ``scan_in`` of the next.
 
-Views handed off
-----------------
+Hand-off views
+--------------
 
 ``make handoff`` writes the views of both levels under ``build/handoff/``,
-with ``MANIFEST.tsv`` giving every file's size and SHA-256.
+with ``MANIFEST.tsv`` giving every file's size and SHA-256. The cluster's
+views, the constraints and the reports are made under ``build/handoff/work/``
+first, and the level folders are then filled afresh. The target fails if an
+abstract does not match its GDS, if a written SDC is not self-contained, or if
+a file of the list below is missing or empty or a file outside it is found.
 
 .. list-table::
    :header-rows: 1
@@ -169,31 +173,235 @@ with ``MANIFEST.tsv`` giving every file's size and SHA-256.
    * - ``nx_cluster/nx_cluster.gds``
      - final layout, with the tile GDS merged in
    * - ``nx_cluster/nx_cluster.lef``
-     - abstract of the final database
+     - abstract of the final database, open above pins inside the outline
    * - ``nx_cluster/nx_cluster_{slow,typical,fast}.lib``
      - timing model of the final database, one session a corner
    * - ``nx_cluster/nx_cluster_{slow,typical,fast}.spef``
      - parasitics extracted with the platform's RC rules
    * - ``nx_cluster/nx_cluster.v``
      - final netlist, the tiles as instances of ``nx_tile``
-   * - ``nx_cluster/nx_cluster_{common,func,shift}.sdc``
-     - constraints of both modes
+   * - ``nx_cluster/nx_cluster_{func,shift}.sdc``
+     - self-contained constraints of each mode
    * - ``nx_tile/nx_tile.{gds,lef,v}``
      - the tile's final layout, abstract and netlist
    * - ``nx_tile/nx_tile_{slow,typical,fast}.{lib,spef}``
      - the tile's views
-   * - ``nx_tile/nx_tile_{common,func,shift}.sdc``
-     - the tile's constraints
+   * - ``nx_tile/nx_tile_{func,shift}.sdc``
+     - self-contained constraints of each mode
    * - ``nx_tile/nx_tile_pins.tsv``
-     - the tile's pin order, by edge
+     - the tile's pin order
+   * - ``reports/timing.txt``
+     - setup and hold of both levels by mode and corner, with the worst paths
+   * - ``reports/ir.txt``, ``reports/drop_{nx_tile,nx_cluster}_{VDD,VSS}.png``
+     - static drop of both levels by rail, with drop maps
 
 The cluster's timing models are written from the function mode with
 ``scan_en`` free, so that the scan ports keep their arcs, and from a copy of
 the SDC without ``set_driving_cell``, which the model would otherwise count
-into every arc. The cluster netlist joins eight ``scan_out`` bits to the
-nets before their port buffers with ``assign`` statements. A tool that reads
-it as Verilog sees those nets with two drivers. ``scripts/flat_timing.tcl``
-renames the inner nets before it links the design.
+into every arc. In the SPEF of the cluster, the 16 nets
+``scan_out[k]_tile`` are named without the escapes that the netlist gives
+them, so a reader leaves those nets, which carry only the scan chains,
+without parasitics.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC of each level and mode is read on the routed netlist and
+the slow-corner parasitics, as sign-off reads it, and written back with
+``write_sdc``. The port budgets thus resolve to the reference pin of this
+layout (the register nearest the mean clock arrival), and the written files
+name no procedure, variable, sourced file or installed path. Library names are
+replaced by ``*`` so that a file serves every corner. A second session links
+the design afresh, reads only the written file, and must give the same worst
+setup and hold slack as the project's SDC. The target then rejects any command
+outside SDC, any variable, absolute path or corner-specific library name.
+
+Reports
+~~~~~~~
+
+``make handoff-reports`` takes its figures from the sign-off runs of both
+levels (``build/signoff/nx_tile_full`` and ``nx_cluster_full``), from their
+``report.json`` and their own timing and drop files, and also copies them to
+``runs/r10_handoff``. The drop maps show, for each pixel, the largest drop of
+the cell terminals under it, from blue (none) to red (the worst), with grey
+where the level has no terminal of its own (tiles and SRAMs in the cluster).
+Static drop scales with the current, so the drop at 1.25 times the workload's
+power is 1.25 times the sum of the tile's and the top's shares, and it must
+stay within 3% on each rail. The target fails on a missing report, figure or
+section, and on a sum over 3%.
+
+Pin order and abstracts
+-----------------------
+
+The tile's pin order file, ``nx_tile_pins.tsv``, has one row for every pin
+shape, ordered by edge (north, east, south, west, then any inside) and along
+the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``north``, ``east``, ``south``, ``west`` or ``inside``
+   * - ``pin``
+     - port name, with the bit in brackets
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``layer``
+     - metal of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the shape from the tile's lower left corner
+
+The abstracts are written with every layer that the block uses blocked over
+its whole outline, so the top sees pins and no inner geometry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal pins
+     - Supply pins
+     - Blocked
+     - Free for the top
+   * - ``nx_tile``
+     - M4 on the left and right edges, M5 on the top and bottom
+     - ``VDD``, ``VSS`` on M6
+     - M1 to M6
+     - M7 to M9
+   * - ``nx_cluster``
+     - M4 on the left and right edges, M5 on the top and bottom
+     - ``VDD``, ``VSS`` straps on M9, with their M1, M2, M6 and M8 shapes at the edges
+     - M1 to M9
+     - openings on M8 and M9 only
+
+A cluster pin that lies inside the outline (the broadcast ports ``clk``,
+``ring_clk``, ``rst_n``, ``ring_rst_n``, ``seq_run`` and ``scan_en``, once
+they move to M7 between the bump straps) gets an opening on M8 and M9 so that
+a chip route can drop onto it from above. The opening reaches 0.5 um beyond
+the pin on every side, about six M9 pitches, so that a V8 and a V7 cut with
+their wires fit clear of the blockage. Where an opening crosses a strap, the
+strap stays blocked. Pins inside the outline are found by their shapes, so no
+list of names is kept.
+
+``make handoff`` checks both abstracts against the GDS of their level. Every
+signal pin shape of the LEF must equal, in layer and position, the GDS pin
+shape that carries the pin's label, and the supply shapes of the LEF must
+equal the remaining GDS pin shapes. Every row of the pin order file must sit
+at the centre of a LEF shape of its pin, layer and edge. The blocked layers
+must be covered over the outline, the free ones must carry no blockage, no
+blockage may lie over a pin inside the outline on M8 or M9, no strap may be
+left open, and nothing else may be open. At the R08 layout the cluster has no
+pin inside the outline, so its LEF is blocked on all of M8 and M9.
+
+Chip-level hops
+---------------
+
+Clusters abut pin to pin, so every link bit and the ring go from a register
+in one cluster to a register in its neighbour with no wire between the pins.
+``make chip-links`` times these hops from the cluster's hand-off views (the
+netlist, the parasitics of the slow and fast corners, and the tile's Liberty
+views). It builds a wrapper of four clusters, ``u_west`` beside ``u_east`` and
+``u_south`` below ``u_north``. Each ``link_e{i}_out`` drives ``link_w{i}_in``
+of the eastern cluster and each ``link_w{i}_out`` drives ``link_e{i}_in`` of
+the western one, the north and south links likewise, and ``ring_out_*`` of
+``u_west`` drives ``ring_in_*`` of ``u_east``. The parasitics of each
+crossing net are those of both clusters' port nets, joined at the pins.
+
+Every cluster's inputs are driven by a cell of their own, as at the cluster's
+sign-off, and the clocks, case analysis, uncertainty and derates are those of
+the cluster's SDC of the mode. Setup is timed at SS and hold at FF, in both
+modes. The slack of every bit's worst path is then moved to the clock
+arrivals that the cluster's own tree allows at its link and ring registers.
+For setup the launching register is taken at the latest arrival of any of
+them and the capturing register at the earliest, and for hold the reverse. A
+register inside a tile (the ring output comes from tile (0, 3)) counts with
+the tile pin's arrival plus the shortest or longest internal tree path of the
+tile's view, whichever gives less slack. The target fails on a bit with no
+timed path or with negative slack after this move.
+
+The figures below are those of run R10, ``make chip-links`` at commit
+61b7c5c on the views of the R08 layout (cluster GDS ``3e577faf``).
+
+.. list-table:: Clock arrivals at the link and ring registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest
+     - FF, earliest to latest
+   * - ``clk``
+     - 337.6 to 410.1
+     - 184.8 to 227.5
+   * - ``ring_clk``
+     - 286.7 to 337.5
+     - 152.9 to 194.9
+
+The latest ``clk`` arrival at SS lies within the range that ``make
+cluster-clock`` reports for all registers of the top (381.8 to 417.7 ps, late
+arrivals).
+
+.. list-table:: Worst hop slack in function mode, after the move (ps)
+   :header-rows: 1
+
+   * - Hops
+     - Setup at SS
+     - Hold at FF
+   * - west to east, ``link_e*``
+     - 417.2
+     - 91.2
+   * - east to west, ``link_w*``
+     - 402.2
+     - 78.8
+   * - south to north, ``link_n*``
+     - 346.7
+     - 81.5
+   * - north to south, ``link_s*``
+     - 313.8
+     - 67.1
+   * - west to east, ring
+     - 6383.5
+     - 79.2
+
+In shift mode hold is the same, and setup has more than 9.3 ns.
+
+Let s be the arrival at the western (or southern) cluster's clock pin minus
+the arrival at its neighbour's. A later launch costs setup and gains hold,
+and a later capture does the opposite. Setup of the hops leaving the western
+cluster and hold of the hops entering it bound s from above, and the other two
+bound it from below.
+
+.. list-table:: Skew between the clock pins of abutted clusters that the hops allow (ps)
+   :header-rows: 1
+
+   * - Pair
+     - Clock
+     - SS (setup)
+     - FF (hold)
+   * - west, east
+     - ``clk``
+     - -402.2 to +417.2
+     - -91.2 to +78.8
+   * - south, north
+     - ``clk``
+     - -313.8 to +346.7
+     - -81.5 to +67.1
+   * - west, east
+     - ``ring_clk``
+     - up to +6383.5
+     - from -79.2
+
+The chip's clock distribution must therefore deliver ``clk`` to the ``clk``
+pins of any two abutted clusters within 67 ps of each other at FF, either
+way, and within 313 ps at SS. ``ring_clk`` may reach a cluster at most 79 ps
+after its western neighbour at FF. The windows already contain the spread of
+the cluster's own tree at its link and ring registers, so they bound the pins
+alone. The link budgets leave 20% of the period (188.6 ps) to wire and skew,
+all of which goes to skew between abutted clusters. Hold at FF is the tighter
+bound.
+
+The hops were not timed at TT, nor with a channel or repeaters between
+clusters, nor for crosstalk. The resistance and capacitance of the crossing
+nets are those of the two clusters' own wires up to their pins.
 
 Flat timing
 -----------
@@ -256,5 +464,6 @@ Open items
 ----------
 
 The open items of both levels stand in ``signoff/pending`` with their
-figures, and the README gives the state of each target. Links and ring hops
-between clusters have not been timed at the chip level.
+figures, and the README gives the state of each target. The skew windows of
+the chip-level hops are requirements on the chip's clock tree, which this
+project does not build.
