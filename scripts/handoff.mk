@@ -1,4 +1,4 @@
-.PHONY: flat-timing handoff handoff-cluster-views signoff-all
+.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links signoff-all
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
@@ -48,52 +48,22 @@ flat-timing:
 	exit $$status
 
 # hand-off views of both levels
+# Views, constraints and reports are made under work/, and the hand-off
+# folders are then filled afresh, so that no file of an earlier hand-off stays.
 HANDOFF := $(NX_ROOT)/build/handoff
 HANDOFF_TILE := $(HANDOFF)/nx_tile
 HANDOFF_CLUSTER := $(HANDOFF)/nx_cluster
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_VIEWS := $(HANDOFF_WORK)/views
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
 CLUSTER_ROUTED := $(CLUSTER_RESULTS)/6_final.odb
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # cluster abstract, Liberty and parasitics, one session a corner
 # The SDC copy leaves out set_driving_cell, which the timing model would
 # otherwise count into every arc. The sessions take the tile view of their own
-# corner and keep scan_en free, so that the scan ports keep their arcs.
-define cluster_views_tcl
-set platform $$::env(PLATFORM_DIR)
-set corner $$::env(VIEW_CORNER)
-set views $$::env(VIEW_FOLDER)
-
-read_lef $$platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $$platform/lef/asap7sc7p5t_28_$${flavor}_1x_220121a.lef
-}
-read_lef $$platform/lef/fakeram_256x128.lef
-read_lef $$::env(VIEW_TILE_LEF)
-foreach library $$::env(VIEW_LIBERTY) {
-  read_liberty $$library
-}
-read_liberty $$platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $$::env(VIEW_TILE_LIB)
-read_db $$::env(VIEW_DB)
-
-source $$platform/setRC.tcl
-extract_parasitics -ext_model_file $$platform/rcx_patterns.rules
-write_spef $$views/nx_cluster_$$corner.spef
-read_spef $$views/nx_cluster_$$corner.spef
-
-set ::clock_tree_built 1
-set nx_scan_en_free 1
-read_sdc $$::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name nx_cluster_$$corner $$views/nx_cluster_$$corner.lib
-report_clock_latency -include_internal_latency > $$::env(VIEW_REPORTS)/latency_$$corner.rpt
-
-if {$$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $$views/nx_cluster.lef
-}
-endef
-
-HANDOFF_WORK := $(HANDOFF)/work
+# corner.
 CLUSTER_VIEW_SDC := $(HANDOFF_WORK)/nx_cluster_func.sdc
 
 $(CLUSTER_VIEW_SDC): $(CLUSTER_SDC)
@@ -102,44 +72,175 @@ $(CLUSTER_VIEW_SDC): $(CLUSTER_SDC)
 	grep -v '^set_driving_cell' $(NX_ROOT)/constraints/nx_cluster_common.sdc > $(dir $@)nx_cluster_common.sdc
 	! grep -q set_driving_cell $@ $(dir $@)nx_cluster_common.sdc
 
-$(HANDOFF_WORK)/cluster_views.tcl: export CLUSTER_VIEWS_TCL = $(cluster_views_tcl)
-$(HANDOFF_WORK)/cluster_views.tcl: $(NX_ROOT)/scripts/handoff.mk
-	mkdir -p $(dir $@)
-	printf '%s\n' "$$CLUSTER_VIEWS_TCL" > $@
-
 # The final database has no rule here, so that a hand-off never starts the
 # layout flow. A missing one fails.
-$(HANDOFF_CLUSTER)/nx_cluster_%.lib: $(CLUSTER_ROUTED) $(CLUSTER_VIEW_SDC) $(HANDOFF_WORK)/cluster_views.tcl
-	mkdir -p $(HANDOFF_CLUSTER)
-	VIEW_CORNER=$* VIEW_FOLDER=$(HANDOFF_CLUSTER) VIEW_REPORTS=$(HANDOFF_WORK) VIEW_DB=$(CLUSTER_ROUTED) VIEW_SDC=$(CLUSTER_VIEW_SDC) \
-	VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' VIEW_TILE_LEF=$(TILE_VIEWS)/nx_tile.lef VIEW_TILE_LIB=$(TILE_VIEWS)/nx_tile_$*.lib \
-		$(call router,$(HANDOFF_WORK)/cluster_views.tcl,$(HANDOFF_WORK)/cluster_$*.log)
-	test -s $@ && test -s $(HANDOFF_CLUSTER)/nx_cluster_$*.spef
+$(HANDOFF_VIEWS)/nx_cluster_%.lib: $(CLUSTER_ROUTED) $(CLUSTER_VIEW_SDC) $(NX_ROOT)/scripts/cluster_views.tcl
+	mkdir -p $(HANDOFF_VIEWS)
+	VIEW_CORNER=$* VIEW_FOLDER=$(HANDOFF_VIEWS) VIEW_REPORTS=$(HANDOFF_VIEWS) VIEW_DB=$(CLUSTER_ROUTED) \
+	VIEW_SDC=$(CLUSTER_VIEW_SDC) VIEW_LEF=$(HANDOFF_VIEWS)/nx_cluster_blocked.lef VIEW_LIBERTY='$(VIEW_LIBERTY_$*)' \
+	VIEW_TILE_LEF=$(TILE_VIEWS)/nx_tile.lef VIEW_TILE_LIB=$(TILE_VIEWS)/nx_tile_$*.lib \
+		$(call router,$(NX_ROOT)/scripts/cluster_views.tcl,$(HANDOFF_VIEWS)/cluster_$*.log)
+	test -s $@ && test -s $(HANDOFF_VIEWS)/nx_cluster_$*.spef
 
-$(HANDOFF_CLUSTER)/nx_cluster.lef: $(HANDOFF_CLUSTER)/nx_cluster_slow.lib
+$(HANDOFF_VIEWS)/nx_cluster_blocked.lef: $(HANDOFF_VIEWS)/nx_cluster_slow.lib
 	test -s $@
 
-handoff-cluster-views: $(addprefix $(HANDOFF_CLUSTER)/nx_cluster_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	$(HANDOFF_CLUSTER)/nx_cluster.lef
+# Pins inside the outline get openings on M8 and M9, so that a chip route can
+# drop onto them between the bump straps. The openings reach 0.5 um beyond
+# each pin, so that the via stack and its wire keep their spacing to the
+# blockage, and any strap they cross stays blocked.
+ABSTRACT_WINDOW_LAYERS := M8,M9
+ABSTRACT_WINDOW_MARGIN := 0.5
 
-# Everything else is copied from the final databases and the tile's views.
-# The SDCs go with the common file they source, and with the port-budget
-# procedures of /opt/signoff/sdc.tcl that they read.
-handoff: handoff-cluster-views
-	mkdir -p $(HANDOFF_TILE) $(HANDOFF_CLUSTER)
-	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(HANDOFF_TILE)/
-	cp $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
+$(HANDOFF_VIEWS)/nx_cluster.lef: $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(NX_ROOT)/scripts/open_windows.py
+	python3 $(NX_ROOT)/scripts/open_windows.py --lef-in $< --lef-out $@ --gds $(CLUSTER_FINAL)/nx_cluster.gds \
+		--layer-map $(LAYER_MAP) --layers $(ABSTRACT_WINDOW_LAYERS) --margin $(ABSTRACT_WINDOW_MARGIN)
+
+handoff-cluster-views: $(addprefix $(HANDOFF_VIEWS)/nx_cluster_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	$(HANDOFF_VIEWS)/nx_cluster.lef
+
+# self-contained constraints of each level and mode
+# $(call handoff_sdc,top,mode,netlist,parasitics,liberty)
+HANDOFF_SDC := $(HANDOFF_WORK)/sdc
+handoff_sdc = ( NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) SDC_TOP=$(1) \
+	SDC_SOURCE=$(NX_ROOT)/constraints/$(1)_$(2).sdc SDC_NETLIST=$(3) SDC_SPEF=$(4) SDC_LIBERTY='$(5)' \
+	SDC_OUT=$(HANDOFF_SDC)/$(1)_$(2).sdc $(call router,$(NX_ROOT)/scripts/handoff_sdc.tcl,$(HANDOFF_SDC)/$(1)_$(2).log) )
+
+handoff-sdc: handoff-cluster-views
+	rm -rf $(HANDOFF_SDC) && mkdir -p $(HANDOFF_SDC)
+	$(foreach mode,$(HANDOFF_MODES),\
+		$(call handoff_sdc,nx_tile,$(mode),$(TILE_FINAL)/nx_tile.v,$(TILE_VIEWS)/nx_tile_slow.spef,$(SLOW_LIBERTY)) && \
+		$(call handoff_sdc,nx_cluster,$(mode),$(CLUSTER_FINAL)/nx_cluster.v,$(HANDOFF_VIEWS)/nx_cluster_slow.spef,\
+			$(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/nx_tile_slow.lib) && ) true
+	grep -h '^sdc ' $(HANDOFF_SDC)/*.log
+	python3 $(NX_ROOT)/scripts/check_sdc.py $(foreach top,nx_tile nx_cluster,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(top)_$(mode).sdc))
+
+# timing and drop reports of the sign-off runs
+# The excerpts under runs/ are copies of these, regenerated by this target.
+HANDOFF_REPORTS := $(HANDOFF_WORK)/reports
+HANDOFF_EXCERPTS := $(NX_ROOT)/runs/r10_handoff
+HANDOFF_TILE_RUN ?= $(SIGNOFF_RUNS)/nx_tile_full
+HANDOFF_CLUSTER_RUN ?= $(SIGNOFF_RUNS)/nx_cluster_full
+REPORT_FILES := timing.txt ir.txt $(foreach level,nx_tile nx_cluster,$(foreach rail,VDD VSS,drop_$(level)_$(rail).png))
+
+handoff-reports:
+	rm -rf $(HANDOFF_REPORTS)
+	python3 $(NX_ROOT)/scripts/handoff_reports.py --tile-run $(HANDOFF_TILE_RUN) --cluster-run $(HANDOFF_CLUSTER_RUN) \
+		--out $(HANDOFF_REPORTS)
+	mkdir -p $(HANDOFF_EXCERPTS)
+	cp $(addprefix $(HANDOFF_REPORTS)/,$(REPORT_FILES)) $(HANDOFF_EXCERPTS)/
+
+# The abstracts are checked against the GDS of their level, pin by pin, and
+# the tile leaves M7 to M9 free for the top.
+check_abstract = python3 $(NX_ROOT)/scripts/check_abstract.py --layer-map $(LAYER_MAP)
+TILE_BLOCKED := M1,M2,M3,M4,M5,M6
+TILE_FREE := M7,M8,M9
+CLUSTER_BLOCKED := M1,M2,M3,M4,M5,M6,M7,M8,M9
+
+HANDOFF_FILES := $(addprefix nx_tile/,nx_tile.gds nx_tile.lef nx_tile.v nx_tile_pins.tsv \
+		$(foreach mode,$(HANDOFF_MODES),nx_tile_$(mode).sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),nx_tile_$(corner).lib nx_tile_$(corner).spef)) \
+	$(addprefix nx_cluster/,nx_cluster.gds nx_cluster.lef nx_cluster.v \
+		$(foreach mode,$(HANDOFF_MODES),nx_cluster_$(mode).sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),nx_cluster_$(corner).lib nx_cluster_$(corner).spef)) \
+	$(addprefix reports/,$(REPORT_FILES))
+
+handoff: handoff-cluster-views handoff-sdc handoff-reports
+	rm -rf $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/reports $(HANDOFF)/MANIFEST.tsv
+	mkdir -p $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/reports
+	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/nx_tile_$(corner).lib $(TILE_VIEWS)/nx_tile_$(corner).spef) $(HANDOFF_TILE)/
-	cp $(TILE_SDC) $(HANDOFF_TILE)/
-	cp $(CLUSTER_FINAL)/nx_cluster.gds $(CLUSTER_FINAL)/nx_cluster.v $(HANDOFF_CLUSTER)/
-	cp $(CLUSTER_SDC) $(HANDOFF_CLUSTER)/
-	cd $(HANDOFF) && find nx_tile nx_cluster -type f -printf '%p\t%s\n' | sort > $(HANDOFF_WORK)/sizes.tsv
-	cd $(HANDOFF) && { printf 'file\tbytes\tsha256\n'; \
-		while IFS="$$(printf '\t')" read -r name bytes; do \
-			printf '%s\t%s\t%s\n' "$$name" "$$bytes" "$$(sha256sum "$$name" | cut -d' ' -f1)"; \
-		done < $(HANDOFF_WORK)/sizes.tsv; } > MANIFEST.tsv
-	test $$(tail -n +2 $(HANDOFF)/MANIFEST.tsv | wc -l) -eq 25
+	cp $(CLUSTER_FINAL)/nx_cluster.gds $(CLUSTER_FINAL)/nx_cluster.v $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_CLUSTER)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/nx_cluster_$(corner).lib $(HANDOFF_VIEWS)/nx_cluster_$(corner).spef) $(HANDOFF_CLUSTER)/
+	cp $(HANDOFF_SDC)/nx_tile_*.sdc $(HANDOFF_TILE)/
+	cp $(HANDOFF_SDC)/nx_cluster_*.sdc $(HANDOFF_CLUSTER)/
+	cp $(addprefix $(HANDOFF_REPORTS)/,$(REPORT_FILES)) $(HANDOFF)/reports/
+	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
+		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
+	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN)
+	python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
 	column -t $(HANDOFF)/MANIFEST.tsv
+
+# chip-level hops between abutted clusters, from the hand-off views
+# The views are the files that make handoff copies, so that the hops can be
+# timed without a whole hand-off. Setup is timed at the slow corner and hold
+# at the fast one, one session each, in both modes.
+LINKS := $(NX_ROOT)/build/chip_links
+LINKS_SESSIONS := func_slow func_fast shift_slow shift_fast
+LINKS_SETUP_LIMIT ?= 0
+LINKS_HOLD_LIMIT ?= 0
+LINKS_NETLIST ?= $(CLUSTER_FINAL)/nx_cluster.v
+LINKS_SPEF_slow ?= $(HANDOFF_VIEWS)/nx_cluster_slow.spef
+LINKS_SPEF_fast ?= $(HANDOFF_VIEWS)/nx_cluster_fast.spef
+LINKS_CLOCK_REPORT ?= $(CLUSTER_BUILD)/clock/clock.rpt
+links_check_slow := setup
+links_check_fast := hold
+
+# $(call links_session,mode,corner,parasitics,folder)
+# The wrapper of four clusters and the parasitics of the nets that join them
+# are written first, from the corner's cluster parasitics.
+links_session = ( mkdir -p $(4)/$(1)_$(2) && python3 $(NX_ROOT)/scripts/chip_wrapper.py --netlist $(LINKS_NETLIST) \
+	--spef $(3) --out $(4)/$(1)_$(2) > $(4)/$(1)_$(2)/wrapper.log && \
+	NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) LINKS_MODE=$(1) LINKS_CORNER=$(2) \
+	LINKS_CHECK=$(links_check_$(2)) LINKS_LIBERTY='$(VIEW_LIBERTY_$(2))' \
+	LINKS_TILE_LIBERTY=$(TILE_VIEWS)/nx_tile_$(2).lib LINKS_NETLIST=$(LINKS_NETLIST) LINKS_SPEF=$(3) \
+	LINKS_WORK=$(4)/$(1)_$(2) LINKS_REPORT=$(4)/$(1)_$(2).rpt LINKS_TABLE=$(4)/$(1)_$(2).tsv \
+	$(call router,$(NX_ROOT)/scripts/chip_links.tcl,$(4)/$(1)_$(2).log) )
+links_summary = python3 $(NX_ROOT)/scripts/chip_links_summary.py --setup-limit $(LINKS_SETUP_LIMIT) \
+	--hold-limit $(LINKS_HOLD_LIMIT) --clock-report $(LINKS_CLOCK_REPORT)
+
+# Every session runs, and the summary fails on a session that left no table.
+chip-links: handoff-cluster-views
+	rm -rf $(LINKS) && mkdir -p $(LINKS)
+	@status=0; \
+	$(foreach session,$(LINKS_SESSIONS),$(call links_session,$(firstword $(subst _, ,$(session))),$(lastword \
+		$(subst _, ,$(session))),$(LINKS_SPEF_$(lastword $(subst _, ,$(session)))),$(LINKS)) || status=1;) \
+	$(links_summary) $(foreach session,$(LINKS_SESSIONS),$(LINKS)/$(session).tsv) > $(LINKS)/summary.txt || status=1; \
+	cat $(LINKS)/summary.txt; exit $$status
+
+# Each check of the hand-off is run once on a damaged input, and passes here
+# only if it names the damage and exits non-zero. An inner pin clear of the
+# straps must pass once its windows are opened.
+HANDOFF_DEMO := $(NX_ROOT)/build/handoff_demo
+CASES := $(NX_ROOT)/tests/cases
+
+handoff-demo: handoff-cluster-views
+	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/links $(HANDOFF_DEMO)/manifest/nx_tile
+	python3 $(CASES)/chip_links/long_wire.py $(LINKS_SPEF_slow) $(HANDOFF_DEMO)/long_wire.spef 'link_e0_out[5]' 4000
+	-$(call links_session,func,slow,$(HANDOFF_DEMO)/long_wire.spef,$(HANDOFF_DEMO)/links)
+	python3 $(CASES)/abstract/shift_pin.py $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_DEMO)/shifted.lef 'link_n2_out[7]'
+	python3 $(CASES)/abstract/inner_pin.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \
+		$(HANDOFF_DEMO)/free_blocked.lef $(HANDOFF_DEMO)/free.gds $(LAYER_MAP) seq_run free
+	python3 $(CASES)/abstract/inner_pin.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \
+		$(HANDOFF_DEMO)/strap_blocked.lef $(HANDOFF_DEMO)/strap.gds $(LAYER_MAP) scan_en strap
+	$(foreach case,free strap,python3 $(NX_ROOT)/scripts/open_windows.py --lef-in $(HANDOFF_DEMO)/$(case)_blocked.lef \
+		--lef-out $(HANDOFF_DEMO)/$(case).lef --gds $(HANDOFF_DEMO)/$(case).gds --layer-map $(LAYER_MAP) \
+		--layers $(ABSTRACT_WINDOW_LAYERS) --margin $(ABSTRACT_WINDOW_MARGIN) &&) true
+	printf 'tile\n' > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.lef
+	: > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.v
+	{ $(expect_fail) chip_links_long_wire $(HANDOFF_DEMO)/links.log '^FAIL func slow setup u_west.link_e0_out' \
+		$(links_summary) $(HANDOFF_DEMO)/links/func_slow.tsv; \
+	  $(expect_fail) sdc_sourced $(HANDOFF_DEMO)/sdc.log '^FAIL sdc .*source is no SDC command' \
+		python3 $(NX_ROOT)/scripts/check_sdc.py $(NX_ROOT)/constraints/nx_cluster_func.sdc; \
+	  $(expect_fail) abstract_shifted_pin $(HANDOFF_DEMO)/shifted.log '^FAIL nx_cluster pins: link_n2_out\[7\]' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/shifted.lef --gds $(CLUSTER_FINAL)/nx_cluster.gds \
+		--blocked $(CLUSTER_BLOCKED); \
+	  $(expect_fail) abstract_no_window $(HANDOFF_DEMO)/no_window.log '^FAIL nx_cluster blockages: M8 is blocked over seq_run' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free_blocked.lef --gds $(HANDOFF_DEMO)/free.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+	  $(expect_fail) abstract_under_strap $(HANDOFF_DEMO)/under_strap.log '^FAIL nx_cluster blockages: M9 is blocked over scan_en' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/strap.lef --gds $(HANDOFF_DEMO)/strap.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+	  $(expect_fail) manifest_empty $(HANDOFF_DEMO)/manifest.log '^FAIL manifest: nx_tile/nx_tile.v is empty' \
+		python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF_DEMO)/manifest nx_tile/nx_tile.lef nx_tile/nx_tile.v; \
+	  if $(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free.lef --gds $(HANDOFF_DEMO)/free.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN) \
+		> $(HANDOFF_DEMO)/window.log 2>&1; then echo "PASS demo abstract_window: seq_run open on M8 and M9"; \
+		else echo "FAIL demo abstract_window: see $(HANDOFF_DEMO)/window.log"; fi; \
+	} | tee $(HANDOFF_DEMO)/results
+	@passed=$$(grep -c '^PASS demo' $(HANDOFF_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(HANDOFF_DEMO)/results); \
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 7 && test $$failed -eq 0
 
 # every level from a clean checkout to GDS, both sign-off runs, then the own
 # checks
