@@ -117,13 +117,9 @@ def region_of(stream, rects, layer):
     return region.merged()
 
 
-def check_layers(abstract, stream, blocked, open_layers, windows, margin, report):
+def check_layers(abstract, stream, blocked, open_layers, windows, report):
     die = db.Region(outline(abstract, stream))
     inside = interior(abstract, stream)
-    allowed = db.Region()
-    grow = round(margin / stream.dbu)
-    for name, box in inside:
-        allowed.insert(box.enlarged(grow, grow))
     faults = []
     for layer in open_layers:
         if not region_of(stream, abstract.obstructions, layer).is_empty():
@@ -141,7 +137,7 @@ def check_layers(abstract, stream, blocked, open_layers, windows, margin, report
             uncovered = straps - obstruction - pins
             if not uncovered.is_empty():
                 faults.append(f"{layer} supply shapes open at {uncovered.bbox()}")
-            opening -= allowed
+            continue
         if not opening.is_empty():
             faults.append(f"{layer} is open at {opening.bbox()}, away from any pin inside the outline")
     names = sorted({name for name, box in inside})
@@ -161,7 +157,6 @@ def main():
     parser.add_argument("--blocked", default="")
     parser.add_argument("--open", default="")
     parser.add_argument("--windows", default="")
-    parser.add_argument("--window-margin", type=float, default=0.0)
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
@@ -173,7 +168,7 @@ def main():
             check_pin_order(abstract, stream, arguments.pin_order, report)
         split = lambda text: [name for name in text.split(",") if name]
         check_layers(abstract, stream, split(arguments.blocked), split(arguments.open), split(arguments.windows),
-                     arguments.window_margin, report)
+                     report)
     except ViewError as error:
         report.item("abstract", [str(error)], "")
     print(f"{report.passed} passed, {report.failed} failed")

@@ -85,10 +85,9 @@ $(HANDOFF_VIEWS)/nx_cluster_%.lib: $(CLUSTER_ROUTED) $(CLUSTER_VIEW_SDC) $(NX_RO
 $(HANDOFF_VIEWS)/nx_cluster_blocked.lef: $(HANDOFF_VIEWS)/nx_cluster_slow.lib
 	test -s $@
 
-# Pins inside the outline get openings on M8 and M9, so that a chip route can
-# drop onto them between the bump straps. The openings reach 0.5 um beyond
-# each pin, so that the via stack and its wire keep their spacing to the
-# blockage, and any strap they cross stays blocked.
+# With pins inside the outline, M8 and M9 are blocked only 0.5 um around the
+# bump straps, so that a chip route can run along the gaps between them and
+# drop onto each pin.
 ABSTRACT_WINDOW_LAYERS := M8,M9
 ABSTRACT_WINDOW_MARGIN := 0.5
 
@@ -158,7 +157,7 @@ handoff: handoff-cluster-views handoff-sdc handoff-reports
 	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
 		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
 	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
-		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN)
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS)
 	python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
 	column -t $(HANDOFF)/MANIFEST.tsv
 
@@ -228,14 +227,14 @@ handoff-demo: handoff-cluster-views
 		--blocked $(CLUSTER_BLOCKED); \
 	  $(expect_fail) abstract_no_window $(HANDOFF_DEMO)/no_window.log '^FAIL nx_cluster blockages: M8 is blocked over seq_run' \
 		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free_blocked.lef --gds $(HANDOFF_DEMO)/free.gds \
-		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS); \
 	  $(expect_fail) abstract_under_strap $(HANDOFF_DEMO)/under_strap.log '^FAIL nx_cluster blockages: M9 is blocked over scan_en' \
 		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/strap.lef --gds $(HANDOFF_DEMO)/strap.gds \
-		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN); \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS); \
 	  $(expect_fail) manifest_empty $(HANDOFF_DEMO)/manifest.log '^FAIL manifest: nx_tile/nx_tile.v is empty' \
 		python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF_DEMO)/manifest nx_tile/nx_tile.lef nx_tile/nx_tile.v; \
 	  if $(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free.lef --gds $(HANDOFF_DEMO)/free.gds \
-		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) --window-margin $(ABSTRACT_WINDOW_MARGIN) \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS) \
 		> $(HANDOFF_DEMO)/window.log 2>&1; then echo "PASS demo abstract_window: seq_run open on M8 and M9"; \
 		else echo "FAIL demo abstract_window: see $(HANDOFF_DEMO)/window.log"; fi; \
 	} | tee $(HANDOFF_DEMO)/results

@@ -5,7 +5,7 @@ import sys
 
 import klayout.db as db
 
-from lef_view import Stream, ViewError, interior, layer_rects, outline, read_layer_map, read_lef
+from lef_view import Stream, ViewError, interior, outline, read_layer_map, read_lef
 
 
 def rect_lines(region, dbu):
@@ -34,11 +34,7 @@ def main():
         stream = Stream(arguments.gds, abstract.name, read_layer_map(arguments.layer_map))
         die = outline(abstract, stream)
         grow = round(arguments.margin / stream.dbu)
-        windows = db.Region()
-        inside = set()
-        for name, box in interior(abstract, stream):
-            windows.insert(box.enlarged(grow, grow) & die)
-            inside.add(name)
+        inside = {name for name, box in interior(abstract, stream)}
         text = abstract.text
         if inside:
             match = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*$)", text, re.S | re.M)
@@ -50,11 +46,9 @@ def main():
             for header, rects in zip(groups[1::2], groups[2::2]):
                 layer = header.split()[1]
                 if layer in layers:
-                    blocked = db.Region()
-                    for _, rect in layer_rects(header + rects):
-                        blocked.insert(stream.box(rect))
-                    # The supply straps stay blocked where a window reaches them.
-                    kept = (blocked - windows) + (stream.drawn(layer) & windows)
+                    # Only the supply straps stay blocked, so that chip routes
+                    # run along the gaps between them to every inner pin.
+                    kept = stream.drawn(layer).sized(grow) & die
                     rects = "\n".join(rect_lines(kept.merged(), stream.dbu)) + "\n"
                     done.add(layer)
                 body += [header, rects]
@@ -68,8 +62,8 @@ def main():
         print(f"FAIL windows: {error}")
         sys.exit(1)
     if inside:
-        print(f"windows: {', '.join(layers)} opened {arguments.margin:g} um around {len(inside)} pins inside "
-              f"the outline ({', '.join(sorted(inside))})")
+        print(f"windows: {', '.join(layers)} blocked only {arguments.margin:g} um around the straps, open over "
+              f"{len(inside)} pins inside the outline ({', '.join(sorted(inside))})")
     else:
         print(f"windows: no pin inside the outline, {', '.join(layers)} stay blocked")
 
