@@ -55,8 +55,10 @@ set crossing_bound 943
 # ring requests reach the core as levels through nx_sync, and their data stays stable until acknowledged.
 # The bound keeps the crossing wires within one core period, and hold is meaningless between asynchronous clocks.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# hold is not checked from ring_clk to clk, for the reason above
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# acknowledges return to the ring as levels through nx_sync, and ack_data is captured only on complete.
-# Same bound and reason as above.
+# Acknowledges and the core reset state return to the ring as levels through nx_sync, and ack_data and
+# ack_refused are captured only on complete. The bound is the same as above.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# hold is not checked from clk to ring_clk, for the reason above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

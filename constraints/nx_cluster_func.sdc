@@ -5,10 +5,11 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # scan enable
-# scan_en is 0 in function mode. The layout flow sets nx_scan_en_free and times it as a core input
+# The layout flow sets nx_scan_en_free and times scan_en as a core input
 # instead, so that the shift paths get hold repair at the core period as well.
 set scan_en_free [expr {[info exists nx_scan_en_free] && $nx_scan_en_free}]
 if {!$scan_en_free} {
+  # scan_en is 0 in function mode
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -20,9 +21,11 @@ if {$scan_en_free} {
 }
 
 # asynchronous resets
-# rst_n enters a two-stage synchronizer, so only the wire delay to its first stage is bounded and hold is not checked.
+# rst_n enters a two-stage synchronizer, so only the wire delay to its first stage is bounded.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# hold is not checked into the first synchronizer stage
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n enters its own two-stage synchronizer in the ring domain, bounded and unchecked for hold for the same reason.
+# ring_rst_n enters its own two-stage synchronizer in the ring domain, bounded for the same reason.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# hold is not checked into the first synchronizer stage
 set_false_path -hold -from [get_ports ring_rst_n]
