@@ -57,15 +57,33 @@ set_output_delay {*}$ring -max [expr {0.6 * $ring_period}] [get_ports scan_ring_
 set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 
 # crossings between clk and ring_clk
-# Every path from clk to ring_clk ends on a synchronizer's first stage or on a
-# ring register that a synchronized acknowledge enables, so only its delay is
-# bounded, to one core period, and hold has no meaning across the two clocks.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks ring_clk]
-# hold is not checked from clk to ring_clk, for the reason above
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Every path from ring_clk to clk ends on a synchronizer's first stage or on a
-# core register that reads request data held stable until the acknowledge, so
-# only its delay is bounded, to one core period, and hold is not checked.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks ring_clk] -to [get_clocks clk]
-# hold is not checked from ring_clk to clk, for the reason above
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Only the wire delay of a crossing is bounded, to one core period, because
+# hold has no meaning between the two clocks. The bounds name the first
+# stages of nx_sync and the registers that nx_cross_send and nx_cross_recv
+# hold through the handshake, so that any other path between the clocks is
+# timed as a synchronous one and fails.
+set crossing_bound 943
+set ring_first_stages [get_cells -hierarchical *u_ack_sync.meta*]
+set core_first_stages [get_cells -hierarchical *u_req_sync.meta*]
+set response_registers [get_cells -hierarchical {*.ack_data* *.ack_refused*}]
+set request_registers [get_cells -hierarchical *.req_data*]
+
+# acknowledge level into the first stage of its ring synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $ring_first_stages
+# hold is not checked into a synchronizer's first stage
+set_false_path -hold -from [get_clocks clk] -to $ring_first_stages
+# The response and its outcome are held while the acknowledge is high, and
+# only ring registers that the synchronized acknowledge enables capture them.
+set_max_delay -ignore_clock_latency $crossing_bound -from $response_registers -to [get_clocks ring_clk]
+# hold is not checked on the held response, for the reason above
+set_false_path -hold -from $response_registers -to [get_clocks ring_clk]
+
+# request level into the first stage of its core synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to $core_first_stages
+# hold is not checked into a synchronizer's first stage
+set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
+# The clear bit is held until the acknowledge falls, and the core reads it
+# only on the start that the synchronized request gives.
+set_max_delay -ignore_clock_latency $crossing_bound -from $request_registers -to [get_clocks clk]
+# hold is not checked on the held request, for the reason above
+set_false_path -hold -from $request_registers -to [get_clocks clk]
