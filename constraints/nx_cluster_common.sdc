@@ -50,15 +50,34 @@ set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports sca
 set_output_delay {*}$ring_clock -min 0 [get_ports scan_ring_out]
 
 # clock domain crossings
-# The bound is one function-mode core period in both modes.
+# Only the wire delay of a crossing is bounded, to one function-mode core
+# period in both modes, because hold has no meaning between the two clocks.
+# The bounds name the first stages of nx_sync and the registers that
+# nx_cross_send and nx_cross_recv hold through the handshake, so that any
+# other path between the clocks is timed as a synchronous one and fails.
+# In flat timing the same patterns also find the tiles' own crossings.
 set crossing_bound 943
-# ring requests reach the core as levels through nx_sync, and their data stays stable until acknowledged.
-# The bound keeps the crossing wires within one core period, and hold is meaningless between asynchronous clocks.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# hold is not checked from ring_clk to clk, for the reason above
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Acknowledges and the core reset state return to the ring as levels through nx_sync, and ack_data and
-# ack_refused are captured only on complete. The bound is the same as above.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# hold is not checked from clk to ring_clk, for the reason above
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set ring_first_stages [get_cells -hierarchical {*u_ack_sync.meta* *u_core_reset_sync.meta*}]
+set core_first_stages [get_cells -hierarchical *u_req_sync.meta*]
+set response_registers [get_cells -hierarchical {*.ack_data* *.ack_refused*}]
+set request_registers [get_cells -hierarchical *.req_data*]
+
+# acknowledge and core reset levels into the first stages of their ring synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_first_stages
+# hold is not checked into a synchronizer's first stage
+set_false_path -hold -from [get_clocks clk] -to $ring_first_stages
+# The response and its outcome are held while the acknowledge is high, and
+# only ring registers that the synchronized acknowledge enables capture them.
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_registers -to [get_clocks ring_clk]
+# hold is not checked on the held response, for the reason above
+set_false_path -hold -from $response_registers -to [get_clocks ring_clk]
+
+# request level into the first stage of its core synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $core_first_stages
+# hold is not checked into a synchronizer's first stage
+set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
+# The request is held until the acknowledge falls, and the core reads it only
+# after the synchronized request has started it.
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# hold is not checked on the held request, for the reason above
+set_false_path -hold -from $request_registers -to [get_clocks clk]

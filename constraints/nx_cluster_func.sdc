@@ -18,6 +18,10 @@ source [file join [file dirname [info script]] nx_cluster_common.sdc]
 if {$scan_en_free} {
   set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+  # Its loads in the ring domain are bounded like a crossing, because the port holds one value in both modes.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+  # hold is not checked from scan_en into the ring domain
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # asynchronous resets
