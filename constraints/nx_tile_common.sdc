@@ -27,7 +27,12 @@ set ring [at_mean_arrival ring_clk]
 set link_inputs [get_ports {link_n_in[*] link_s_in[*] link_e_in[*] link_w_in[*]}]
 set link_outputs [get_ports {link_n_out[*] link_s_out[*] link_e_out[*] link_w_out[*]}]
 set_input_delay {*}$core -max [expr {0.75 * $clk_period}] $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
+# Between tiles a link input is driven by another copy of this tile, whose
+# fastest link output arrives 39.5 ps after the mean clock arrival at FF
+# (run R11). The minimum is that figure rounded down to 35 ps, with the
+# hop's wire left out. Flat timing across the hierarchy checks every hop,
+# and the top's retiming registers at the cluster edge.
+set_input_delay {*}$core -min 35 $link_inputs
 set_output_delay {*}$core -max [expr {0.75 * $clk_period}] $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 

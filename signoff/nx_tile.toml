@@ -39,11 +39,13 @@ sdc = ["constraints/nx_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/nx_tile_shift.sdc"]
 
-# tile port budgets, from the hop between tiles
+# tile port budgets, from the hop between tiles; a link input's minimum
+# delay comes from the tile's own fastest link output (NX cluster
+# specification, Budgets)
 [[timing.port]]
 name = ["link_*"]
 modes = ["func", "shift"]
-input_pct = [0, 75]
+input_pct = [3.75, 75]
 output_pct = [0, 75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
