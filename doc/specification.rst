@@ -86,6 +86,42 @@ controller and each tile's ring node have one such crossing each. The
 synchronizers are two stages. The ring side captures the response with an
 enable that follows from the synchronized acknowledge.
 
+Only the wire delay of a crossing is timed. It is bounded to one
+function-mode core period (0.943 ns) in both modes, without clock latency,
+and hold is not checked. The bounds name the registers that make a crossing
+safe, so every other path between the two clocks is timed as a synchronous
+path and fails.
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+
+   * - From
+     - To
+     - Why it is safe
+   * - ``clk`` (acknowledge level, and at the top the core reset level)
+     - first stage of a ring-domain ``nx_sync``
+     - two-stage synchronizer
+   * - ``ring_clk`` (request level)
+     - first stage of a core-domain ``nx_sync``
+     - two-stage synchronizer
+   * - ``ack_data`` and ``ack_refused`` of ``nx_cross_recv``
+     - any ``ring_clk`` register
+     - Loaded only on finish and held while the acknowledge is high. The ring
+       side captures them only on the synchronized acknowledge.
+   * - ``req_data`` of ``nx_cross_send``
+     - any ``clk`` register
+     - Loaded only while the node is idle and held until the synchronized
+       acknowledge has fallen. The core reads it only after its synchronized
+       request starts it.
+   * - ``rst_n``, ``ring_rst_n`` (top only)
+     - first stage of the reset synchronizer
+     - two-stage synchronizer
+
+The same bounds apply in flat timing across the hierarchy, where they also
+find the crossings inside every tile copy. In the layout flow ``scan_en`` is
+timed as a core input, and its loads in the ring domain are bounded in the
+same way, because the port holds one value in both sign-off modes.
+
 Tile
 ----
 
@@ -337,6 +373,20 @@ Port budgets count from the mean clock arrival at the registers. A hop between
 tiles crosses at most one SRAM column (22.7 um) or the row channel (12 um), so
 the channel share holds a few buffers and the skew between neighbours. SLVT
 cells are at most 25% of the instances at each level.
+
+The tile's link inputs have a minimum input delay of 35 ps, and every other
+input has none. Between tiles a link input is driven by a link output of
+another copy of the tile, so data cannot reach it earlier than the tile's own
+fastest link output. At FF that output arrives 44.4 ps after the mean clock
+arrival on the routed tile of R07 and 39.5 ps on the routed tile of commit
+31829f2, both as measured in R11. The lower figure is rounded down to 35 ps,
+because the output registers' clock arrival moves by a few picoseconds from
+one layout to the next, and the wire of the hop is left out, since it only
+delays the data. The figure covers the tile's own timing alone. Flat timing
+across the hierarchy times every hop with both tiles' netlists and the top's
+wires, and the links at the cluster edge, which the top's retiming registers
+drive. The exception check compares the figure with the fastest link output
+of each routed tile.
 
 Test
 ----
