@@ -10,49 +10,70 @@ budgets behind the figures below in ``doc/specification.rst``.
 Ports
 -----
 
-Ports lie on M4 (left and right edges) and M5 (top and bottom edges). Every
-input is sampled and every output is launched on the rising edge of its
-clock.
+Edge ports lie on M4 (left and right edges) and M5 (top and bottom edges).
+The six broadcast ports are M7 pins inside the outline, at the centre of the
+row channel. Every input is sampled and every output is launched on the
+rising edge of its clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Edge of the cluster
+     - Place on the cluster
      - Clock
      - Budget outside the cluster
    * - ``link_n{0..3}_in``, ``link_n{0..3}_out``
-     - top, over tile (1, i)
+     - top edge, over tile (1, i)
      - ``clk``
      - 40% of the core period
    * - ``link_s{0..3}_in``, ``link_s{0..3}_out``
-     - bottom, under tile (0, i)
+     - bottom edge, under tile (0, i)
      - ``clk``
      - 40% of the core period
    * - ``link_w{0..1}_*``, ``link_e{0..1}_*``
-     - left and right, beside tile (i, 0) and (i, 3)
+     - left and right edges, beside tile (i, 0) and (i, 3)
      - ``clk``
      - 40% of the core period
    * - ``ring_in_valid``, ``ring_in_data[31:0]``
-     - left, y = 17 to 28 um
+     - left edge, y = 94.7 to 105.3 um (row channel)
      - ``ring_clk``
      - 45% of the ring period
    * - ``ring_out_valid``, ``ring_out_data[31:0]``
-     - right, y = 95 to 98 um (row channel)
+     - right edge, at the heights of ``ring_in_*``
      - ``ring_clk``
      - 45% of the ring period
-   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
-     - bottom, x = 202 um
-     - none
-     - resets bounded to one core period of wire, hold not checked
-   * - ``seq_run``, ``scan_en``, ``scan_in[15:0]``, ``scan_ring_in``
-     - bottom, x = 114 to 129 um
+   * - ``scan_in[15:0]``, ``scan_ring_in``
+     - left edge, y = 8.4 to 25.4 um
      - ``clk`` (``scan_ring_in``: ``ring_clk``)
      - 40% of the clock period
    * - ``scan_out[15:0]``, ``scan_ring_out``
-     - bottom, x = 289 to 303 um
+     - right edge, at the heights of ``scan_in[15:0]`` and ``scan_ring_in``
      - ``clk`` (``scan_ring_out``: ``ring_clk``)
      - 40% of the clock period
+   * - ``ring_clk``, ``ring_rst_n``
+     - M7 at x = 187.3 and 190.3 um, y = 100.0 um
+     - none
+     - reset bounded to one core period of wire, hold not checked
+   * - ``clk``, ``rst_n``
+     - M7 at x = 199.4 and 202.4 um, y = 100.0 um
+     - none
+     - as above
+   * - ``seq_run``, ``scan_en``
+     - M7 at x = 211.5 and 214.5 um, y = 100.0 um
+     - ``clk``
+     - 40% of the core period
+
+Each broadcast pin is 0.032 x 0.576 um, on an M7 track, and drawn as metal of
+its own net under the pin shape. The pins stand under the gap between the M9
+strap groups at x = 183.8 and 218.0 um and between the M8 groups at y = 83.8
+and 118.0 um, and clear of the cluster's M7 straps. The chip reaches them
+from above without a channel, in any abutted array. A chip route runs on M8
+along the row of clusters (y = 83.8 to 118.0 um is free of straps in every
+cluster) or on M9 along the column (x = 183.8 to 218.0 um), and drops by a V7
+via onto each pin. The cluster's abstract blocks M8 and M9 only around its
+bump straps, so those gaps stay open from edge to edge. Scan data and the ring
+chain by abutment instead, each output facing the matching input of the east
+neighbour.
 
 The budgets count from the mean clock arrival at the cluster's registers, as
 the cluster SDC sets them with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``.
@@ -152,8 +173,10 @@ Scan
 
 Chains invert, because SDFH has only an inverted output. In shift mode
 ``scan_en``, ``rst_n`` and ``ring_rst_n`` are held high and both clocks run at
-10 ns. In function mode ``scan_en`` is held low. The chip can concatenate
-clusters' chains by connecting ``scan_out`` of one to ``scan_in`` of the next.
+10 ns. In function mode ``scan_en`` is held low. Scan inputs enter on the left
+edge and scan outputs leave on the right edge at the same heights, so a row
+of abutted clusters forms chains that run from the west end of the row to its
+east end, with no wire between clusters.
 
 Hand-off views
 --------------

@@ -4,7 +4,7 @@ import re
 import sys
 
 # Each pair names the western or southern cluster first, with the sides that
-# face each other. The ring runs from west to east only.
+# face each other. The ring and the scan chains run from west to east only.
 PAIRS = [("u_west", "u_east", "e", "w", True), ("u_south", "u_north", "n", "s", False)]
 
 
@@ -27,6 +27,7 @@ def hops_of(ports):
             forward = re.fullmatch(rf"link_{first_side}(\d+)_out", name)
             backward = re.fullmatch(rf"link_{second_side}(\d+)_out", name)
             field = re.fullmatch(r"ring_out_(\w+)", name)
+            scan = re.fullmatch(r"scan_(ring_)?out", name)
             if forward:
                 hops.append((f"{first}/{second}", "forward", first, name, second,
                              f"link_{second_side}{forward.group(1)}_in", "clk"))
@@ -35,6 +36,9 @@ def hops_of(ports):
                              f"link_{first_side}{backward.group(1)}_in", "clk"))
             elif ring and field:
                 hops.append((f"{first}/{second}", "forward", first, name, second, f"ring_in_{field.group(1)}", "ring_clk"))
+            elif ring and scan:
+                hops.append((f"{first}/{second}", "forward", first, name, second, name.replace("_out", "_in"),
+                             "ring_clk" if scan.group(1) else "clk"))
         if len(hops) == count:
             sys.exit(f"no link ports on the {first_side} and {second_side} edges")
     for pair, direction, source, output, target, partner, clock in hops:
@@ -59,7 +63,7 @@ def bits(port):
 def wrapper(module, ports, hops):
     instances = sorted({name for pair in PAIRS for name in pair[:2]})
     shared = sorted(name for name, (direction, msb, lsb) in ports.items()
-                    if direction == "input" and msb is None and not re.match(r"(link_|ring_in_)", name))
+                    if direction == "input" and msb is None and not re.match(r"(link_|ring_in_|scan_ring_in)", name))
     driven = {(target, partner): f"{source}_{output}" for _, _, source, output, target, partner, _ in hops}
     lines = [f"module nx_chip_links ({', '.join(shared)});"]
     lines += [f"  input [{len(instances) - 1}:0] {name};" for name in shared]
