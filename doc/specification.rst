@@ -174,20 +174,23 @@ Sizing
 ``RF_DEPTH`` is planned at 32 entries and may be set from 24 to 48, since
 depth is emulation state that the compiler allocates. After the first
 synthesis it is set to come nearest to 24,000 placed instances per tile, as
-long as the tile side stays at 75 um or less. The side is
+long as the tile side stays at 75 um or less. The core side is
 
 .. math::
 
-   T = \sqrt{A_{scan} / 0.54}
+   C = \sqrt{A_{scan} / 0.54}
 
-where A_scan is the synthesized cell area with every flop counted as an SDFHx1
-(0.073 um2 larger than DFFHQNx1), since the flops are swapped to scan flops
-after the floorplan. At 0.54 utilization a tile of 75 um holds 3,037 um2 of
-cells.
+rounded up to the 0.27 um row grid, where A_scan is the synthesized cell area
+with every flop counted as an SDFHx1 (0.073 um2 larger than DFFHQNx1), since
+the flops are swapped to scan flops after the floorplan. Utilization is cell
+area over core area. The die side is T = C + 2.16 um, with four rows (1.08 um)
+between the die edge and the core on every side.
 
 The first synthesis gave about 10,000 cells at 48 entries and 7,900 at 32,
-far below the planned 24,000 instances, so ``RF_DEPTH`` is 48 and the tile
-side is 58.05 um. The planned sizes are corrected to about 12,000 placed
+far below the planned 24,000 instances, so ``RF_DEPTH`` is 48, the top of its
+range, and the size estimate of the plan is corrected below. The synthesized
+area of 1,805.2 um2 with scan flops gives a core of 58.05 um (53.6%) and a
+tile of 60.21 um. The planned sizes are corrected to about 12,000 placed
 instances per tile and 11,500 synthesized instances of the top's own.
 
 Top
@@ -238,41 +241,53 @@ of the 50 um bump pitch, so bump sites repeat from one cluster to the next.
      - Size
      - Rule
    * - tile
-     - 58.05 x 58.05 um
+     - 60.21 x 60.21 um
      - square, side T from the synthesized area
    * - SRAM column
      - 29.32 um
      - 0.6 um gap, 16.72 um macro, 12 um fetch strip
    * - column pitch
-     - 87.37 um
+     - 89.53 um
      - T plus the SRAM column
    * - row channel
      - 12 um
      - plain, between the two tile rows
    * - north and south strips
-     - 35.95 um each
-     - 94 - T
+     - 33.79 um each
+     - (200 - 12 - 2T) / 2
    * - west and east strips
-     - 25.26 um each
-     - (400 - 4 x 87.37) / 2
+     - 20.94 um each
+     - (400 - 4 x 89.53) / 2
 
-The height is 2T + 12 + 2(94 - T) = 200 um for any T. The width holds four
+The tiles snap to the 0.048 um grid of their pins, so the upper row is
+rounded down and the row channel is 11.98 um as placed. The height is
+2T + 12 + 2 x 33.79 = 200 um. The width holds four
 tiles and four SRAM columns, which leaves room for strips and halos up to
 T = 75 um with a 6 um fetch strip. The fetch strip was planned at about 6 um
 and is 12 um wide, because at 6 um global routing overflowed beside tile
 (0, 0), where the read-back and write-data buses of the column meet the
 schedule bus. The smaller tile leaves room for it. Each SRAM is 84 um tall and is aligned to the row channel, so it
-reaches 84 - T um into its strip and leaves 10 um of strip beside the column
-end for any T. The north-row SRAM is placed MY and the south-row SRAM R180, so
+reaches 84 - T um into its strip and leaves about 10 um of strip beside the
+column end. The north-row SRAM is placed MY and the south-row SRAM R180, so
 the pins face the tile and the read data pins lie beside it, and the address
 and control pins lie at the column ends. The row channel stays clear between
 the two SRAMs of a column.
 
 East-west hops between tiles cross an SRAM column on M6 over the macro, and
 north-south hops cross the row channel. The schedule buses are straight
-horizontal wires of a few microns. The sequencer and ring controller sit in the
-south strip near the centre and the west end. The step address runs along
-both strips to the column ends.
+horizontal wires of a few microns. The ring controller sits at the west end
+of the south strip, and the sequencer is placed freely near the broadcast pins
+in the row channel. The step address runs along both strips to the column
+ends.
+
+Boundary links sit on the edge facing each neighbour cluster, the ring enters
+on the west edge and leaves on the east edge in the row channel, and the scan
+chains enter on the west edge and leave on the east edge at the same heights,
+so that all of them join by abutment. The broadcast ports (``clk``,
+``ring_clk``, ``rst_n``, ``ring_rst_n``, ``seq_run`` and ``scan_en``) are M7
+pins inside the outline, in the row channel at the centre, under the gap
+between the M8 and M9 strap groups, where a chip route reaches them from
+above. The clock trees start from these pins.
 
 Inside the tile the link registers are kept within a few microns of their
 edges, the schedule register along the west edge, and the register file and
@@ -312,8 +327,10 @@ as the tile's supply pins. The plan had the straps denser over the register
 file and switch. At 5.4 um between straps outside the centre the drop at the
 tile edges reached 0.77%, because the link registers and their clock gates sit
 there, so the straps are 2.7 um apart over the whole tile. The
-top adds M7 straps over everything, landing on the tile pins and on macro
-grids over the SRAMs (M5 and M6 to their M4 pins). M8 and M9 carry wide VDD
+top adds M7 strap pairs over everything, landing on the tile pins and on macro
+grids over the SRAMs (M5 and M6 to their M4 pins). They repeat seven times a
+column (12.79 um) and start 2 um east of each SRAM, so no pair lies over the
+edge of a tile or SRAM, where the V6 arrays of two block grids would meet. M8 and M9 carry wide VDD
 and VSS straps from the bump array. Bumps sit at (25 + 50i, 25 + 50j) um, VDD
 where i + j is even and VSS where it is odd, and each feeds its net's M9
 straps under a 16 um pad. Three VDD and VSS strap pairs run on M9 under every
@@ -341,7 +358,10 @@ Clock tree
      - 100 ps (target 60 ps)
 
 The tile tree is built first, and its insertion delay, as the tile's timing
-views give it, is allowed for by the top's tree. Clock gates sit before the
+views give it, is allowed for by the top's tree. With the clock entering at
+the centre, the tree reaches the tile pins before the top's far registers
+(the ring controller's core side at the west end of the south strip), so each
+tile clock pin gets one BUFx4 of its own after the tree is built. Clock gates sit before the
 leaves and are balanced with the free branches.
 
 Budgets
@@ -370,7 +390,7 @@ Budgets
      - 0.943 ns of data path, hold not checked
 
 Port budgets count from the mean clock arrival at the registers. A hop between
-tiles crosses at most one SRAM column (22.7 um) or the row channel (12 um), so
+tiles crosses at most one SRAM column (29.32 um) or the row channel (12 um), so
 the channel share holds a few buffers and the skew between neighbours. SLVT
 cells are at most 25% of the instances at each level.
 
