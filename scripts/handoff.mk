@@ -120,12 +120,14 @@ HANDOFF_REPORTS := $(HANDOFF_WORK)/reports
 HANDOFF_EXCERPTS := $(NX_ROOT)/runs/r10_handoff
 HANDOFF_TILE_RUN ?= $(SIGNOFF_RUNS)/nx_tile_full
 HANDOFF_CLUSTER_RUN ?= $(SIGNOFF_RUNS)/nx_cluster_full
-REPORT_FILES := timing.txt ir.txt $(foreach level,nx_tile nx_cluster,$(foreach rail,VDD VSS,drop_$(level)_$(rail).png))
+REPORT_FILES := timing.txt ir.txt cells.tsv $(foreach level,nx_tile nx_cluster,$(foreach rail,VDD VSS,drop_$(level)_$(rail).png))
 
 handoff-reports:
 	rm -rf $(HANDOFF_REPORTS)
 	python3 $(NX_ROOT)/scripts/handoff_reports.py --tile-run $(HANDOFF_TILE_RUN) --cluster-run $(HANDOFF_CLUSTER_RUN) \
 		--out $(HANDOFF_REPORTS)
+	python3 $(NX_ROOT)/scripts/cell_counts.py --tile $(HANDOFF_TILE_RUN)/layout/final.def \
+		--cluster $(HANDOFF_CLUSTER_RUN)/layout/final.def > $(HANDOFF_REPORTS)/cells.tsv
 	mkdir -p $(HANDOFF_EXCERPTS)
 	cp $(addprefix $(HANDOFF_REPORTS)/,$(REPORT_FILES)) $(HANDOFF_EXCERPTS)/
 

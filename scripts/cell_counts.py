@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+KINDS = ["logic", "repair buffers", "hold buffers", "clock tree", "taps", "fillers"]
+
+
+def kind_of(name, master):
+    if re.search(r"FILL|DECAP", master):
+        return "fillers"
+    if "TAP" in master:
+        return "taps"
+    if name.startswith("hold"):
+        return "hold buffers"
+    if re.match(r"(clkbuf|clkload|ram_clock_buffer|tile_clock_delay)", name):
+        return "clock tree"
+    if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew)\d", name):
+        return "repair buffers"
+    return "logic"
+
+
+def count(path):
+    text = open(path).read()
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"{path}: no COMPONENTS section")
+    counts = collections.Counter()
+    blocks = collections.Counter()
+    for name, master in re.findall(r"\n    - (\S+) (\S+)", text[start:end]):
+        if not master.endswith("_ASAP7_75t_R") and not master.endswith("_ASAP7_75t_L") \
+                and not master.endswith("_ASAP7_75t_SL"):
+            blocks[master] += 1
+            continue
+        counts[kind_of(name, master)] += 1
+    return counts, blocks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile", required=True, help="final DEF of the tile")
+    parser.add_argument("--cluster", required=True, help="final DEF of the cluster")
+    arguments = parser.parse_args()
+    tile, _ = count(arguments.tile)
+    cluster, blocks = count(arguments.cluster)
+    copies = blocks.get("nx_tile", 0)
+    if copies != 8:
+        sys.exit(f"{arguments.cluster}: {copies} tile instances, plan 8")
+    print("cells\ttile\tcluster top\tcluster, all levels")
+    for kind in KINDS:
+        print(f"{kind}\t{tile[kind]}\t{cluster[kind]}\t{cluster[kind] + copies * tile[kind]}")
+    placed = [kind for kind in KINDS if kind not in ("taps", "fillers")]
+    tile_placed = sum(tile[kind] for kind in placed)
+    cluster_placed = sum(cluster[kind] for kind in placed)
+    print(f"placed, no taps or fillers\t{tile_placed}\t{cluster_placed}\t{cluster_placed + copies * tile_placed}")
+    tile_all = sum(tile.values())
+    cluster_all = sum(cluster.values())
+    print(f"all instances\t{tile_all}\t{cluster_all + sum(blocks.values())}\t"
+          f"{cluster_all + sum(blocks.values()) + copies * tile_all}")
+
+
+if __name__ == "__main__":
+    main()
