@@ -86,13 +86,14 @@ proc stitch_top_segments {clock_port reset_port segments} {
     set net [$tile_term getNet]
     lappend sizes [llength $strip]
 
-    # A segment after a tile takes the tile's net off the scan output, whose
-    # name stays free for the port's own net.
+    # A segment after a tile takes the tile's net off the scan output, so the
+    # port's name stays free for the port's own net. The tile's net is named
+    # without brackets, which would need escapes in the netlist and the SPEF.
     if {$side eq "before"} {
       $tile_term disconnect
     } else {
       [$block findBTerm $port] disconnect
-      $net rename "[$net getName]_tile"
+      $net rename "[string map {[ _ ] {}} $port]_tile"
     }
     foreach item $strip {
       set inst [lindex $item 0]
