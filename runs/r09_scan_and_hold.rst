@@ -108,11 +108,42 @@ had ended on the reset pipeline. From ``make hold-classes`` on it::
     worst hold paths, link
         12.5              87.1      2  link_s_in[25] -> u_switch.g_link[1].input_reg[25]$_SDFF_PP0_/D
 
+With the link inputs' minimum delay of 35 ps from main (merge bc1f72a,
+cluster nets renamed in 438aea1), the order was measured once more against
+the strip order, which was put back in a scratch copy of the stitch for one
+tile run and not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure
+     - strip order
+     - 438aea1, gate order
+   * - hold buffers (share of cells)
+     - 777 (6.3%)
+     - 481 (4.1%)
+   * - on shift paths / link inputs / other inputs / other paths
+     - 305 / 6 / 374 / 92
+     - 95 / 12 / 315 / 59
+   * - setup WNS / TNS at SS (ps)
+     - +18.11 / 0
+     - +15.41 / 0
+   * - hold WNS at FF (ps)
+     - +15.93
+     - +8.06 (``rst_n`` to ``core_rst_n``)
+   * - utilization after repair
+     - 61.5%
+     - 60.0%
+   * - standard cell area (um2)
+     - 2,071.7
+     - 2,022.5
+
 Checks
 ------
 
-The cluster was built from that tile with ``make cluster-final`` at
-8f0c58c, and the checks were run on both routed netlists.
+The cluster was built from the tile of each commit with
+``make cluster-final``, and the checks were run on both routed netlists at
+8f0c58c and again at 438aea1, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +164,10 @@ The cluster was built from that tile with ``make cluster-final`` at
    * - ``make checks-demo``
      - 11 of 11 damaged inputs failed their checks
    * - ``make tile-equivalence``
-     - equivalent
-   * - ``signoff run ... --only equiv``, cluster
-     - passed, scan outputs not compared
-   * - ``signoff run ... --only structure,crossings``
-     - passed at both levels
-   * - ``signoff run ... --only slack``, cluster
-     - passed, setup +93.6 ps, hold +1.7 ps
-   * - ``signoff run ... --only slack``, tile
-     - failed, setup -6.1 ps, hold +14.1 ps (see below)
+     - equivalent (8f0c58c)
+   * - ``signoff run ... --only structure,crossings,equiv,slack``, 438aea1
+     - passed at both levels: tile setup +44.3 ps, hold +7.3 ps; cluster setup
+       +39.7 ps, hold +8.3 ps
 
 The scan outputs read ``11111111`` and ``1`` at the tile, and
 ``1111111111111111`` and ``1`` at the cluster, after both resets in the
@@ -150,17 +176,15 @@ four-state runs.
 Open
 ----
 
-The gate-order tile misses setup at SS on link inputs: the sign-off
-command's slack check (``--only slack``) gives -6.1 ps on ``link_s_in[14]``
-to ``u_switch.g_link[1].input_reg[14]``, 20 endpoints and -51 ps in all,
-with hold at +14.1 ps. Every failing path carries two hold buffers, which
-the 0 ns minimum input delay of the link inputs asks for, and the strip
-order missed on the same paths in the flow. The schedule inputs carry most
-of the remaining hold buffers for the same reason. The cluster's thinnest
-hold, +1.7 ps at FF, is also on a link input (``link_n0_in[30]`` into
-``u_retime_n0.tile_link_in[30]``).
+Before the merge the gate-order tile missed setup at SS on link inputs. The
+sign-off command's slack check gave -6.1 ps on ``link_s_in[14]`` to
+``u_switch.g_link[1].input_reg[14]``, 20 endpoints and -51 ps in all, and
+every failing path carried two hold buffers that the 0 ns minimum input
+delay asked for. The strip order had missed on the same paths in the flow.
+With the 35 ps minimum both orders meet setup. The schedule inputs still
+carry most of the hold buffers (315), for the same reason.
 
 Each configuration was built once, so the spread between runs of one
-order is not known. The two strip-order runs differ by 59 hold buffers.
-The cluster's own flops keep the strip order, and their hold buffers were
-not classed. No whole sign-off run was made.
+order is not known. The two strip-order runs on 31829f2 differ by 59 hold
+buffers. The cluster's own flops keep the strip order, and their hold
+buffers were not classed. No whole sign-off run was made.
