@@ -1,5 +1,5 @@
 R09 Scan chain ends, scan output drivers and the tile's hold buffers
-===================================================================
+====================================================================
 
 The four-state run of the routed tile left ``scan_out[0]`` unknown after
 reset, because chain 0 ended on ``u_decode.immediate_late[14]``, a flop
