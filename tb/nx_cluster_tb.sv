@@ -949,6 +949,46 @@ module nx_cluster_tb;
     sram_read(5, addr, OUT_DONE, dut_word, model_word);
     if (dut_word !== previous) mismatch($sformatf("final word %h expected %h, a request was replayed", dut_word, previous));
     sram_read(5, addr + 1, OUT_DONE, dut_word, model_word);
+
+    // a write to SRAM 2 at 9 held in the crossing by a stopped core clock, a ring reset of the
+    // minimum length, then a write to SRAM 5 at 17. The held write completes once the clock
+    // restarts and the later one is dropped. The clock stops after 0 to 6 core edges.
+    for (int hold = 0; hold < 7; hold++) begin
+      logic [127:0] first_word, second_word, old_2_9, old_2_17, old_5_17;
+      string what = $sformatf("clock stopped after %0d edges", hold);
+      old_2_9 = {4{random32()}};
+      old_2_17 = {4{random32()}};
+      old_5_17 = {4{random32()}};
+      first_word = {4{random32()}};
+      second_word = {4{random32()}};
+      sram_write(2, 9, old_2_9, OUT_DONE);
+      sram_write(2, 17, old_2_17, OUT_DONE);
+      sram_write(5, 17, old_5_17, OUT_DONE);
+      ring_flush();
+      send_packet(header(0, 0, OP_SRAM_WRITE, {3'd2, 8'd9}), first_word, 4, 1, 1);
+      ring_idle(1);
+      @(marked_word_driven);
+      @(posedge ring_clk);
+      repeat (hold) @(posedge clk);
+      hold_clock = 1;
+      ring_queue_reset(8);
+      ring_idle(3);
+      send_packet(header(0, 0, OP_SRAM_WRITE, {3'd5, 8'd17}), second_word, 4, 0);
+      ring_idle(1);
+      ring_flush();
+      hold_clock = 0;
+      core_wait(20);
+      poll_status(32'hffff_fffc, $sformatf("%s: status", what), dut_status, model_status);
+      if (dut_status[2] !== 1'b1)
+        mismatch($sformatf("%s: write after the ring reset not dropped, status %h", what, dut_status));
+      clear_sticky();
+      sram_read(2, 9, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 2 word 9", what), dut_word, first_word);
+      sram_read(2, 17, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 2 word 17", what), dut_word, old_2_17);
+      sram_read(5, 17, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 5 word 17", what), dut_word, old_5_17);
+    end
   endtask
 
   task automatic send_packet(input logic [31:0] head, input logic [127:0] data, input int words,
@@ -1216,6 +1256,64 @@ module nx_cluster_tb;
     sram_read(4, 34, OUT_DONE, dut_word, model_word);
     check_word("SRAM word written before the dropped write", dut_word, new_word);
     clear_sticky();
+
+    // two requests at the minimum spacing with the clocks running: the second acts exactly
+    // when its header comes back without busy, at the controller and at each tile
+    old_word = {4{random32()}};
+    new_word = {4{random32()}};
+    sram_write(4, 40, old_word, OUT_DONE);
+    sram_write(4, 41, old_word, OUT_DONE);
+    ring_flush();
+    send_packet(header(0, 0, OP_SRAM_WRITE, {3'd4, 8'd40}), new_word, 4);
+    ring_idle(1);
+    send_packet(header(0, 0, OP_SRAM_WRITE, {3'd4, 8'd41}), ~new_word, 4);
+    ring_idle(1);
+    ring_wait_sent();
+    ring_wait(14);
+    if (dut_packets.size() != 2) begin
+      mismatch($sformatf("writes at the minimum spacing: packets returned expected 2 seen %0d", dut_packets.size()));
+    end else begin
+      logic [31:0] second_head;
+      second_head = dut_packets[1].word[0];
+      $display("minimum spacing at the controller: headers %h %h", dut_packets[0].word[0], second_head);
+      dut_packets.delete();
+      model_packets.delete();
+      poll_status(32'hffff_ffff, "writes at the minimum spacing", dut_status, model_status);
+      if (dut_status[2] !== second_head[18])
+        mismatch($sformatf("writes at the minimum spacing: second header %h, status %h", second_head, dut_status));
+      sram_read(4, 40, OUT_DONE, dut_word, model_word);
+      check_word("first of two writes at the minimum spacing", dut_word, new_word);
+      sram_read(4, 41, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("second of two writes at the minimum spacing, header %h", second_head), dut_word,
+                 second_head[18] ? old_word : ~new_word);
+    end
+    dut_packets.delete();
+    model_packets.delete();
+    clear_sticky();
+    for (int node = 1; node <= 8; node++) begin
+      logic [63:0] before_tile;
+      logic second_busy;
+      tile_snapshot(node, 0, before_tile, model_tile);
+      ring_flush();
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4);
+      ring_idle(1);
+      send_packet(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), 128'd0, 4);
+      ring_idle(1);
+      ring_wait_sent();
+      ring_wait(14);
+      second_busy = dut_packets.size() == 2 ? dut_packets[1].word[0][18] : 1'bx;
+      if (node == 1)
+        $display("minimum spacing at tile node 1: headers %h %h", dut_packets[0].word[0], dut_packets[1].word[0]);
+      dut_packets.delete();
+      model_packets.delete();
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (second_busy === 1'b1 && dut_tile !== before_tile)
+        mismatch($sformatf("tile node %0d: snapshot and clear marked busy acted, counters %h before %h", node,
+                           dut_tile, before_tile));
+      if (second_busy === 1'b0 && dut_tile[31:0] !== 32'd0)
+        mismatch($sformatf("tile node %0d: snapshot and clear taken left counters %h", node, dut_tile));
+      if (second_busy === 1'bx) mismatch($sformatf("tile node %0d: packets at the minimum spacing lost", node));
+    end
 
     // snapshots followed at once by a read of the holding register
     request_then_read(header(0, 0, OP_SNAPSHOT_CLEAR, 0), header(0, 0, OP_REG_READ, 11'd4), "sequencer snapshot");

@@ -1116,6 +1116,7 @@ module nx_tile_tb;
 
   task automatic test_errors();
     logic [31:0] holding [4];
+    logic [31:0] first_head, second_head;
     instr_t instr;
     logic [3:0][32:0] pins;
 
@@ -1167,6 +1168,28 @@ module nx_tile_tb;
     directed_drain();
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00ff0005, 1'b0, "counts kept by a dropped clear");
+
+    // two packets at the minimum spacing with both clocks running: the snapshot and clear
+    // behind a snapshot acts exactly when its header comes back without busy
+    snapshot(1'b1, holding);
+    push_errors(SOUTH, 9, 0);
+    directed_drain();
+    quiet = 1'b1;
+    ring_idle(3);
+    ring_packet(header(255, 0, 0, OP_SNAPSHOT, 0));
+    first_head = reply_dut[0];
+    ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
+    second_head = reply_dut[0];
+    $display("minimum spacing: headers %h %h", first_head, second_head);
+    ring_expect(first_head[18] === 1'b0, $sformatf("idle node answered busy, header %h", first_head));
+    read_holding(holding);
+    expect_counts(holding, 32'h00000900, 1'b0, "first of two snapshots at the minimum spacing");
+    snapshot(1'b0, holding);
+    if (second_head[18] === 1'b1)
+      expect_counts(holding, 32'h00000900, 1'b0, "counts after a snapshot and clear whose header came back busy");
+    else
+      expect_counts(holding, 32'h0, 1'b0, "counts after a snapshot and clear whose header came back free");
+    quiet = 1'b0;
 
     // reserved bits and invalid select codes set the flag
     for (int which = 0; which < 8; which++) begin
@@ -1400,6 +1423,37 @@ module nx_tile_tb;
     ring_idle(1);
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00000003, 1'b0, "counts after a ring reset with valid high");
+
+    // a snapshot and clear held in the crossing by a stopped core clock through a ring reset
+    // of the minimum length: it completes whole once the clock restarts, and a snapshot sent
+    // after the reset is dropped. The clock stops after 0 to 5 core edges.
+    for (int hold = 0; hold < 6; hold++) begin
+      push_errors(EAST, 2 + hold, 0);
+      directed_drain();
+      snapshot(1'b0, earlier);
+      quiet = 1'b1;
+      ring_idle(1);
+      ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+      for (int i = 0; i < 4; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+      @(posedge ring_clk);
+      repeat (hold) @(posedge clk);
+      clk_hold = 1'b1;
+      ring_reset(8);
+      ring_packet(header(255, 0, 0, OP_SNAPSHOT, 0));
+      ring_expect(reply_dut[0][18] === 1'b1,
+                  $sformatf("clock stopped after %0d edges: snapshot after the ring reset not marked busy, header %h",
+                            hold, reply_dut[0]));
+      ring_idle(2);
+      clk_hold = 1'b0;
+      core_wait(4);
+      read_holding(holding);
+      expect_counts(holding, earlier[0], earlier[1][0],
+                    $sformatf("clock stopped after %0d edges: snapshot and clear held through a ring reset", hold));
+      snapshot(1'b0, holding);
+      expect_counts(holding, 32'h0, 1'b0,
+                    $sformatf("clock stopped after %0d edges: counts after a clear held through a ring reset", hold));
+      quiet = 1'b0;
+    end
 
     // both together in mid-traffic, accesses in the first allowed cycles
     core_mode = MODE_RANDOM;
