@@ -169,6 +169,7 @@ module nx_cluster_model (
   logic         addressed;
   logic [2:0]   packet_op;
   logic [10:0]  packet_addr;
+  logic         packet_busy;
   logic [95:0]  payload_held;
   logic [1:0]   outcome;
   logic         sticky_refused;
@@ -190,24 +191,29 @@ module nx_cluster_model (
     acknowledge_seen <= {acknowledge_seen[0], acknowledge};
     core_reset_seen <= {core_reset_seen[0], !core_rst_n};
 
+    // Response of the core, taken during a ring reset too, where the status
+    // stays clear. A ring reset drops the request only while the core is seen
+    // in reset.
+    if (request && acknowledge_ring) begin
+      request <= 1'b0;
+      if (!response_refused && (request_kind == REQ_SNAPSHOT || (request_kind == REQ_SRAM && !request_write)))
+        holding <= response_data;
+    end
+    if (!ring_node_rst_n && core_reset_seen[1]) request <= 1'b0;
+
     if (!ring_node_rst_n) begin
       frame_state <= DISCARDING;
       node_valid <= 1'b0;
       node_data <= 32'd0;
-      request <= 1'b0;
       outcome <= 2'd0;
       sticky_refused <= 1'b0;
     end else begin
       node_valid <= 1'b0;
       node_data <= 32'd0;
 
-      // response of the core
       if (request && acknowledge_ring) begin
-        request <= 1'b0;
         outcome <= response_refused ? 2'd3 : 2'd2;
         if (response_refused) sticky_refused <= 1'b1;
-        else if (request_kind == REQ_SNAPSHOT || (request_kind == REQ_SRAM && !request_write))
-          holding <= response_data;
       end
 
       case (frame_state)
@@ -228,6 +234,7 @@ module nx_cluster_model (
               if (ring_in_data[31:24] == 8'd0) begin
                 if (ring_in_data[23:20] == 4'd0) begin
                   addressed <= 1'b1;
+                  packet_busy <= node_busy;
                   node_data[19] <= 1'b1;
                   if (node_busy) node_data[18] <= 1'b1;
                 end else begin
@@ -255,7 +262,7 @@ module nx_cluster_model (
               end else if ((packet_op == OP_REG_WRITE && (packet_addr == 11'd2 || packet_addr == 11'd3))
                            || packet_op == OP_SRAM_WRITE || packet_op == OP_SRAM_READ
                            || packet_op == OP_SNAPSHOT || packet_op == OP_SNAPSHOT_CLEAR) begin
-                if (node_busy) begin
+                if (packet_busy) begin
                   sticky_refused <= 1'b1;
                 end else begin
                   request <= 1'b1;

@@ -292,12 +292,14 @@ module nx_tile_model #(
 
   // crossing, ring side
   logic        ack_sync1, ack_sync2;
+  logic [1:0]  core_reset_seen;
   logic [31:0] hold_count;
   logic        hold_flag;
   logic        hold_refused;
   logic        hold_known;
 
   wire node_busy = ring_req || ack_sync2;
+  wire core_in_reset = !core_reset_seen[1];
 
   initial hold_known = 1'b0;
 
@@ -309,6 +311,7 @@ module nx_tile_model #(
   logic        addressed;
   logic [2:0]  packet_op;
   logic [10:0] packet_addr;
+  logic        packet_busy;
 
   // read by the testbench: what the word now on ring_out is
   logic        out_is_addressed_header;
@@ -325,12 +328,26 @@ module nx_tile_model #(
   always @(posedge ring_clk) begin
     ack_sync1 <= ack;
     ack_sync2 <= ack_sync1;
+    core_reset_seen <= {core_reset_seen[0], core_rst_n};
+
+    // The response is taken during a ring reset too, but the refused bit then
+    // stays clear. A ring reset drops the request only while the core is seen
+    // in reset.
+    if (ring_req && ack_sync2) begin
+      ring_req <= 1'b0;
+      if (!resp_refused) begin
+        hold_count <= resp_count;
+        hold_flag <= resp_flag;
+        hold_known <= 1'b1;
+      end
+    end
+    if (!ring_rst_n && core_in_reset) ring_req <= 1'b0;
 
     if (!ring_rst_n) begin
       frame <= DISCARD;
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
-      ring_req <= 1'b0;
+      hold_refused <= 1'b0;
       out_is_addressed_header <= 1'b0;
       out_is_holding_word <= 1'b0;
     end else begin
@@ -339,17 +356,7 @@ module nx_tile_model #(
       out_is_addressed_header <= 1'b0;
       out_is_holding_word <= 1'b0;
 
-      if (ring_req && ack_sync2) begin
-        ring_req <= 1'b0;
-        if (resp_refused) begin
-          hold_refused <= 1'b1;
-        end else begin
-          hold_count <= resp_count;
-          hold_flag <= resp_flag;
-          hold_refused <= 1'b0;
-          hold_known <= 1'b1;
-        end
-      end
+      if (ring_req && ack_sync2) hold_refused <= resp_refused;
 
       case (frame)
         DISCARD: begin
@@ -370,6 +377,7 @@ module nx_tile_model #(
                 addressed <= 1'b1;
                 packet_op <= ring_in_data[17:15];
                 packet_addr <= ring_in_data[10:0];
+                packet_busy <= node_busy;
                 ring_out_data[19] <= 1'b1;
                 ring_out_data[18] <= node_busy;
                 out_is_addressed_header <= 1'b1;
@@ -391,7 +399,7 @@ module nx_tile_model #(
             payload_count <= payload_count + 2'd1;
             if (payload_count == 2'd3) begin
               frame <= FULL;
-              if (addressed && (packet_op == 3'd5 || packet_op == 3'd6) && !node_busy) begin
+              if (addressed && (packet_op == 3'd5 || packet_op == 3'd6) && !packet_busy) begin
                 ring_req <= 1'b1;
                 ring_req_clear <= packet_op == 3'd6;
               end

@@ -3,6 +3,7 @@ module nx_cross_send #(
 ) (
   input  logic             ring_clk,
   input  logic             ring_rst_n,
+  input  logic             core_in_reset,
   input  logic             start,
   input  logic [WIDTH-1:0] start_data,
   output logic             busy,
@@ -15,7 +16,6 @@ module nx_cross_send #(
 );
 
   logic ack_seen;
-  logic taken;
 
   nx_sync #(.WIDTH(1)) u_ack_sync (
     .clk (ring_clk),
@@ -24,7 +24,6 @@ module nx_cross_send #(
   );
 
   assign busy = req | ack_seen;
-  assign taken = start & ~busy;
 
   // ack_refused is stable while ack is high, so it is read directly once the
   // synchronized ack has risen
@@ -32,19 +31,20 @@ module nx_cross_send #(
   assign complete_refused = complete & ack_refused;
 
   // request level
+  // A ring reset lowers an open request only while the core domain is seen in
+  // reset, where the core refuses every request. A running or stopped core may
+  // still hold it, so it otherwise stays until the acknowledge completes it.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      req <= 1'b0;
-    end else if (taken) begin
+    if (ring_rst_n && start) begin
       req <= 1'b1;
-    end else if (complete) begin
+    end else if (complete || (!ring_rst_n && core_in_reset)) begin
       req <= 1'b0;
     end
   end
 
   // request data, held until busy falls
   always_ff @(posedge ring_clk) begin
-    if (taken) begin
+    if (start) begin
       req_data <= start_data;
     end
   end

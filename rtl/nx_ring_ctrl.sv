@@ -54,6 +54,7 @@ module nx_ring_ctrl (
   logic [10:0]              addr;
   logic [1:0]               word;
   logic [31:0]              read_word;
+  logic                     header_busy;
   logic                     command;
   logic [127:0]             payload;
 
@@ -94,20 +95,21 @@ module nx_ring_ctrl (
     .CONTROLLER (1'b1),
     .CAPTURE    (1'b1)
   ) u_frame (
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_n),
-    .in_valid   (ring_in_valid),
-    .in_data    (ring_in_data),
-    .out_valid  (ring_out_valid),
-    .out_data   (ring_out_data),
-    .busy       (cross_busy),
-    .addressed  (addressed),
-    .op         (op),
-    .addr       (addr),
-    .word       (word),
-    .read_word  (read_word),
-    .command    (command),
-    .payload    (payload)
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .in_valid    (ring_in_valid),
+    .in_data     (ring_in_data),
+    .out_valid   (ring_out_valid),
+    .out_data    (ring_out_data),
+    .busy        (cross_busy),
+    .header_busy (header_busy),
+    .addressed   (addressed),
+    .op          (op),
+    .addr        (addr),
+    .word        (word),
+    .read_word   (read_word),
+    .command     (command),
+    .payload     (payload)
   );
 
   command_is_addressed: assert property (
@@ -138,8 +140,8 @@ module nx_ring_ctrl (
     endcase
   end
 
-  assign request_start = command && crossing_op && !cross_busy;
-  assign dropped = command && crossing_op && cross_busy;
+  assign request_start = command && crossing_op && !header_busy;
+  assign dropped = command && crossing_op && header_busy;
   assign clear_sticky = command && op == OP_REGISTER_WRITE && addr == REG_COMMAND && payload[0];
 
   // crossing, ring side
@@ -148,6 +150,7 @@ module nx_ring_ctrl (
   ) u_cross_send (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
+    .core_in_reset    (!core_reset_n),
     .start            (request_start),
     .start_data       ({kind, addr, payload}),
     .busy             (cross_busy),

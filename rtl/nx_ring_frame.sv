@@ -9,6 +9,7 @@ module nx_ring_frame #(
   output logic         out_valid,
   output logic [31:0]  out_data,
   input  logic         busy,
+  output logic         header_busy,
   output logic         addressed,
   output logic [2:0]   op,
   output logic [10:0]  addr,
@@ -107,13 +108,16 @@ module nx_ring_frame #(
   end
 
   // operation of the addressed packet
+  // header_busy goes out in the header and alone decides a drop at word 3
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       op <= 3'd0;
       addr <= 11'd0;
+      header_busy <= 1'b0;
     end else if (state == IDLE && in_valid && header_hit) begin
       op <= in_data[17:15];
       addr <= in_data[10:0];
+      header_busy <= busy;
     end
   end
 

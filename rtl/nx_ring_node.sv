@@ -16,6 +16,7 @@ module nx_ring_node (
   localparam logic [2:0] OP_SNAPSHOT_CLEAR = 3'd6;
 
   logic         busy;
+  logic         header_busy;
   logic         addressed;
   logic [2:0]   op;
   logic [10:0]  addr;
@@ -28,20 +29,21 @@ module nx_ring_node (
     .CONTROLLER (1'b0),
     .CAPTURE    (1'b0)
   ) u_frame (
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_n),
-    .in_valid   (ring_in_valid),
-    .in_data    (ring_in_data),
-    .out_valid  (ring_out_valid),
-    .out_data   (ring_out_data),
-    .busy       (busy),
-    .addressed  (addressed),
-    .op         (op),
-    .addr       (addr),
-    .word       (word),
-    .read_word  (read_word),
-    .command    (command),
-    .payload    (payload)
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .in_valid    (ring_in_valid),
+    .in_data     (ring_in_data),
+    .out_valid   (ring_out_valid),
+    .out_data    (ring_out_data),
+    .busy        (busy),
+    .header_busy (header_busy),
+    .addressed   (addressed),
+    .op          (op),
+    .addr        (addr),
+    .word        (word),
+    .read_word   (read_word),
+    .command     (command),
+    .payload     (payload)
   );
 
   // snapshot crossing, the request carries the clear bit
@@ -54,11 +56,20 @@ module nx_ring_node (
   logic        complete;
   logic        complete_refused;
 
-  assign snapshot = command && (op == OP_SNAPSHOT || op == OP_SNAPSHOT_CLEAR);
+  logic        core_reset_n;
+
+  assign snapshot = command && !header_busy && (op == OP_SNAPSHOT || op == OP_SNAPSHOT_CLEAR);
+
+  nx_sync u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (core_reset_n)
+  );
 
   nx_cross_send #(.WIDTH(1)) u_send (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),
+    .core_in_reset    (!core_reset_n),
     .start            (snapshot),
     .start_data       (op == OP_SNAPSHOT_CLEAR),
     .busy             (busy),

@@ -778,8 +778,8 @@ module nx_cluster_tb;
     core_wait(last + 12);
     check_tiles(0);
 
-    // snapshot and clear, then a snapshot that the core answers but a ring reset cuts before
-    // the node takes the answer, so the core's response differs from the holding register
+    // snapshot and clear, then snapshots held by a stopped core clock through a ring reset,
+    // which complete once the clock restarts and load the cleared counters
     for (int node = 1; node <= 8; node++) begin
       tile_snapshot(node, 1, dut_tile, model_tile);
       held[node] = dut_tile;
@@ -793,8 +793,8 @@ module nx_cluster_tb;
     end
     ring_flush();
 
-    // the nodes are reset at the third ring edge after the marked word lowers the pin. The
-    // core clock restarts after the second edge, so the acknowledge arrives too late.
+    // the nodes are reset at the third ring edge after the marked word lowers the pin, and
+    // the core clock restarts after the second edge
     ring_queue.push_back('{valid: 1'b0, data: 32'd0, strict: 1, reset_n: 1'b0, mark: 1});
     ring_queue_reset(7);
     @(marked_word_driven);
@@ -804,9 +804,10 @@ module nx_cluster_tb;
     ring_wait(10);
     for (int node = 1; node <= 8; node++) begin
       tile_read(node, dut_tile, model_tile);
-      if (dut_tile !== held[node])
-        mismatch($sformatf("tile node %0d holding register changed by a cut snapshot: %h, before %h", node,
-                           dut_tile, held[node]));
+      if (dut_tile !== 64'd0)
+        mismatch($sformatf("tile node %0d holding register after a snapshot open at a ring reset: %h", node,
+                           dut_tile));
+      held[node] = dut_tile;
     end
 
     // a request made while the core is in reset is refused, and status shows the reset

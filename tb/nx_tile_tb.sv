@@ -1367,7 +1367,7 @@ module nx_tile_tb;
     core_mode = MODE_DIRECTED;
     core_wait(10);
 
-    // a snapshot and clear pending at the ring reset does not replay
+    // a snapshot and clear open at a ring reset completes once and does not replay
     push_errors(NORTH, 6, 0);
     directed_drain();
     snapshot(1'b0, earlier);
@@ -1394,9 +1394,11 @@ module nx_tile_tb;
     end
     ring_packet(header(255, 0, 0, OP_READ, 0));
     ring_expect(reply_dut[0][18] === 1'b0, "node busy after ring reset");
+    earlier[0][7:0] = earlier[0][7:0] > 8'd253 ? 8'd255 : earlier[0][7:0] + 8'd2;
     for (int i = 0; i < 4; i++)
       ring_expect(reply_dut[i + 1] === earlier[i],
-                  $sformatf("holding word %0d changed by a request cut by reset: %h", i, reply_dut[i + 1]));
+                  $sformatf("holding word %0d after a request open at a ring reset: %h, expected %h", i,
+                            reply_dut[i + 1], earlier[i]));
     directed_drain();
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00000003, 1'b0, "counts after a clear cut by ring reset");
