@@ -827,6 +827,35 @@ module nx_cluster_tb;
         mismatch($sformatf("tile node %0d refused snapshot: holding register %h expected %h", node, dut_tile,
                            held[node] | 64'h2_0000_0000));
     end
+    // requests open while the core clock is stopped in reset are lowered by a ring reset, so
+    // every node is free after it
+    ring_flush();
+    @(negedge clk);
+    hold_clock = 1;
+    for (int node = 0; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4, 0);
+      ring_idle(1);
+    end
+    ring_queue_reset(8);
+    ring_idle(3);
+    for (int node = 0; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_REG_READ, 0), 128'd0, 4, 0);
+      ring_idle(1);
+    end
+    ring_wait_sent();
+    ring_wait(14);
+    if (dut_packets.size() < 9) begin
+      mismatch($sformatf("reads after a ring reset in a stopped core reset: %0d packets", dut_packets.size()));
+    end else begin
+      for (int i = dut_packets.size() - 9; i < dut_packets.size(); i++)
+        if (dut_packets[i].word[0][18] !== 1'b0)
+          mismatch($sformatf("request open in a stopped core reset still busy after a ring reset, header %h",
+                             dut_packets[i].word[0]));
+    end
+    dut_packets.delete();
+    model_packets.delete();
+    hold_clock = 0;
+
     @(negedge clk);
     rst_n = 1'b1;
     core_wait(60);
@@ -990,12 +1019,36 @@ module nx_cluster_tb;
       sram_read(5, 17, OUT_DONE, dut_word, model_word);
       check_word($sformatf("%s: SRAM 5 word 17", what), dut_word, old_5_17);
     end
+
+    // a write whose last payload word meets the controller's first ring reset edge is not taken
+    previous = {4{random32()}};
+    sram_write(5, addr, previous, OUT_DONE);
+    packet_into_reset(0, header(0, 0, OP_SRAM_WRITE, {3'd5, 8'(addr)}), ~previous);
+    ring_idle(3);
+    sram_read(5, addr, OUT_DONE, dut_word, model_word);
+    check_word("write cut at its last word by a ring reset", dut_word, previous);
   endtask
 
   task automatic send_packet(input logic [31:0] head, input logic [127:0] data, input int words,
                              input bit strict = 1, input bit mark_last = 0);
     ring_push(1'b1, head, strict);
     for (int i = 0; i < words; i++) ring_push(1'b1, words_of(data, i), strict, mark_last && i == words - 1);
+  endtask
+
+  // a packet whose last payload word reaches the given node at the node's first ring reset edge,
+  // followed by a ring reset of the minimum length
+  task automatic packet_into_reset(input int node, input logic [31:0] head, input logic [127:0] data);
+    int low = 0;
+    ring_flush();
+    ring_push(1'b1, head, 0);
+    for (int i = 1; low < 8; i++) begin
+      logic reset_n = i <= node;
+      ring_queue.push_back('{valid: i <= 4, data: i <= 4 ? words_of(data, i - 1) : 32'd0, strict: 0,
+                             reset_n: reset_n, mark: 0});
+      if (!reset_n) low++;
+    end
+    ring_queue_reset(0);
+    ring_flush();
   endtask
 
   // a packet and a register read right behind it, whose header must come back busy
@@ -1146,6 +1199,17 @@ module nx_cluster_tb;
       if (dut_tile !== held[node])
         mismatch($sformatf("tile node %0d counters after a dropped snapshot and clear: %h expected %h", node,
                            dut_tile, held[node]));
+    end
+
+    // a snapshot and clear whose last payload word meets the tile's first ring reset edge is
+    // not taken
+    for (int node = 1; node <= 8; node++) begin
+      packet_into_reset(node, header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), 128'd0);
+      ring_idle(3);
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (dut_tile !== held[node])
+        mismatch($sformatf("tile node %0d counters after a clear cut at its last word by a ring reset: %h expected %h",
+                           node, dut_tile, held[node]));
     end
 
     // stopped but enabled: the port stays with the sequencer

@@ -1335,7 +1335,7 @@ module nx_tile_tb;
       branch_done[3] = 1'b0;
       fork
         begin
-          core_reset(220);
+          core_reset(600);
           branch_done[3] = 1'b1;
         end
       join_none
@@ -1346,6 +1346,21 @@ module nx_tile_tb;
         if (holding[0] !== earlier[0] || holding[1] !== (earlier[1] | 32'h2) || holding[2] !== '0)
           fail($sformatf("refused snapshot: holding %h %h, before %h %h", holding[0], holding[1],
                          earlier[0], earlier[1]));
+
+        // a snapshot open while the core clock is stopped in reset is lowered by a ring reset,
+        // which also clears the refused bit
+        clk_hold = 1'b1;
+        ring_idle(3);
+        ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
+        ring_reset(8);
+        ring_packet(header(255, 0, 0, OP_READ, 0));
+        ring_expect(reply_dut[0][18] === 1'b0,
+                    $sformatf("snapshot open in a stopped core reset still busy after a ring reset, header %h",
+                              reply_dut[0]));
+        ring_expect(reply_dut[1] === earlier[0] && reply_dut[2] === earlier[1],
+                    $sformatf("holding %h %h after a ring reset, expected %h %h", reply_dut[1], reply_dut[2],
+                              earlier[0], earlier[1]));
+        clk_hold = 1'b0;
       end
       wait (branch_done[3]);
     end
@@ -1425,6 +1440,25 @@ module nx_tile_tb;
     ring_idle(1);
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00000003, 1'b0, "counts after a ring reset with valid high");
+
+    // a snapshot and clear whose last payload word meets the first ring reset edge is not taken
+    push_errors(SOUTH, 4, 0);
+    directed_drain();
+    snapshot(1'b0, earlier);
+    quiet = 1'b1;
+    ring_idle(1);
+    ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+    for (int i = 0; i < 3; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_rand();
+    repeat (7) ring_word(1'b0, '0, seen_dut, seen_model);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_idle(2);
+    snapshot(1'b0, holding);
+    expect_counts(holding, earlier[0], earlier[1][0], "counts after a clear cut at its last word by a ring reset");
 
     // a snapshot and clear held in the crossing by a stopped core clock through a ring reset
     // of the minimum length: it completes whole once the clock restarts, and a snapshot sent
