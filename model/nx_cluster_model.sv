@@ -80,6 +80,7 @@ module nx_cluster_model (
   logic [127:0] response_data;
   logic [1:0]   acknowledge_seen;
   logic [1:0]   core_reset_seen;
+  logic [2:0]   ring_reset_age;
 
   // sequencer and schedule memories
   logic         run_request;
@@ -190,16 +191,17 @@ module nx_cluster_model (
   always_ff @(posedge ring_clk) begin
     acknowledge_seen <= {acknowledge_seen[0], acknowledge};
     core_reset_seen <= {core_reset_seen[0], !core_rst_n};
+    ring_reset_age <= {ring_reset_age[1:0], !ring_node_rst_n};
 
     // Response of the core, taken during a ring reset too, where the status
-    // stays clear. A ring reset drops the request only while the core is seen
-    // in reset.
+    // stays clear. A ring reset drops the request from its fourth cycle on,
+    // and only while the core is seen in reset.
     if (request && acknowledge_ring) begin
       request <= 1'b0;
       if (!response_refused && (request_kind == REQ_SNAPSHOT || (request_kind == REQ_SRAM && !request_write)))
         holding <= response_data;
     end
-    if (!ring_node_rst_n && core_reset_seen[1]) request <= 1'b0;
+    if (!ring_node_rst_n && &ring_reset_age && core_reset_seen[1]) request <= 1'b0;
 
     if (!ring_node_rst_n) begin
       frame_state <= DISCARDING;

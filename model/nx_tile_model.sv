@@ -293,6 +293,7 @@ module nx_tile_model #(
   // crossing, ring side
   logic        ack_sync1, ack_sync2;
   logic [1:0]  core_reset_seen;
+  logic [2:0]  ring_reset_age;
   logic [31:0] hold_count;
   logic        hold_flag;
   logic        hold_refused;
@@ -329,10 +330,11 @@ module nx_tile_model #(
     ack_sync1 <= ack;
     ack_sync2 <= ack_sync1;
     core_reset_seen <= {core_reset_seen[0], core_rst_n};
+    ring_reset_age <= {ring_reset_age[1:0], !ring_rst_n};
 
     // The response is taken during a ring reset too, but the refused bit then
-    // stays clear. A ring reset drops the request only while the core is seen
-    // in reset.
+    // stays clear. A ring reset drops the request from its fourth cycle on,
+    // and only while the core is seen in reset.
     if (ring_req && ack_sync2) begin
       ring_req <= 1'b0;
       if (!resp_refused) begin
@@ -341,7 +343,7 @@ module nx_tile_model #(
         hold_known <= 1'b1;
       end
     end
-    if (!ring_rst_n && core_in_reset) ring_req <= 1'b0;
+    if (!ring_rst_n && &ring_reset_age && core_in_reset) ring_req <= 1'b0;
 
     if (!ring_rst_n) begin
       frame <= DISCARD;

@@ -31,13 +31,20 @@ module nx_cross_send #(
   assign complete_refused = complete & ack_refused;
 
   // request level
-  // A ring reset lowers an open request only while the core domain is seen in
-  // reset, where the core refuses every request. A running or stopped core may
-  // still hold it, so it otherwise stays until the acknowledge completes it.
+  // A ring reset lowers an open request only from its fourth cycle on, and
+  // only while the core domain is seen in reset. The request is then older
+  // than the core reset's delay into this domain, so a core that has just left
+  // reset has refused it rather than started it.
+  logic [2:0] reset_age;
+
+  always_ff @(posedge ring_clk) begin
+    reset_age <= {reset_age[1:0], !ring_rst_n};
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && start) begin
       req <= 1'b1;
-    end else if (complete || (!ring_rst_n && core_in_reset)) begin
+    end else if (complete || (!ring_rst_n && &reset_age && core_in_reset)) begin
       req <= 1'b0;
     end
   end

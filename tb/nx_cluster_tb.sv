@@ -928,6 +928,42 @@ module nx_cluster_tb;
     core_wait(last + 12);
     check_sequencer("stopped after the reset cases");
     check_tiles(1);
+
+    // a request taken at each node as the core leaves reset, with the node's ring reset from the
+    // next ring edge: the ring still sees the core in reset, but the core carries the request
+    // out and the holding register takes its response
+    for (int node = 0; node <= 8; node++) begin
+      logic [127:0] taken_word;
+      int low = 0;
+      @(negedge clk);
+      rst_n = 1'b0;
+      core_wait(70);
+      ring_flush();
+      ring_push(1'b1, node == 0 ? header(0, 0, OP_SRAM_READ, {3'd3, 8'd5}) : header(0, 4'(node), OP_SNAPSHOT, 0), 0);
+      for (int i = 1; low < 8; i++) begin
+        logic reset_n = i <= node + 1;
+        ring_queue.push_back('{valid: i <= 4, data: i <= 4 ? random32() : 32'd0, strict: 0, reset_n: reset_n,
+                               mark: i == node + 3});
+        if (!reset_n) low++;
+      end
+      ring_queue_reset(0);
+      @(marked_word_driven);
+      @(posedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      ring_flush();
+      core_wait(20);
+      if (node == 0) begin
+        read_holding(1, taken_word, model_word);
+        sram_read(3, 5, OUT_DONE, dut_word, model_word);
+        check_word("SRAM read taken as the core leaves reset and cut by a ring reset", taken_word, dut_word);
+      end else begin
+        tile_read(node, dut_tile, model_tile);
+        if (dut_tile !== 64'd0)
+          mismatch($sformatf("tile node %0d snapshot taken as the core leaves reset and cut by a ring reset: %h",
+                             node, dut_tile));
+      end
+    end
     check_tiles(0);
   endtask
 

@@ -1491,6 +1491,33 @@ module nx_tile_tb;
       quiet = 1'b0;
     end
 
+    // a snapshot and clear taken as the core leaves reset, with a ring reset from the next ring
+    // edge: the ring still sees the core in reset, but the core carries the request out and
+    // the holding register takes the cleared counters
+    push_errors(WEST, 5, 0);
+    directed_drain();
+    snapshot(1'b0, earlier);
+    quiet = 1'b1;
+    begin
+      branch_done[4] = 1'b0;
+      fork
+        begin
+          core_reset(100000);
+          branch_done[4] = 1'b1;
+        end
+      join_none
+      core_wait(70);
+      ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+      for (int i = 0; i < 4; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+      core_reset_left = 0;
+      ring_reset(8);
+      wait (branch_done[4]);
+    end
+    ring_idle(2);
+    read_holding(holding);
+    expect_counts(holding, 32'h0, 1'b0, "snapshot and clear taken as the core leaves reset, cut by a ring reset");
+    quiet = 1'b0;
+
     // both together in mid-traffic, accesses in the first allowed cycles
     core_mode = MODE_RANDOM;
     allow_bad_instr = 1'b1;
