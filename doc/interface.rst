@@ -59,6 +59,7 @@ top's.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - synchronizer and pipeline (3 cycles), a packet in the ring, every ring node's state
+       except an open crossing request (see `Crossings`_)
 
 A reset of one domain alone leaves the other domain running. The effects are
 given under `Crossings`_. For power-up both resets must be asserted together,
@@ -342,6 +343,10 @@ and eject registers, operand, rotate and result registers, pending register
 file writes and the register file itself all hold. Results in flight at a stop
 are therefore written at the same step after the restart as without the stop.
 
+While ``sched_valid`` is 0 the schedule bus carries no instruction, and the
+value of ``sched_instr`` is free. The cluster does not define it, and the tile
+does not use it.
+
 .. list-table:: Step s, executed in cycle E
    :header-rows: 1
 
@@ -415,7 +420,7 @@ While running the sequencer issues one step every cycle. After it issues step
 it issues step 0 in the next cycle, with no gap. Otherwise it stops. While
 stopped it samples them in every cycle. It never samples them at another
 step, so a pulse on ``seq_run`` in mid-cycle has no effect. While stopped the
-fetch drives ``sched_valid`` low and holds ``sched_instr``.
+fetch drives ``sched_valid`` low.
 
 Each boundary link has one retiming register in each direction, loaded at the
 end of every execute cycle of the tiles and holding otherwise. A word that a
@@ -487,9 +492,13 @@ Routing. A header with ``done`` set passes every node unchanged. Otherwise:
   otherwise it forwards ``node_hop`` less one. Other headers pass unchanged.
 
 The addressed node sets ``done``, and sets ``busy`` if its crossing request
-or acknowledge is active as the header passes. Payload words pass unchanged
-except in a read, where the addressed node replaces them. Writes and crossing
-requests act only when all four payload words have arrived.
+or acknowledge is active as the header passes, whatever the operation. The
+node keeps the ``busy`` bit that it sent for the rest of the packet. A crossing
+request whose header left with ``busy`` set is dropped, and one whose header
+left with it clear is taken, even if the node's state changes in between.
+Payload words pass unchanged except in a read, where the addressed node
+replaces them. Writes and crossing requests act only when all four payload
+words have arrived.
 
 Framing. Each node is idle, inside a packet, or discarding. After reset it is
 discarding. While discarding it forwards nothing and returns to idle after a
@@ -586,7 +595,8 @@ bits 7:0, the last step in 15:8, running in bit 16, the run-enable bit in bit
      - read
      - holding register: word 0 the error counters (north 7:0, south 15:8, east 23:16, west
        31:24), word 1 bit 0 the instruction-error flag and bit 1 set when the latest
-       completed snapshot was refused by the core in reset; words 2 and 3 zero
+       snapshot completed after the last ring reset was refused by the core in reset;
+       words 2 and 3 zero
 
 Any other tile address reads zeros.
 
@@ -600,8 +610,10 @@ unchanged until the acknowledge level, synchronized back, has risen and fallen
 again. The core performs the operation once, registers its response and
 outcome, and raises the acknowledge. The ring node then captures the response,
 lowers the request, and is free again once the acknowledge has fallen. A node
-has one request at a time. A request that arrives while the node is busy is
-dropped, and the ring controller counts it as refused.
+has one request at a time and is busy from the request until the acknowledge
+has fallen. A crossing request whose header passes while the node is busy is
+dropped (see `Configuration ring`_), and the ring controller counts it as
+refused. A node takes no request while it is in reset.
 
 Outcomes. The ring controller's status shows busy from the request until the
 acknowledge rises, then done or refused. The sticky refused bit is set by
@@ -636,12 +648,31 @@ Reset of one domain alone:
   stopped at step 0, the run-enable bit is 0, the last step is 255, the fetch
   registers are invalid. Ring nodes keep running.
 * ``ring_rst_n`` alone. Ring nodes go to discarding, ``ring_out_valid`` is 0,
-  the status, outcome and sticky bits are 0, and the request level is
-  lowered. The held data stay unchanged, so the core either completes a
-  request that it has already seen, whole, or never sees it. A request not yet
-  seen is lost. After the reset the node stays busy until an acknowledge
-  still high has fallen. The core domain keeps running, and the sequencer
-  keeps its schedule.
+  and the controller's status, outcome and sticky bits and each tile's refused
+  bit are 0 while the reset lasts. A request open when the reset begins keeps
+  its level and data until its acknowledge completes it, unless the core
+  domain is in reset as given below. The core therefore carries it out once
+  and whole, and the node stays busy until then. Its response is written to
+  the holding register when it completes, unless it was refused. Its outcome
+  is recorded only if it completes after the reset has ended. With both clocks
+  running at their function-mode periods a request open at a reset of the
+  minimum length completes, and the node is free, before the reset ends. With ``clk`` stopped the request stays open until the clock runs
+  again, and meanwhile every addressed header comes back with ``busy`` set and
+  every crossing request is dropped. The core domain keeps running, and the
+  sequencer keeps its schedule.
+
+A ring reset lowers an open request without its acknowledge only from its
+fourth cycle on, and only while the ring domain sees the core domain in reset
+through a two-stage synchronizer into ``ring_clk``. The core then refuses
+every request, so the request is lost and nothing of it is recorded. This also
+sets the request level at power-up. The core reset reaches the ring domain up
+to three ring cycles late, and a request is at least four ring cycles old when
+a ring reset lowers it, so the core has either answered it as refused or had
+it cut by a later core reset. A core that has just left reset therefore never
+carries out a request that the ring has lowered. This holds while a ring cycle
+lasts at least two core cycles, as the function-mode periods give. At power-up
+the request level is lowered in the fourth cycle of the ring reset and the
+acknowledge has fallen three cycles later, within the minimum length.
 
 Where requests meet
 -------------------
@@ -661,7 +692,18 @@ Where requests meet
      - the core decides in one cycle: the write is refused if run enable is 1, and run
        enable cannot become 1 while ``seq_run`` is high
    * - second request at a node while one is pending
-     - dropped and counted as refused
+     - dropped when its header leaves with ``busy`` set, even if the node is free by its
+       fourth payload word, and counted as refused
+   * - crossing request open at a ring reset, clocks running
+     - completes within a reset of the minimum length, with its response in the holding
+       register and no outcome in the status
+   * - crossing request open at a ring reset, ``clk`` stopped
+     - stays open, and the node answers ``busy`` and drops requests until it completes after
+       the restart, with its outcome recorded
+   * - request taken as the core domain leaves reset, ring reset right after
+     - carried out and recorded as with the clocks running
+   * - request open while the core domain is in reset with ``clk`` stopped
+     - lowered by a ring reset from its fourth cycle, lost without record
    * - snapshot and clear as an error arrives
      - an error counted in the cycle of the clear is lost
    * - last-step write while running

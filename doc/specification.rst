@@ -79,12 +79,21 @@ Every transfer between the domains is a four-phase handshake of levels. The
 ring node holds the request data in its own registers from the request until
 the acknowledge has fallen, and the core registers its response before it
 raises the acknowledge. Neither side resets the other's levels. The core
-acknowledges every request seen during its own reset as refused, and a ring
-reset lowers the request without touching the held data, so a reset of one
-domain alone can neither invent, replay nor tear a request. The ring
-controller and each tile's ring node have one such crossing each. The
-synchronizers are two stages. The ring side captures the response with an
-enable that follows from the synchronized acknowledge.
+acknowledges every request seen during its own reset as refused. A ring reset
+takes no request and leaves an open one to complete, so a core that holds a
+request with its clock stopped still finishes it after the restart. It lowers
+a request only while the core domain is seen in reset, and only once the
+request is older than the core reset's delay into the ring domain, so that a
+core which has just left reset never carries out a lowered request. A reset
+of one domain alone can therefore neither invent, replay nor tear a request,
+and a request is lost only where the core, being in reset, would refuse it.
+The ring controller and each tile's ring node have one such crossing each.
+The synchronizers are two stages, and each node also synchronizes the core
+reset. The ring side captures the response with an enable that follows from
+the synchronized acknowledge.
+
+A node decides whether to drop a request from the busy bit that its header
+left with, so the host's view and the node's action always agree.
 
 Tile
 ----
