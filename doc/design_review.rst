@@ -143,3 +143,49 @@ of the plan, each of which held for it.
      - A sticky refused bit beside the latest outcome, set by every refused or
        dropped request and cleared only by a command.
      - cluster ``review``
+   * - T2
+     - A write to SRAM 2, word 9, is held by the core with ``clk`` stopped. A ring reset
+       of the minimum length lowers the request, the controller takes a write to SRAM 5,
+       word 17, and after the restart SRAM 2 gets the second write's data at word 17,
+       reported done, while the first write is lost. A tile's snapshot and clear held the
+       same way is lost and the snapshot behind it is taken. The ``sweep`` run kept ``clk``
+       running, so the core always finished first. At commit 1d9d550 the new cases failed:
+       ``clock stopped after 3 edges: SRAM 2 word 9: expected 0e1b896a... seen 4a68e1c5...``
+       and ``SRAM 2 word 17: expected 8866d1fd... seen 3b6bc2c5...`` (cluster ``sweep``),
+       ``clock stopped after 0 edges: snapshot after the ring reset not marked busy``
+       (tile ``resets``).
+     - high
+     - A ring reset takes no request and leaves an open one to complete, so the node stays
+       busy until the core has answered. It lowers a request only from its fourth cycle on
+       and only while the core domain is seen in reset, through a synchronizer of the core
+       reset in each node, so a core that has just left reset never holds a lowered
+       request. A response is written to the holding register whenever it completes, its
+       outcome only after the reset.
+     - cluster ``sweep`` (``clk`` stopped 0 to 6 edges after the request, a write whose last
+       word meets the first reset edge) and ``reset`` (a request at each node as the core
+       leaves reset, requests held in a stopped core reset); tile ``resets``
+   * - T3
+     - Two packets to one node at the minimum spacing, clocks running. The second header
+       passes while the first request is busy and comes back with ``busy`` set, but the
+       node is free at its fourth payload word and carries it out, so a host that retries
+       a snapshot and clear loses the counts that the first clear took. At commit 1d9d550:
+       ``tile node 1: snapshot and clear marked busy acted, counters 0000000000000000 before
+       00000000ffffffff`` and ``second of two writes at the minimum spacing, header ff0d8429``
+       written (cluster ``review``), ``counts after a snapshot and clear whose header came
+       back busy: holding 00000000`` (tile ``all``).
+     - medium
+     - The ring frame registers ``busy`` as the header passes. That bit goes out in every
+       addressed header, whatever the operation, and alone decides whether a crossing
+       request is dropped at its fourth payload word.
+     - tile ``errors`` and ``all``; cluster ``review``
+
+Mutants
+-------
+
+One mutant of the cluster survives the benches: a lost reset of a fetch
+unit's ``step_fetched`` (run R08). It changes ``sched_instr`` only in a cycle
+where ``sched_valid`` is 0, when the interface leaves the schedule bus free,
+and the tile's schedule register loads only where ``sched_valid`` is 1. No
+port of the cluster can therefore show it, and it is counted as equivalent on
+this argument. The mutant check did not replace it by a proof, so it still
+counts there as a survivor.
