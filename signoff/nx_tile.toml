@@ -20,6 +20,12 @@ from = ["u_ring_node.u_recv.ack", "u_ring_node.u_send.req"]
 reason = "request and acknowledge levels of the four-phase handshake, two stages each"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ring_node.u_core_reset_sync.meta"]
+reason = "core reset state, under which a ring reset may lower the snapshot request"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_recv.ack_refused", "u_ring_node.u_recv.ack_data"]
 to = ["u_ring_node.holding", "u_ring_node.refused"]
