@@ -1089,12 +1089,12 @@ module nx_cluster_tb;
 
   // a packet and a register read right behind it, whose header must come back busy
   task automatic request_then_read(input logic [31:0] request_head, input logic [31:0] read_head,
-                                   input string what);
+                                   input string what, input bit strict_read = 0);
     packet_t dut_packet, model_packet;
     ring_flush();
     send_packet(request_head, {4{random32()}}, 4);
     ring_idle(1);
-    send_packet(read_head, 128'd0, 4, 0);
+    send_packet(read_head, 128'd0, 4, strict_read);
     ring_idle(1);
     ring_wait_sent();
     ring_wait(14);
@@ -1420,9 +1420,12 @@ module nx_cluster_tb;
     request_then_read(header(0, 0, OP_SNAPSHOT_CLEAR, 0), header(0, 0, OP_REG_READ, 11'd4), "sequencer snapshot");
     poll_status(32'hffff_ffff, "sequencer snapshot", dut_status, model_status);
     read_holding(1, dut_word, model_word);
-    for (int node = 1; node <= 8; node += 3) begin
-      request_then_read(header(0, 4'(node), OP_SNAPSHOT, 0), header(0, 4'(node), OP_REG_READ, 0),
-                        $sformatf("tile node %0d snapshot", node));
+    // at a tile the read's first word passes before the node captures the response, and still
+    // shows the counters from before; two clears make the two responses differ
+    for (int node = 1; node <= 8; node++) begin
+      for (int i = 0; i < 2; i++)
+        request_then_read(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), header(0, 4'(node), OP_REG_READ, 0),
+                          $sformatf("tile node %0d snapshot and clear", node), 1);
       tile_snapshot(node, 0, dut_tile, model_tile);
     end
 
