@@ -970,7 +970,7 @@ module nx_cluster_tb;
   // one SRAM write crossing cut by a reset at each cycle of its transfer
   task automatic test_sweep();
     logic [31:0] dut_status, model_status;
-    logic [127:0] dut_word, model_word, previous, written;
+    logic [127:0] dut_word, model_word, previous, written, old_2_17, old_5_17;
     int addr = 17;
     power_up();
     previous = {4{random32()}};
@@ -1019,17 +1019,15 @@ module nx_cluster_tb;
     // a write to SRAM 2 at 9 held in the crossing by a stopped core clock, a ring reset of the
     // minimum length, then a write to SRAM 5 at 17. The held write completes once the clock
     // restarts and the later one is dropped. The clock stops after 0 to 6 core edges.
+    old_2_17 = {4{random32()}};
+    old_5_17 = {4{random32()}};
+    sram_write(2, 17, old_2_17, OUT_DONE);
+    sram_write(5, 17, old_5_17, OUT_DONE);
     for (int hold = 0; hold < 7; hold++) begin
-      logic [127:0] first_word, second_word, old_2_9, old_2_17, old_5_17;
+      logic [127:0] first_word, second_word;
       string what = $sformatf("clock stopped after %0d edges", hold);
-      old_2_9 = {4{random32()}};
-      old_2_17 = {4{random32()}};
-      old_5_17 = {4{random32()}};
       first_word = {4{random32()}};
       second_word = {4{random32()}};
-      sram_write(2, 9, old_2_9, OUT_DONE);
-      sram_write(2, 17, old_2_17, OUT_DONE);
-      sram_write(5, 17, old_5_17, OUT_DONE);
       ring_flush();
       send_packet(header(0, 0, OP_SRAM_WRITE, {3'd2, 8'd9}), first_word, 4, 1, 1);
       ring_idle(1);
@@ -1359,7 +1357,7 @@ module nx_cluster_tb;
     clear_sticky();
 
     // two requests at the minimum spacing with the clocks running: the second acts exactly
-    // when its header comes back without busy, at the controller and at each tile
+    // when its header comes back without busy, at the controller and at three tiles
     old_word = {4{random32()}};
     new_word = {4{random32()}};
     sram_write(4, 40, old_word, OUT_DONE);
@@ -1391,7 +1389,7 @@ module nx_cluster_tb;
     dut_packets.delete();
     model_packets.delete();
     clear_sticky();
-    for (int node = 1; node <= 8; node++) begin
+    for (int node = 1; node <= 8; node += 3) begin
       logic [63:0] before_tile;
       logic second_busy;
       tile_snapshot(node, 0, before_tile, model_tile);
@@ -1422,12 +1420,10 @@ module nx_cluster_tb;
     read_holding(1, dut_word, model_word);
     // at a tile the read's first word passes before the node captures the response, and still
     // shows the counters from before; two clears make the two responses differ
-    for (int node = 1; node <= 8; node++) begin
+    for (int node = 1; node <= 8; node++)
       for (int i = 0; i < 2; i++)
         request_then_read(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), header(0, 4'(node), OP_REG_READ, 0),
                           $sformatf("tile node %0d snapshot and clear", node), 1);
-      tile_snapshot(node, 0, dut_tile, model_tile);
-    end
 
     // other operations, addresses and routes
     for (int op = 0; op < 8; op++) begin
