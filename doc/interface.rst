@@ -656,9 +656,10 @@ Reset of one domain alone:
   the holding register when it completes, unless it was refused. Its outcome
   is recorded only if it completes after the reset has ended. With both clocks
   running at their function-mode periods a request open at a reset of the
-  minimum length completes, and the node is free, before the reset ends. With ``clk`` stopped the request stays open until the clock runs
-  again, and meanwhile every addressed header comes back with ``busy`` set and
-  every crossing request is dropped. The core domain keeps running, and the
+  minimum length completes, and the node is free, before the reset ends. With
+  ``clk`` stopped the request stays open until the clock runs again, and
+  meanwhile every addressed header comes back with ``busy`` set and every
+  crossing request is dropped. The core domain keeps running, and the
   sequencer keeps its schedule.
 
 A ring reset lowers an open request without its acknowledge only from its
