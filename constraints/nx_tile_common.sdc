@@ -68,12 +68,12 @@ set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 # hold through the handshake, so that any other path between the clocks is
 # timed as a synchronous one and fails.
 set crossing_bound 943
-set ring_first_stages [get_cells -hierarchical *u_ack_sync.meta*]
+set ring_first_stages [get_cells -hierarchical {*u_ack_sync.meta* *u_core_reset_sync.meta*}]
 set core_first_stages [get_cells -hierarchical *u_req_sync.meta*]
 set response_registers [get_cells -hierarchical {*.ack_data* *.ack_refused*}]
 set request_registers [get_cells -hierarchical *.req_data*]
 
-# acknowledge level into the first stage of its ring synchronizer
+# acknowledge level and core reset state into the first stages of their ring synchronizers
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $ring_first_stages
 # hold is not checked into a synchronizer's first stage
 set_false_path -hold -from [get_clocks clk] -to $ring_first_stages
