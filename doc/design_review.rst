@@ -7,7 +7,9 @@ that the specification now carries and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``) in the cluster testbench
 ``nx_cluster_tb`` and the tile testbench ``nx_tile_tb``. Rows R1 to R12 are
 the findings on the first plan. Rows S1 to S4 are cases from a second reading
-of the plan, each of which held for it.
+of the plan, each of which held for it. Rows T1 to T4 are cases from a reading
+of the design as built. T2 and T3 changed the RTL, T1 and T4 the layout of
+both levels.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +145,22 @@ of the plan, each of which held for it.
      - A sticky refused bit beside the latest outcome, set by every refused or
        dropped request and cleared only by a command.
      - cluster ``review``
+   * - T1
+     - Clusters abut on every side, yet ``clk``, ``ring_clk``, both resets, ``seq_run``,
+       ``scan_en`` and the scan ports sat on the south edge, facing a neighbour with no
+       pins there. The abstract blocked every layer over the outline and M8 and M9 carry
+       the bump straps, so a chip route reached these ports only in the bottom row of
+       clusters.
+     - high
+     - The six broadcast ports are M7 pins inside the outline at the centre of the row
+       channel, under the gap between the M8 and M9 strap groups, each drawn as metal of
+       its own net, and the abstract blocks M8 and M9 only around the straps. Scan data
+       enters on the west edge and leaves on the east edge at the same heights, so chains
+       join by abutment. The clock trees start from the new pins, and each tile clock pin
+       gets a buffer that balances the tiles against the top's far registers.
+     - floorplan check of the placed cluster (pin edges and layers, open broadcast pins,
+       bump straps), abstract check of the hand-off, chip-level hop check (links, ring and
+       scan between abutted clusters), cluster clock report
    * - T2
      - A write to SRAM 2, word 9, is held by the core with ``clk`` stopped. A ring reset
        of the minimum length lowers the request, the controller takes a write to SRAM 5,
@@ -178,6 +196,17 @@ of the plan, each of which held for it.
        addressed header, whatever the operation, and alone decides whether a crossing
        request is dropped at its fourth payload word.
      - tile ``errors`` and ``all``; cluster ``review``
+   * - T4
+     - The tile side was set from 54% of the die area, and then a 1.08 um core margin was
+       taken on each side, so the core held 1,805.2 um2 of cells in 3,123.7 um2 (57.8%),
+       while the floorplan check divided by the die and reported 53.6%.
+     - medium
+     - The core is sized from 54% (58.05 um on the row grid) and the margin added outside
+       it, for a 60.21 um tile. The floorplan check and the README measure utilization as
+       cell area over core area. The cluster keeps its 400 x 200 um outline with a column
+       pitch of 89.53 um.
+     - tile floorplan check (utilization on the core), outline goals of both levels'
+       sign-off runs
 
 Mutants
 -------
