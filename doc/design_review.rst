@@ -7,7 +7,9 @@ that the specification now carries and the test or run that covers it. Bench
 runs are named by their plusargs (``+test=NAME``) in the cluster testbench
 ``nx_cluster_tb`` and the tile testbench ``nx_tile_tb``. Rows R1 to R12 are
 the findings on the first plan. Rows S1 to S4 are cases from a second reading
-of the plan, each of which held for it.
+of the plan, each of which held for it. Rows T1 to T4 are cases from a reading
+of the design as built. T2 and T3 changed the RTL, T1 and T4 the layout of
+both levels.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +145,76 @@ of the plan, each of which held for it.
      - A sticky refused bit beside the latest outcome, set by every refused or
        dropped request and cleared only by a command.
      - cluster ``review``
+   * - T1
+     - Clusters abut on every side, yet ``clk``, ``ring_clk``, both resets, ``seq_run``,
+       ``scan_en`` and the scan ports sat on the south edge, facing a neighbour with no
+       pins there. The abstract blocked every layer over the outline and M8 and M9 carry
+       the bump straps, so a chip route reached these ports only in the bottom row of
+       clusters.
+     - high
+     - The six broadcast ports are M7 pins inside the outline at the centre of the row
+       channel, under the gap between the M8 and M9 strap groups, each drawn as metal of
+       its own net, and the abstract blocks M8 and M9 only around the straps. Scan data
+       enters on the west edge and leaves on the east edge at the same heights, so chains
+       join by abutment. The clock trees start from the new pins, and each tile clock pin
+       gets a buffer that balances the tiles against the top's far registers.
+     - floorplan check of the placed cluster (pin edges and layers, open broadcast pins,
+       bump straps), abstract check of the hand-off, chip-level hop check (links, ring and
+       scan between abutted clusters), cluster clock report
+   * - T2
+     - A write to SRAM 2, word 9, is held by the core with ``clk`` stopped. A ring reset
+       of the minimum length lowers the request, the controller takes a write to SRAM 5,
+       word 17, and after the restart SRAM 2 gets the second write's data at word 17,
+       reported done, while the first write is lost. A tile's snapshot and clear held the
+       same way is lost and the snapshot behind it is taken. The ``sweep`` run kept ``clk``
+       running, so the core always finished first. At commit 1d9d550 the new cases failed:
+       ``clock stopped after 3 edges: SRAM 2 word 9: expected 0e1b896a... seen 4a68e1c5...``
+       and ``SRAM 2 word 17: expected 8866d1fd... seen 3b6bc2c5...`` (cluster ``sweep``),
+       ``clock stopped after 0 edges: snapshot after the ring reset not marked busy``
+       (tile ``resets``).
+     - high
+     - A ring reset takes no request and leaves an open one to complete, so the node stays
+       busy until the core has answered. It lowers a request only from its fourth cycle on
+       and only while the core domain is seen in reset, through a synchronizer of the core
+       reset in each node, so a core that has just left reset never holds a lowered
+       request. A response is written to the holding register whenever it completes, its
+       outcome only after the reset.
+     - cluster ``sweep`` (``clk`` stopped 0 to 6 edges after the request, a write whose last
+       word meets the first reset edge) and ``reset`` (a request at each node as the core
+       leaves reset, requests held in a stopped core reset); tile ``resets``
+   * - T3
+     - Two packets to one node at the minimum spacing, clocks running. The second header
+       passes while the first request is busy and comes back with ``busy`` set, but the
+       node is free at its fourth payload word and carries it out, so a host that retries
+       a snapshot and clear loses the counts that the first clear took. At commit 1d9d550:
+       ``tile node 1: snapshot and clear marked busy acted, counters 0000000000000000 before
+       00000000ffffffff`` and ``second of two writes at the minimum spacing, header ff0d8429``
+       written (cluster ``review``), ``counts after a snapshot and clear whose header came
+       back busy: holding 00000000`` (tile ``all``).
+     - medium
+     - The ring frame registers ``busy`` as the header passes. That bit goes out in every
+       addressed header, whatever the operation, and alone decides whether a crossing
+       request is dropped at its fourth payload word.
+     - tile ``errors`` and ``all``; cluster ``review``
+   * - T4
+     - The tile side was set from 54% of the die area, and then a 1.08 um core margin was
+       taken on each side, so the core held 1,805.2 um2 of cells in 3,123.7 um2 (57.8%),
+       while the floorplan check divided by the die and reported 53.6%.
+     - medium
+     - The core is sized from 54% (58.05 um on the row grid) and the margin added outside
+       it, for a 60.21 um tile. The floorplan check and the README measure utilization as
+       cell area over core area. The cluster keeps its 400 x 200 um outline with a column
+       pitch of 89.53 um.
+     - tile floorplan check (utilization on the core), outline goals of both levels'
+       sign-off runs
+
+Mutants
+-------
+
+One mutant of the cluster survives the benches: a lost reset of a fetch
+unit's ``step_fetched`` (run R08). It changes ``sched_instr`` only in a cycle
+where ``sched_valid`` is 0, when the interface leaves the schedule bus free,
+and the tile's schedule register loads only where ``sched_valid`` is 1. No
+port of the cluster can therefore show it, and it is counted as equivalent on
+this argument. The mutant check did not replace it by a proof, so it still
+counts there as a survivor.

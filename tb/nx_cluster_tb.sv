@@ -778,8 +778,8 @@ module nx_cluster_tb;
     core_wait(last + 12);
     check_tiles(0);
 
-    // snapshot and clear, then a snapshot that the core answers but a ring reset cuts before
-    // the node takes the answer, so the core's response differs from the holding register
+    // snapshot and clear, then snapshots held by a stopped core clock through a ring reset,
+    // which complete once the clock restarts and load the cleared counters
     for (int node = 1; node <= 8; node++) begin
       tile_snapshot(node, 1, dut_tile, model_tile);
       held[node] = dut_tile;
@@ -793,8 +793,8 @@ module nx_cluster_tb;
     end
     ring_flush();
 
-    // the nodes are reset at the third ring edge after the marked word lowers the pin. The
-    // core clock restarts after the second edge, so the acknowledge arrives too late.
+    // the nodes are reset at the third ring edge after the marked word lowers the pin, and
+    // the core clock restarts after the second edge
     ring_queue.push_back('{valid: 1'b0, data: 32'd0, strict: 1, reset_n: 1'b0, mark: 1});
     ring_queue_reset(7);
     @(marked_word_driven);
@@ -804,9 +804,10 @@ module nx_cluster_tb;
     ring_wait(10);
     for (int node = 1; node <= 8; node++) begin
       tile_read(node, dut_tile, model_tile);
-      if (dut_tile !== held[node])
-        mismatch($sformatf("tile node %0d holding register changed by a cut snapshot: %h, before %h", node,
-                           dut_tile, held[node]));
+      if (dut_tile !== 64'd0)
+        mismatch($sformatf("tile node %0d holding register after a snapshot open at a ring reset: %h", node,
+                           dut_tile));
+      held[node] = dut_tile;
     end
 
     // a request made while the core is in reset is refused, and status shows the reset
@@ -826,6 +827,35 @@ module nx_cluster_tb;
         mismatch($sformatf("tile node %0d refused snapshot: holding register %h expected %h", node, dut_tile,
                            held[node] | 64'h2_0000_0000));
     end
+    // requests open while the core clock is stopped in reset are lowered by a ring reset, so
+    // every node is free after it
+    ring_flush();
+    @(negedge clk);
+    hold_clock = 1;
+    for (int node = 0; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4, 0);
+      ring_idle(1);
+    end
+    ring_queue_reset(8);
+    ring_idle(3);
+    for (int node = 0; node <= 8; node++) begin
+      send_packet(header(0, 4'(node), OP_REG_READ, 0), 128'd0, 4, 0);
+      ring_idle(1);
+    end
+    ring_wait_sent();
+    ring_wait(14);
+    if (dut_packets.size() < 9) begin
+      mismatch($sformatf("reads after a ring reset in a stopped core reset: %0d packets", dut_packets.size()));
+    end else begin
+      for (int i = dut_packets.size() - 9; i < dut_packets.size(); i++)
+        if (dut_packets[i].word[0][18] !== 1'b0)
+          mismatch($sformatf("request open in a stopped core reset still busy after a ring reset, header %h",
+                             dut_packets[i].word[0]));
+    end
+    dut_packets.delete();
+    model_packets.delete();
+    hold_clock = 0;
+
     @(negedge clk);
     rst_n = 1'b1;
     core_wait(60);
@@ -898,13 +928,49 @@ module nx_cluster_tb;
     core_wait(last + 12);
     check_sequencer("stopped after the reset cases");
     check_tiles(1);
+
+    // a request taken at each node as the core leaves reset, with the node's ring reset from the
+    // next ring edge: the ring still sees the core in reset, but the core carries the request
+    // out and the holding register takes its response
+    for (int node = 0; node <= 8; node++) begin
+      logic [127:0] taken_word;
+      int low = 0;
+      @(negedge clk);
+      rst_n = 1'b0;
+      core_wait(70);
+      ring_flush();
+      ring_push(1'b1, node == 0 ? header(0, 0, OP_SRAM_READ, {3'd3, 8'd5}) : header(0, 4'(node), OP_SNAPSHOT, 0), 0);
+      for (int i = 1; low < 8; i++) begin
+        logic reset_n = i <= node + 1;
+        ring_queue.push_back('{valid: i <= 4, data: i <= 4 ? random32() : 32'd0, strict: 0, reset_n: reset_n,
+                               mark: i == node + 3});
+        if (!reset_n) low++;
+      end
+      ring_queue_reset(0);
+      @(marked_word_driven);
+      @(posedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      ring_flush();
+      core_wait(20);
+      if (node == 0) begin
+        read_holding(1, taken_word, model_word);
+        sram_read(3, 5, OUT_DONE, dut_word, model_word);
+        check_word("SRAM read taken as the core leaves reset and cut by a ring reset", taken_word, dut_word);
+      end else begin
+        tile_read(node, dut_tile, model_tile);
+        if (dut_tile !== 64'd0)
+          mismatch($sformatf("tile node %0d snapshot taken as the core leaves reset and cut by a ring reset: %h",
+                             node, dut_tile));
+      end
+    end
     check_tiles(0);
   endtask
 
   // one SRAM write crossing cut by a reset at each cycle of its transfer
   task automatic test_sweep();
     logic [31:0] dut_status, model_status;
-    logic [127:0] dut_word, model_word, previous, written;
+    logic [127:0] dut_word, model_word, previous, written, old_2_17, old_5_17;
     int addr = 17;
     power_up();
     previous = {4{random32()}};
@@ -949,6 +1015,52 @@ module nx_cluster_tb;
     sram_read(5, addr, OUT_DONE, dut_word, model_word);
     if (dut_word !== previous) mismatch($sformatf("final word %h expected %h, a request was replayed", dut_word, previous));
     sram_read(5, addr + 1, OUT_DONE, dut_word, model_word);
+
+    // a write to SRAM 2 at 9 held in the crossing by a stopped core clock, a ring reset of the
+    // minimum length, then a write to SRAM 5 at 17. The held write completes once the clock
+    // restarts and the later one is dropped. The clock stops after 0 to 6 core edges.
+    old_2_17 = {4{random32()}};
+    old_5_17 = {4{random32()}};
+    sram_write(2, 17, old_2_17, OUT_DONE);
+    sram_write(5, 17, old_5_17, OUT_DONE);
+    for (int hold = 0; hold < 7; hold++) begin
+      logic [127:0] first_word, second_word;
+      string what = $sformatf("clock stopped after %0d edges", hold);
+      first_word = {4{random32()}};
+      second_word = {4{random32()}};
+      ring_flush();
+      send_packet(header(0, 0, OP_SRAM_WRITE, {3'd2, 8'd9}), first_word, 4, 1, 1);
+      ring_idle(1);
+      @(marked_word_driven);
+      @(posedge ring_clk);
+      repeat (hold) @(posedge clk);
+      hold_clock = 1;
+      ring_queue_reset(8);
+      ring_idle(3);
+      send_packet(header(0, 0, OP_SRAM_WRITE, {3'd5, 8'd17}), second_word, 4, 0);
+      ring_idle(1);
+      ring_flush();
+      hold_clock = 0;
+      core_wait(20);
+      poll_status(32'hffff_fffc, $sformatf("%s: status", what), dut_status, model_status);
+      if (dut_status[2] !== 1'b1)
+        mismatch($sformatf("%s: write after the ring reset not dropped, status %h", what, dut_status));
+      clear_sticky();
+      sram_read(2, 9, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 2 word 9", what), dut_word, first_word);
+      sram_read(2, 17, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 2 word 17", what), dut_word, old_2_17);
+      sram_read(5, 17, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("%s: SRAM 5 word 17", what), dut_word, old_5_17);
+    end
+
+    // a write whose last payload word meets the controller's first ring reset edge is not taken
+    previous = {4{random32()}};
+    sram_write(5, addr, previous, OUT_DONE);
+    packet_into_reset(0, header(0, 0, OP_SRAM_WRITE, {3'd5, 8'(addr)}), ~previous);
+    ring_idle(3);
+    sram_read(5, addr, OUT_DONE, dut_word, model_word);
+    check_word("write cut at its last word by a ring reset", dut_word, previous);
   endtask
 
   task automatic send_packet(input logic [31:0] head, input logic [127:0] data, input int words,
@@ -957,14 +1069,30 @@ module nx_cluster_tb;
     for (int i = 0; i < words; i++) ring_push(1'b1, words_of(data, i), strict, mark_last && i == words - 1);
   endtask
 
+  // a packet whose last payload word reaches the given node at the node's first ring reset edge,
+  // followed by a ring reset of the minimum length
+  task automatic packet_into_reset(input int node, input logic [31:0] head, input logic [127:0] data);
+    int low = 0;
+    ring_flush();
+    ring_push(1'b1, head, 0);
+    for (int i = 1; low < 8; i++) begin
+      logic reset_n = i <= node;
+      ring_queue.push_back('{valid: i <= 4, data: i <= 4 ? words_of(data, i - 1) : 32'd0, strict: 0,
+                             reset_n: reset_n, mark: 0});
+      if (!reset_n) low++;
+    end
+    ring_queue_reset(0);
+    ring_flush();
+  endtask
+
   // a packet and a register read right behind it, whose header must come back busy
   task automatic request_then_read(input logic [31:0] request_head, input logic [31:0] read_head,
-                                   input string what);
+                                   input string what, input bit strict_read = 0);
     packet_t dut_packet, model_packet;
     ring_flush();
     send_packet(request_head, {4{random32()}}, 4);
     ring_idle(1);
-    send_packet(read_head, 128'd0, 4, 0);
+    send_packet(read_head, 128'd0, 4, strict_read);
     ring_idle(1);
     ring_wait_sent();
     ring_wait(14);
@@ -1107,6 +1235,17 @@ module nx_cluster_tb;
                            dut_tile, held[node]));
     end
 
+    // a snapshot and clear whose last payload word meets the tile's first ring reset edge is
+    // not taken
+    for (int node = 1; node <= 8; node++) begin
+      packet_into_reset(node, header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), 128'd0);
+      ring_idle(3);
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (dut_tile !== held[node])
+        mismatch($sformatf("tile node %0d counters after a clear cut at its last word by a ring reset: %h expected %h",
+                           node, dut_tile, held[node]));
+    end
+
     // stopped but enabled: the port stays with the sequencer
     set_last_step(7, OUT_REFUSED);
     sram_write(0, 0, {4{random32()}}, OUT_REFUSED);
@@ -1217,15 +1356,74 @@ module nx_cluster_tb;
     check_word("SRAM word written before the dropped write", dut_word, new_word);
     clear_sticky();
 
+    // two requests at the minimum spacing with the clocks running: the second acts exactly
+    // when its header comes back without busy, at the controller and at three tiles
+    old_word = {4{random32()}};
+    new_word = {4{random32()}};
+    sram_write(4, 40, old_word, OUT_DONE);
+    sram_write(4, 41, old_word, OUT_DONE);
+    ring_flush();
+    send_packet(header(0, 0, OP_SRAM_WRITE, {3'd4, 8'd40}), new_word, 4);
+    ring_idle(1);
+    send_packet(header(0, 0, OP_SRAM_WRITE, {3'd4, 8'd41}), ~new_word, 4);
+    ring_idle(1);
+    ring_wait_sent();
+    ring_wait(14);
+    if (dut_packets.size() != 2) begin
+      mismatch($sformatf("writes at the minimum spacing: packets returned expected 2 seen %0d", dut_packets.size()));
+    end else begin
+      logic [31:0] second_head;
+      second_head = dut_packets[1].word[0];
+      $display("minimum spacing at the controller: headers %h %h", dut_packets[0].word[0], second_head);
+      dut_packets.delete();
+      model_packets.delete();
+      poll_status(32'hffff_ffff, "writes at the minimum spacing", dut_status, model_status);
+      if (dut_status[2] !== second_head[18])
+        mismatch($sformatf("writes at the minimum spacing: second header %h, status %h", second_head, dut_status));
+      sram_read(4, 40, OUT_DONE, dut_word, model_word);
+      check_word("first of two writes at the minimum spacing", dut_word, new_word);
+      sram_read(4, 41, OUT_DONE, dut_word, model_word);
+      check_word($sformatf("second of two writes at the minimum spacing, header %h", second_head), dut_word,
+                 second_head[18] ? old_word : ~new_word);
+    end
+    dut_packets.delete();
+    model_packets.delete();
+    clear_sticky();
+    for (int node = 1; node <= 8; node += 3) begin
+      logic [63:0] before_tile;
+      logic second_busy;
+      tile_snapshot(node, 0, before_tile, model_tile);
+      ring_flush();
+      send_packet(header(0, 4'(node), OP_SNAPSHOT, 0), 128'd0, 4);
+      ring_idle(1);
+      send_packet(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), 128'd0, 4);
+      ring_idle(1);
+      ring_wait_sent();
+      ring_wait(14);
+      second_busy = dut_packets.size() == 2 ? dut_packets[1].word[0][18] : 1'bx;
+      if (node == 1)
+        $display("minimum spacing at tile node 1: headers %h %h", dut_packets[0].word[0], dut_packets[1].word[0]);
+      dut_packets.delete();
+      model_packets.delete();
+      tile_snapshot(node, 0, dut_tile, model_tile);
+      if (second_busy === 1'b1 && dut_tile !== before_tile)
+        mismatch($sformatf("tile node %0d: snapshot and clear marked busy acted, counters %h before %h", node,
+                           dut_tile, before_tile));
+      if (second_busy === 1'b0 && dut_tile[31:0] !== 32'd0)
+        mismatch($sformatf("tile node %0d: snapshot and clear taken left counters %h", node, dut_tile));
+      if (second_busy === 1'bx) mismatch($sformatf("tile node %0d: packets at the minimum spacing lost", node));
+    end
+
     // snapshots followed at once by a read of the holding register
     request_then_read(header(0, 0, OP_SNAPSHOT_CLEAR, 0), header(0, 0, OP_REG_READ, 11'd4), "sequencer snapshot");
     poll_status(32'hffff_ffff, "sequencer snapshot", dut_status, model_status);
     read_holding(1, dut_word, model_word);
-    for (int node = 1; node <= 8; node += 3) begin
-      request_then_read(header(0, 4'(node), OP_SNAPSHOT, 0), header(0, 4'(node), OP_REG_READ, 0),
-                        $sformatf("tile node %0d snapshot", node));
-      tile_snapshot(node, 0, dut_tile, model_tile);
-    end
+    // at a tile the read's first word passes before the node captures the response, and still
+    // shows the counters from before; two clears make the two responses differ
+    for (int node = 1; node <= 8; node++)
+      for (int i = 0; i < 2; i++)
+        request_then_read(header(0, 4'(node), OP_SNAPSHOT_CLEAR, 0), header(0, 4'(node), OP_REG_READ, 0),
+                          $sformatf("tile node %0d snapshot and clear", node), 1);
 
     // other operations, addresses and routes
     for (int op = 0; op < 8; op++) begin

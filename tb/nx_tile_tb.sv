@@ -1116,6 +1116,7 @@ module nx_tile_tb;
 
   task automatic test_errors();
     logic [31:0] holding [4];
+    logic [31:0] first_head, second_head;
     instr_t instr;
     logic [3:0][32:0] pins;
 
@@ -1167,6 +1168,28 @@ module nx_tile_tb;
     directed_drain();
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00ff0005, 1'b0, "counts kept by a dropped clear");
+
+    // two packets at the minimum spacing with both clocks running: the snapshot and clear
+    // behind a snapshot acts exactly when its header comes back without busy
+    snapshot(1'b1, holding);
+    push_errors(SOUTH, 9, 0);
+    directed_drain();
+    quiet = 1'b1;
+    ring_idle(3);
+    ring_packet(header(255, 0, 0, OP_SNAPSHOT, 0));
+    first_head = reply_dut[0];
+    ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
+    second_head = reply_dut[0];
+    $display("minimum spacing: headers %h %h", first_head, second_head);
+    ring_expect(first_head[18] === 1'b0, $sformatf("idle node answered busy, header %h", first_head));
+    read_holding(holding);
+    expect_counts(holding, 32'h00000900, 1'b0, "first of two snapshots at the minimum spacing");
+    snapshot(1'b0, holding);
+    if (second_head[18] === 1'b1)
+      expect_counts(holding, 32'h00000900, 1'b0, "counts after a snapshot and clear whose header came back busy");
+    else
+      expect_counts(holding, 32'h0, 1'b0, "counts after a snapshot and clear whose header came back free");
+    quiet = 1'b0;
 
     // reserved bits and invalid select codes set the flag
     for (int which = 0; which < 8; which++) begin
@@ -1312,7 +1335,7 @@ module nx_tile_tb;
       branch_done[3] = 1'b0;
       fork
         begin
-          core_reset(220);
+          core_reset(600);
           branch_done[3] = 1'b1;
         end
       join_none
@@ -1323,6 +1346,21 @@ module nx_tile_tb;
         if (holding[0] !== earlier[0] || holding[1] !== (earlier[1] | 32'h2) || holding[2] !== '0)
           fail($sformatf("refused snapshot: holding %h %h, before %h %h", holding[0], holding[1],
                          earlier[0], earlier[1]));
+
+        // a snapshot open while the core clock is stopped in reset is lowered by a ring reset,
+        // which also clears the refused bit
+        clk_hold = 1'b1;
+        ring_idle(3);
+        ring_packet(header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0));
+        ring_reset(8);
+        ring_packet(header(255, 0, 0, OP_READ, 0));
+        ring_expect(reply_dut[0][18] === 1'b0,
+                    $sformatf("snapshot open in a stopped core reset still busy after a ring reset, header %h",
+                              reply_dut[0]));
+        ring_expect(reply_dut[1] === earlier[0] && reply_dut[2] === earlier[1],
+                    $sformatf("holding %h %h after a ring reset, expected %h %h", reply_dut[1], reply_dut[2],
+                              earlier[0], earlier[1]));
+        clk_hold = 1'b0;
       end
       wait (branch_done[3]);
     end
@@ -1344,7 +1382,7 @@ module nx_tile_tb;
     core_mode = MODE_DIRECTED;
     core_wait(10);
 
-    // a snapshot and clear pending at the ring reset does not replay
+    // a snapshot and clear open at a ring reset completes once and does not replay
     push_errors(NORTH, 6, 0);
     directed_drain();
     snapshot(1'b0, earlier);
@@ -1371,9 +1409,11 @@ module nx_tile_tb;
     end
     ring_packet(header(255, 0, 0, OP_READ, 0));
     ring_expect(reply_dut[0][18] === 1'b0, "node busy after ring reset");
+    earlier[0][7:0] = earlier[0][7:0] > 8'd253 ? 8'd255 : earlier[0][7:0] + 8'd2;
     for (int i = 0; i < 4; i++)
       ring_expect(reply_dut[i + 1] === earlier[i],
-                  $sformatf("holding word %0d changed by a request cut by reset: %h", i, reply_dut[i + 1]));
+                  $sformatf("holding word %0d after a request open at a ring reset: %h, expected %h", i,
+                            reply_dut[i + 1], earlier[i]));
     directed_drain();
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00000003, 1'b0, "counts after a clear cut by ring reset");
@@ -1400,6 +1440,83 @@ module nx_tile_tb;
     ring_idle(1);
     snapshot(1'b0, holding);
     expect_counts(holding, 32'h00000003, 1'b0, "counts after a ring reset with valid high");
+
+    // a snapshot and clear whose last payload word meets the first ring reset edge is not taken
+    push_errors(SOUTH, 4, 0);
+    directed_drain();
+    snapshot(1'b0, earlier);
+    quiet = 1'b1;
+    ring_idle(1);
+    ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+    for (int i = 0; i < 3; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_rand();
+    repeat (7) ring_word(1'b0, '0, seen_dut, seen_model);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_idle(2);
+    snapshot(1'b0, holding);
+    expect_counts(holding, earlier[0], earlier[1][0], "counts after a clear cut at its last word by a ring reset");
+
+    // a snapshot and clear held in the crossing by a stopped core clock through a ring reset
+    // of the minimum length: it completes whole once the clock restarts, and a snapshot sent
+    // after the reset is dropped. The clock stops after 0 to 5 core edges.
+    for (int hold = 0; hold < 6; hold++) begin
+      push_errors(EAST, 2 + hold, 0);
+      directed_drain();
+      snapshot(1'b0, earlier);
+      quiet = 1'b1;
+      ring_idle(1);
+      ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+      for (int i = 0; i < 4; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+      @(posedge ring_clk);
+      repeat (hold) @(posedge clk);
+      clk_hold = 1'b1;
+      ring_reset(8);
+      ring_packet(header(255, 0, 0, OP_SNAPSHOT, 0));
+      ring_expect(reply_dut[0][18] === 1'b1,
+                  $sformatf("clock stopped after %0d edges: snapshot after the ring reset not marked busy, header %h",
+                            hold, reply_dut[0]));
+      ring_idle(2);
+      clk_hold = 1'b0;
+      core_wait(4);
+      read_holding(holding);
+      expect_counts(holding, earlier[0], earlier[1][0],
+                    $sformatf("clock stopped after %0d edges: snapshot and clear held through a ring reset", hold));
+      snapshot(1'b0, holding);
+      expect_counts(holding, 32'h0, 1'b0,
+                    $sformatf("clock stopped after %0d edges: counts after a clear held through a ring reset", hold));
+      quiet = 1'b0;
+    end
+
+    // a snapshot and clear taken as the core leaves reset, with a ring reset from the next ring
+    // edge: the ring still sees the core in reset, but the core carries the request out and
+    // the holding register takes the cleared counters
+    push_errors(WEST, 5, 0);
+    directed_drain();
+    snapshot(1'b0, earlier);
+    quiet = 1'b1;
+    begin
+      branch_done[4] = 1'b0;
+      fork
+        begin
+          core_reset(100000);
+          branch_done[4] = 1'b1;
+        end
+      join_none
+      core_wait(70);
+      ring_word(1'b1, header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0), seen_dut, seen_model);
+      for (int i = 0; i < 4; i++) ring_word(1'b1, ring_rand(), seen_dut, seen_model);
+      core_reset_left = 0;
+      ring_reset(8);
+      wait (branch_done[4]);
+    end
+    ring_idle(2);
+    read_holding(holding);
+    expect_counts(holding, 32'h0, 1'b0, "snapshot and clear taken as the core leaves reset, cut by a ring reset");
+    quiet = 1'b0;
 
     // both together in mid-traffic, accesses in the first allowed cycles
     core_mode = MODE_RANDOM;
