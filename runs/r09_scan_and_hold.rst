@@ -108,42 +108,49 @@ had ended on the reset pipeline. From ``make hold-classes`` on it::
     worst hold paths, link
         12.5              87.1      2  link_s_in[25] -> u_switch.g_link[1].input_reg[25]$_SDFF_PP0_/D
 
-With the link inputs' minimum delay of 35 ps from main (merge bc1f72a,
-cluster nets renamed in 438aea1), the order was measured once more against
-the strip order, which was put back in a scratch copy of the stitch for one
-tile run and not committed.
+After main was merged at 4ccf229 (the link inputs' minimum delay of 35 ps
+and the ring reset changes of the RTL), the tile was synthesized anew and
+built once with each order at 4ccf229 plus the cluster net names of
+438aea1. The strip order ran from a scratch copy of the stitch and was not
+committed. The layout flow keeps its first database when only the
+synthesized netlist changes, so the floorplan database was removed by hand
+to make it take the new netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Flow figure
      - strip order
-     - 438aea1, gate order
+     - gate order
    * - hold buffers (share of cells)
-     - 777 (6.3%)
-     - 481 (4.1%)
+     - 814 (6.6%)
+     - 614 (5.1%)
    * - on shift paths / link inputs / other inputs / other paths
-     - 305 / 6 / 374 / 92
-     - 95 / 12 / 315 / 59
+     - 391 / 12 / 367 / 44
+     - 78 / 41 / 448 / 47
    * - setup WNS / TNS at SS (ps)
-     - +18.11 / 0
-     - +15.41 / 0
+     - +14.22 / 0
+     - +20.28 / 0
    * - hold WNS at FF (ps)
-     - +15.93
-     - +8.06 (``rst_n`` to ``core_rst_n``)
+     - +13.33
+     - +14.90
    * - utilization after repair
-     - 61.5%
-     - 60.0%
+     - 61.2%
+     - 60.7%
    * - standard cell area (um2)
-     - 2,071.7
-     - 2,022.5
+     - 2,063.0
+     - 2,045.7
+
+Most hold buffers now sit on the schedule inputs. Their count moved by 81
+between the two runs, although the order does not touch those paths.
 
 Checks
 ------
 
 The cluster was built from the tile of each commit with
 ``make cluster-final``, and the checks were run on both routed netlists at
-8f0c58c and again at 438aea1, with the same results.
+8f0c58c and again on the gate-order build after the merge, with the same
+results but for the ring chain, which now holds 96 flops in each tile.
 
 .. list-table::
    :header-rows: 1
@@ -158,16 +165,16 @@ The cluster was built from the tile of each commit with
      - 28 passed, 0 failed
    * - ``make scan-shift-cluster``
      - 62 passed, 0 failed, 16 ``clk`` chains of 1,406 to 1,411 flops and the
-       ``ring_clk`` chain of 1,149, in 20 s
+       ``ring_clk`` chain of 1,201, in 16 s
    * - ``make netlist-drivers``
      - 8 passed, 0 failed
    * - ``make checks-demo``
      - 11 of 11 damaged inputs failed their checks
    * - ``make tile-equivalence``
-     - equivalent (8f0c58c)
-   * - ``signoff run ... --only structure,crossings,equiv,slack``, 438aea1
-     - passed at both levels: tile setup +44.3 ps, hold +7.3 ps; cluster setup
-       +39.7 ps, hold +8.3 ps
+     - equivalent
+   * - ``signoff run ... --only structure,crossings,equiv,slack``
+     - passed at both levels after the merge: tile setup +45.7 ps, hold
+       +15.9 ps; cluster setup +72.0 ps, hold +11.9 ps
 
 The scan outputs read ``11111111`` and ``1`` at the tile, and
 ``1111111111111111`` and ``1`` at the cluster, after both resets in the
@@ -182,7 +189,7 @@ sign-off command's slack check gave -6.1 ps on ``link_s_in[14]`` to
 every failing path carried two hold buffers that the 0 ns minimum input
 delay asked for. The strip order had missed on the same paths in the flow.
 With the 35 ps minimum both orders meet setup. The schedule inputs still
-carry most of the hold buffers (315), for the same reason.
+carry most of the hold buffers, since their minimum input delay is 0.
 
 Each configuration was built once, so the spread between runs of one
 order is not known. The two strip-order runs on 31829f2 differ by 59 hold
