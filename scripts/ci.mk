@@ -29,10 +29,10 @@ $(CI_OUT)/nx_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_OUT)
 	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
 
-# constraints and taps of both levels before routing
-ci-early: $(CI_OUT)/nx_tile_placed.def cluster-synth tile-views
+# constraints and taps of both levels, placed, before routing
+ci-early: $(CI_OUT)/nx_tile_placed.def $(CI_OUT)/nx_cluster_placed.def
 	$(SIGNOFF) run signoff/nx_tile.toml --early $(CI_OUT)/nx_tile_placed.def --out $(CI_OUT)/nx_tile_early
-	$(SIGNOFF) run signoff/nx_cluster.toml --early $(CLUSTER_BUILD)/synth/nx_cluster.v --out $(CI_OUT)/nx_cluster_early
+	$(SIGNOFF) run signoff/nx_cluster.toml --early $(CI_OUT)/nx_cluster_placed.def --out $(CI_OUT)/nx_cluster_early
 
 # floorplan and scan targets of the placed tile
 check_floorplan = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_DEF=$(3) CHECK_LEFS='$(TILE_LEFS)' CHECK_CONFIG=$(4) \
