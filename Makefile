@@ -62,9 +62,15 @@ $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SYNTH)/nx_tile_flow.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
 
+# The flow is told that its synthesis outputs are old, so the database of a
+# new netlist is made here.
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+	rm -f $@
+	$(TILE_FLOW) $@
+
 # The stock flow does not know the hooks, so a stage whose hook changed is
 # removed and made again, and the flow redoes the stages after it.
-$(TILE_RESULTS)/2_1_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc \
+$(TILE_RESULTS)/2_1_floorplan.odb: $(TILE_RESULTS)/1_synth.odb \
 		$(TILE_SYNTH)/floorplan.mk $(NX_ROOT)/flow/nx_tile/config.mk \
 		$(addprefix $(NX_ROOT)/flow/,nx_tile/pins.tcl nx_tile/floorplan.tcl nx_tile/regions.tcl scan/swap.tcl)
 	rm -f $@
