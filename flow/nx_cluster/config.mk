@@ -49,7 +49,7 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(NX_ROOT)/flow/nx_cluster/cts_prepare.tcl
 export POST_CTS_TCL = $(NX_ROOT)/flow/nx_cluster/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 -max_slew 55 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 55 \
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing

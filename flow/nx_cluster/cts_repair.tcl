@@ -52,17 +52,6 @@ foreach name $::ram_clock_pins {
   utl::info FLW 943 "$name clock from [$parent getName] beside [$driver getName]"
   incr index
 }
-# The tree reaches the tile clock pins early. With the clock entering at the
-# centre, the tile flops arrived first and the top's far registers last, 108 ps
-# apart at the slow corner, so each tile pin gets a buffer of its own.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "nx_tile"} continue
-  set box [[$inst findITerm clk] getBBox]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [$inst getName]/clk] \
-    -location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMin]] - 1.0}]] \
-    -buffer_name tile_clock_delay -net_name tile_clock
-}
-
 global_connect
 detailed_placement
 
