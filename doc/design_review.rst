@@ -156,8 +156,8 @@ both levels.
        channel, under the gap between the M8 and M9 strap groups, each drawn as metal of
        its own net, and the abstract blocks M8 and M9 only around the straps. Scan data
        enters on the west edge and leaves on the east edge at the same heights, so chains
-       join by abutment. The clock trees start from the new pins, and each tile clock pin
-       gets a buffer that balances the tiles against the top's far registers.
+       join by abutment. The clock trees start from the new pins, with the top's tree
+       skew bounded at 40 ps to keep the flat skew under 100 ps.
      - floorplan check of the placed cluster (pin edges and layers, open broadcast pins,
        bump straps), abstract check of the hand-off, chip-level hop check (links, ring and
        scan between abutted clusters), cluster clock report

@@ -367,10 +367,11 @@ Clock tree
      - 100 ps (target 60 ps)
 
 The tile tree is built first, and its insertion delay, as the tile's timing
-views give it, is allowed for by the top's tree. With the clock entering at
-the centre, the tree reaches the tile pins before the top's far registers
-(the ring controller's core side at the west end of the south strip), so each
-tile clock pin gets one BUFx4 of its own after the tree is built. Clock gates sit before the
+views give it, is allowed for by the top's tree. The clock enters at the
+centre of the row channel, and the top's tree is built with its skew bounded
+at 40 ps, which keeps the tile flops and the top's far registers (the ring
+controller's core side at the west end of the south strip) within the 100 ps
+limit. Clock gates sit before the
 leaves and are balanced with the free branches.
 
 Budgets
