@@ -248,7 +248,10 @@ handoff-demo: handoff-cluster-views
 # Failures are collected in a file and judged at the end, so that every run
 # and check is seen. Only the check loop calls make, so that make -n prints
 # the sign-off runs without starting them.
-SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile xcheck-tile xcheck-cluster slvt-tile slvt-cluster cluster-clock
+SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster \
+	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
+	chip-links exceptions floorplan-checks checks-demo handoff-demo exceptions-demo handoff
+SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
 signoff-all:
@@ -256,8 +259,10 @@ signoff-all:
 	$(MAKE) -C $(NX_ROOT) cluster-final
 	mkdir -p $(FLAT)
 	rm -f $(SIGNOFF_ALL_FAILED)
-	cd $(NX_ROOT) && $(SIGNOFF) run signoff/nx_tile.toml --out $(FLAT_TILE_RUN) || echo "signoff nx_tile" >> $(SIGNOFF_ALL_FAILED)
-	cd $(NX_ROOT) && $(SIGNOFF) run signoff/nx_cluster.toml --out $(FLAT_CLUSTER_RUN) || echo "signoff nx_cluster" >> $(SIGNOFF_ALL_FAILED)
+	cd $(NX_ROOT) && $(SIGNOFF) run signoff/nx_tile.toml $(SIGNOFF_FLAGS) --out $(FLAT_TILE_RUN) \
+		|| echo "signoff nx_tile" >> $(SIGNOFF_ALL_FAILED)
+	cd $(NX_ROOT) && $(SIGNOFF) run signoff/nx_cluster.toml $(SIGNOFF_FLAGS) --out $(FLAT_CLUSTER_RUN) \
+		|| echo "signoff nx_cluster" >> $(SIGNOFF_ALL_FAILED)
 	for check in $(SIGNOFF_ALL_CHECKS); do \
 		$(MAKE) -C $(NX_ROOT) $$check CHECK_TILE_DB=$(TILE_ROUTED) CHECK_CLUSTER_DB=$(CLUSTER_ROUTED) \
 			|| echo "$$check" >> $(SIGNOFF_ALL_FAILED); \
