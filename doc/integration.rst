@@ -221,10 +221,8 @@ a file of the list below is missing or empty or a file outside it is found.
 The cluster's timing models are written from the function mode with
 ``scan_en`` free, so that the scan ports keep their arcs, and from a copy of
 the SDC without ``set_driving_cell``, which the model would otherwise count
-into every arc. In the SPEF of the cluster, the 16 nets
-``scan_out[k]_tile`` are named without the escapes that the netlist gives
-them, so a reader leaves those nets, which carry only the scan chains,
-without parasitics.
+into every arc. Every net of both netlists has one driver and no ``assign``
+statement, which ``make netlist-drivers`` checks.
 
 Constraints
 ~~~~~~~~~~~

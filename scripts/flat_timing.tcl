@@ -21,52 +21,9 @@ foreach library $::env(FLAT_LIBERTY) {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
-# inner nets named like ports
-# The netlist writer leaves the name of an output port on the net ahead of its
-# port buffer and joins the two by an assign, which the reader takes as one net
-# with two drivers. Those inner nets are renamed in copies of the netlist and
-# of the SPEF's name map.
-set work $::env(FLAT_WORK)
-file mkdir $work
-set channel [open $::env(FLAT_CLUSTER_NETLIST)]
-set netlist [read $channel]
-close $channel
-set renames {}
-foreach {line port} [regexp -all -inline -line {^\s*assign\s+(\S+)\s*=\s*\S+\s*;} $netlist] {
-  dict set renames $port [string map {[ _ ] {}} $port]_inner
-}
-set uses {}
-set declarations {}
-dict for {port inner} $renames {
-  lappend uses "($port" "($inner" "\{$port" "\{$inner" " $port" " $inner"
-  lappend declarations " wire $inner;"
-}
-set netlist [string map $uses $netlist]
-dict for {port inner} $renames {
-  set netlist [string map [list "assign $inner " "assign $port "] $netlist]
-}
-if {[llength $declarations]} {
-  regsub {\n wire } $netlist "\n[join $declarations \n]\n wire " netlist
-}
-set cluster_netlist $work/nx_cluster.v
-set channel [open $cluster_netlist w]
-puts -nonewline $channel $netlist
-close $channel
-
-set channel [open $::env(FLAT_CLUSTER_SPEF)]
-set parasitics [read $channel]
-close $channel
-set ports_at [string first "\n*PORTS" $parasitics]
-set names [string range $parasitics 0 $ports_at]
-dict for {port inner} $renames {
-  regsub -all -line "^(\\*\\d+ )[string map {[ {\[} ] {\]}} $port]\$" $names "\\1$inner" names
-}
-set cluster_spef $work/nx_cluster.spef
-set channel [open $cluster_spef w]
-puts -nonewline $channel $names
-puts -nonewline $channel [string range $parasitics $ports_at+1 end]
-close $channel
-unset parasitics netlist
+# The netlists are read as written. A net with two drivers fails the target.
+set cluster_netlist $::env(FLAT_CLUSTER_NETLIST)
+set cluster_spef $::env(FLAT_CLUSTER_SPEF)
 
 # both levels, the tile linked into each of its copies
 read_verilog $::env(FLAT_TILE_NETLIST)

@@ -18,7 +18,7 @@ flat_spef_fast := FF
 
 # $(call flat_session,mode,corner)
 flat_session = NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	FLAT_LIBERTY='$(VIEW_LIBERTY_$(2))' FLAT_WORK=$(FLAT)/work_$(1)_$(2) \
+	FLAT_LIBERTY='$(VIEW_LIBERTY_$(2))' \
 	FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_RUN)/layout/final.v \
 	FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_RUN)/parasitics/$(flat_spef_$(2)).spef \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_RUN)/layout/final.v \
