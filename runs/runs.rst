@@ -99,3 +99,43 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 3,636.3
+   * - R09
+     - 2698690
+     - tile
+     - GDS, flow figures, scan checks of both levels
+     - +20.3
+     - 0
+     - +14.9
+     - 0 after detailed routing
+     - 0 router markers
+     - 2,045.7
+   * - R10
+     - 21a89cc
+     - both
+     - hand-off of R07 and R08, chip-level hops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R11
+     - bf6c8fb
+     - both
+     - exception count on R07 and R08
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R12
+     - 68c9378
+     - tile
+     - sign-off at the corrected outline, SIGNOFF PASS
+     - +45.7
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 2,026.8
