@@ -425,7 +425,12 @@ Every flop is on a scan chain, and each chain has one clock. The tile has eight
 ``clk`` chains and one ``ring_clk`` chain. The cluster has sixteen ``clk``
 chains, each made of four tile chains and a segment of the top's own flops,
 balanced within 10%, and one ``ring_clk`` chain that follows the ring. Flops
-are swapped to SDFH cells after the floorplan and stitched by location after
-the first global placement. SDFH has only an inverted output, so chains
-invert. Clock gates take ``scan_en`` on their test enable. No chain ends on a
-synchronizer's first stage.
+are swapped to SDFH cells after the floorplan and stitched after the first
+global placement. The tile takes its flops clock gate by clock gate, nearest
+gate first and nearest neighbour within each gate, and cuts that order into
+equal chains, so that neighbours share a clock branch and shift paths need
+few hold buffers. The top's segments are stitched by location. Every chain of
+both levels ends on a flop that the reset of its own domain clears, never on
+a synchronizer, and each scan output has a buffer of its own, so every scan
+output is 1 after reset. SDFH has only an inverted output, so chains invert.
+Clock gates take ``scan_en`` on their test enable.
