@@ -2,19 +2,19 @@ name,figure,value
 nx_cluster,bench_lane_evals_per_cycle,256
 nx_cluster,bench_run_end_ns,231606
 nx_cluster,bench_run_start_ns,230886
-nx_cluster,cell_area_um2,3636.34
+nx_cluster,cell_area_um2,3626.12
 nx_cluster,core_area_um2,79915.6
 nx_cluster,die_area_um2,80000
 nx_cluster,excepted_endpoints,5524
-nx_cluster,exceptions,12
-nx_cluster,hold_slack_ns,0.013646
+nx_cluster,exceptions,16
+nx_cluster,hold_slack_ns,0.012551
 nx_cluster,max_delays_ns,0.943
 nx_cluster,period_ns,0.943
-nx_cluster,power_mw,88.6866
-nx_cluster,setup_slack_ns,0.092108
-nx_cluster,synth_cells,11440
-nx_cluster,timed_endpoints,22170
-nx_cluster,wire_length_um,487332
+nx_cluster,power_mw,86.6916
+nx_cluster,setup_slack_ns,0.087749
+nx_cluster,synth_cells,11439
+nx_cluster,timed_endpoints,22186
+nx_cluster,wire_length_um,484613
 nx_tile,cell_area_um2,2026.84
 nx_tile,core_area_um2,3369.8
 nx_tile,die_area_um2,3625.24
