@@ -37,7 +37,6 @@ if {[llength $tiles] != 8} {
 
 # parasitics of the top, then of each tile copy
 read_spef $cluster_spef
-file delete $cluster_spef
 foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
