@@ -139,3 +139,13 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 2,026.8
+   * - R13
+     - 6551f5d
+     - cluster
+     - sign-off with the pins inside the outline, SIGNOFF PASS, own checks
+     - +87.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 3,626.1
