@@ -8,6 +8,6 @@ read_lef $::env(TILE_LEF)
 read_def $::env(IMAGE_DEF)
 
 # cells and macros, without the supply grid
-save_image -resolution 0.2 \
+save_image -resolution 0.4 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)
