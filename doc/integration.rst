@@ -96,10 +96,11 @@ Clocks
      - 8 ns, asynchronous to ``clk``
      - 10 ns
 
-The cluster has its own clock tree from the ``clk`` and ``ring_clk`` ports.
-At the slow corner the mean insertion delay of ``clk`` to the top's registers
-is 363 ps, and the flops of all levels, the tiles' included, see the clock
-between 342 and 427 ps after the port. The chip's tree should deliver ``clk``
+The cluster has its own clock tree from the ``clk`` and ``ring_clk`` pins at
+the centre of the row channel. At the slow corner the mean insertion delay of
+``clk`` to the top's port registers is 412 ps (R13), and the flops of all
+levels, the tiles' included, see the clock between 382.7 and 467.2 ps after
+the pin (``make cluster-clock``, R13). The chip's tree should deliver ``clk``
 to every cluster with the skew that the link budgets leave, and balance the
 cluster's ``clk`` pin against the insertion delay of the Liberty view of the
 corner being timed (its ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -341,8 +342,10 @@ the tile pin's arrival plus the shortest or longest internal tree path of the
 tile's view, whichever gives less slack. The target fails on a bit with no
 timed path or with negative slack after this move.
 
-The figures below are those of run R10, ``make chip-links`` at commit
-61b7c5c on the views of the R08 layout (cluster GDS ``3e577faf``).
+In function mode the scan hop (``scan_out`` into the eastern cluster's
+``scan_in``) is timed at the core period as well, although the chains shift
+only at 10 ns in shift mode. The figures below are those of run R13,
+``make chip-links`` on the views of the R13 layout.
 
 .. list-table:: Clock arrivals at the link and ring registers (ps)
    :header-rows: 1
@@ -351,14 +354,14 @@ The figures below are those of run R10, ``make chip-links`` at commit
      - SS, earliest to latest
      - FF, earliest to latest
    * - ``clk``
-     - 337.6 to 410.1
-     - 184.8 to 227.5
+     - 350.7 to 463.4
+     - 193.1 to 261.6
    * - ``ring_clk``
-     - 286.7 to 337.5
-     - 152.9 to 194.9
+     - 323.4 to 406.1
+     - 178.6 to 222.2
 
 The latest ``clk`` arrival at SS lies within the range that ``make
-cluster-clock`` reports for all registers of the top (381.8 to 417.7 ps, late
+cluster-clock`` reports for all registers of the top (408.6 to 467.2 ps, late
 arrivals).
 
 .. list-table:: Worst hop slack in function mode, after the move (ps)
@@ -368,22 +371,25 @@ arrivals).
      - Setup at SS
      - Hold at FF
    * - west to east, ``link_e*``
-     - 417.2
-     - 91.2
+     - 292.7
+     - 81.8
    * - east to west, ``link_w*``
-     - 402.2
-     - 78.8
+     - 302.1
+     - 56.2
    * - south to north, ``link_n*``
-     - 346.7
-     - 81.5
+     - 267.5
+     - 52.1
    * - north to south, ``link_s*``
-     - 313.8
-     - 67.1
+     - 240.9
+     - 38.9
    * - west to east, ring
-     - 6383.5
-     - 79.2
+     - 6243.6
+     - 121.3
+   * - west to east, scan
+     - 90.7
+     - 114.4
 
-In shift mode hold is the same, and setup has more than 9.3 ns.
+In shift mode hold is the same, and setup has more than 9.1 ns.
 
 Let s be the arrival at the western (or southern) cluster's clock pin minus
 the arrival at its neighbour's. A later launch costs setup and gains hold,
@@ -400,25 +406,25 @@ bound it from below.
      - FF (hold)
    * - west, east
      - ``clk``
-     - -402.2 to +417.2
-     - -91.2 to +78.8
+     - -302.1 to +90.7
+     - -81.8 to +56.2
    * - south, north
      - ``clk``
-     - -313.8 to +346.7
-     - -81.5 to +67.1
+     - -240.9 to +267.5
+     - -52.1 to +38.9
    * - west, east
      - ``ring_clk``
-     - up to +6383.5
-     - from -79.2
+     - up to +6243.6
+     - from -121.3
 
 The chip's clock distribution must therefore deliver ``clk`` to the ``clk``
-pins of any two abutted clusters within 67 ps of each other at FF, either
-way, and within 313 ps at SS. ``ring_clk`` may reach a cluster at most 79 ps
-after its western neighbour at FF. The windows already contain the spread of
-the cluster's own tree at its link and ring registers, so they bound the pins
-alone. The link budgets leave 20% of the period (188.6 ps) to wire and skew,
-all of which goes to skew between abutted clusters. Hold at FF is the tighter
-bound.
+pins of any two abutted clusters within 38.9 ps of each other at FF, either
+way, and within 90.7 ps at SS. ``ring_clk`` may reach a cluster at most
+121.3 ps after its western neighbour at FF. The windows already contain the
+spread of the cluster's own tree at its link and ring registers, so they bound
+the pins alone. The link budgets leave 20% of the period (188.6 ps) to wire
+and skew, all of which goes to skew between abutted clusters. Hold at FF is
+the tighter bound.
 
 The hops were not timed at TT, nor with a channel or repeaters between
 clusters, nor for crosstalk. The resistance and capacitance of the crossing
@@ -428,11 +434,13 @@ Flat timing
 -----------
 
 ``make flat-timing`` times the whole cluster flat, both netlists linked, with
-the parasitics of the sign-off runs (``build/signoff/nx_cluster_layout`` and
+the parasitics of the sign-off runs (``build/signoff/nx_cluster_full`` and
 ``build/signoff/nx_tile_full``, read into each tile copy), in one session for
 each mode and corner. It fails if any slack is negative, and
 ``FLAT_SETUP_LIMIT`` or ``FLAT_HOLD_LIMIT`` (ps) raise the bar. The port
 budgets then count from the mean arrival over all registers of both levels.
+
+The figures are those of run R13.
 
 .. list-table::
    :header-rows: 1
@@ -444,47 +452,51 @@ budgets then count from the mean arrival over all registers of both levels.
      - TNS (ps)
    * - func
      - SS
-     - +44.6
-     - +33.9
+     - +37.5
+     - +20.0
      - 0
    * - func
      - FF
-     - +324.8
-     - +13.5
+     - +300.8
+     - +12.6
      - 0
    * - shift
      - SS
-     - +142.1
-     - +33.9
+     - +168.9
+     - +20.0
      - 0
    * - shift
      - FF
-     - +492.0
-     - +13.5
+     - +494.5
+     - +12.6
      - 0
 
-The worst setup path in function mode lies inside a tile, from
-``u_decode.read_addr_i_q[4]`` to ``u_switch.inject_q[32]``. In shift mode it
-is a ring crossing (``u_cross_send.req_data`` to ``u_cross_recv.ack_data``)
-under its 943 ps bound. The worst hold paths are ``ring_in_data[28]`` into the
-ring frame at SS and a write-data register of ``u_fetch_r0_c3`` at FF. In
-flat timing 304 tile outputs have no parasitics. Each of them drives no load
-(full-adder carries that are left unused and spare ties), and the script
-fails if a loaded net lacks parasitics.
+The worst setup path in function mode lies inside tile (0, 2) and ends on
+``u_eval.result[30]``. In shift mode it is a ring crossing into a fetch
+unit's write data (``u_fetch_r1_c3.ram_write_data[86]``) under its 943 ps
+bound. The worst hold path at FF is a fetch unit's write data into its SRAM
+(``u_sched_r0_c2.u_ram/wd_in[51]``). In flat timing 296 tile outputs have no
+parasitics. Each of them drives no load (full-adder carries that are left
+unused and spare ties), and the script fails if a loaded net lacks
+parasitics.
 
 Sign-off of everything
 ----------------------
 
-``make signoff-all`` builds both levels to GDS, runs the sign-off command on
-the tile and then on the cluster, and runs the project's own checks (flat
-timing, scan shift of the tile, the four-state runs of both levels, the SLVT
-share of both levels and the cluster's clock insertion and skew). Every check
-runs, and the target fails if any of them fails.
+``make signoff`` builds both levels to GDS, runs the sign-off command on the
+tile and then on the cluster, and runs the project's own checks: flat timing,
+scan shift and four-state runs of both levels (RTL and routed netlists), the
+drivers of every net, the SLVT share of both levels, the cluster's clock
+insertion and skew, the chip-level hops, the exception count, the floorplan
+checks of both levels, every check once on a damaged input, and the
+hand-off. Every check runs, and the target fails if any of them fails.
+``SIGNOFF_FLAGS`` passes flags to both sign-off runs (``--release`` for a
+release).
 
 Open items
 ----------
 
-The open items of both levels stand in ``signoff/pending`` with their
-figures, and the README gives the state of each target. The skew windows of
+The open items of both levels would stand in ``signoff/pending`` with their
+figures, and the README gives the state of each target. The list is empty. The skew windows of
 the chip-level hops are requirements on the chip's clock tree, which this
 project does not build.

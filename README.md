@@ -8,58 +8,88 @@ instruction per core cycle from their own 256 x 128 schedule SRAM, moving
 no flow control. A configuration ring at 125 MHz loads the SRAMs and reads the
 tiles' parity-error counters. The design is implemented in ASAP7 at 1.06 GHz
 and is built at two levels: the tile `nx_tile`, hardened once and placed eight
-times, and the cluster `nx_cluster`.
+times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
+itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
 **Status: signed off.** Both levels give SIGNOFF PASS with the installed
-`signoff` command, and the project's own checks pass (flat timing across the
-hierarchy, clock insertion and skew, scan shift, four-state reset runs, SLVT
-share, floorplan and scan targets). The figures below come from the sign-off
-runs R07 (tile) and R08 (cluster), whose figures runs/signoff.csv holds as of commit 090927a. The RTL is frozen at
-commit 12151af; later RTL changes need a reason from a report, a review or a
-failing test. The project's own open items stand in `signoff/pending`.
+`signoff` command against the locked limits, outline goals included, and the
+project's own checks pass (flat timing across the hierarchy, clock insertion
+and skew, chip-level hops between abutted clusters, scan shift and four-state
+runs of both routed netlists, SLVT share, exceptions, floorplan and scan
+targets). The figures below come from the sign-off runs R12 (tile, layout of
+commit 68c9378) and R13 (cluster, layout of commit 6551f5d), recorded in
+`runs/`. The RTL is frozen at commit 7901d7a, which carries the fixes of
+review rows T2 and T3; later RTL changes need a reason from a report, a
+review or a failing test. `signoff/pending` holds no open item.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +1.1 ps / +549 ps | R07 |
-| Hold, tile | met at SS and FF | +12.7 ps (FF) | R07 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +92.1 ps / +135.5 ps | R08 |
-| Hold, cluster | met at SS and FF | +13.6 ps (FF) | R08 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +44.6 ps, hold +13.6 ps (func); +135.7 ps, +13.6 ps (shift) | R08, `make flat-timing` |
-| Static drop at 1.25 x peak power | 3% per rail | 1.60% (tile 0.217% + top 1.061% at the workload, times 1.25) | R07, R08 |
-| Static drop, tile share at the workload | 0.4% | 0.217% VDD, 0.157% VSS at 7.43 mW | R07 |
-| Static drop, top share at the workload | 2.0% | 1.010% VDD, 1.061% VSS at 88.7 mW | R08 |
-| Clock insertion delay to every flop | 595 ps | 442.5 ps (SS, flat) | R08, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 84.4 ps (SS, flat) | R08, `make cluster-clock` |
-| SLVT share | 25% at each level | 1.7% tile, 14.9% top | R07, R08, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +45.7 ps / +523.1 ps | R12 |
+| Hold, tile | met at SS and FF | +15.9 ps (FF) | R12 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +87.7 ps / +168.8 ps | R13 |
+| Hold, cluster | met at SS and FF | +12.6 ps (FF) | R13 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +37.5 ps, hold +12.6 ps (func); +168.9 ps, +12.6 ps (shift) | R13, `make flat-timing` |
+| Static drop at 1.25 x peak power | 3% per rail | 1.297% VDD, 1.218% VSS (both levels' shares added) | R12, R13, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.139% VDD, 0.152% VSS at 7.19 mW | R12 |
+| Static drop, top share at the workload | 2.0% | 0.899% VDD, 0.822% VSS at 86.7 mW | R13 |
+| Clock insertion delay to every flop | 595 ps | 467.2 ps (SS, flat) | R13, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 84.6 ps (SS, flat) | R13, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; `clk` pins of neighbours within -52.1 to +38.9 ps | R13, `make chip-links` |
+| SLVT share | 25% at each level | 0.6% tile, 12.0% top | R13, `make slvt-tile slvt-cluster` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R08, cluster workload |
-| Tile utilization at the start | 54% | 53.6% after the scan swap | R02, floorplan check |
+| Lane evaluations per cycle | at least 256 | 256 | R13, cluster workload |
+| Tile utilization at the start | 54% of the core | 53.7% after the scan swap | R12, floorplan check |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R12, R13 |
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
-at each level). The tile holds 12,589 placed cells in 58.05 x 58.05 um; the
-cluster holds 29,965 cells of its own and 90,984 in all levels, in
-400 x 200 um.
+at each level). The cluster's survivor removes the reset of a fetch unit's
+`step_fetched`, which changes the schedule bus only while `sched_valid` is
+low, where the bus is free, so it is recorded as an equivalent mutant in
+`doc/design_review.rst`.
+
+## Size
+
+The counts come from the final DEFs of R12 and R13 (`make handoff-reports`,
+`scripts/cell_counts.py`). Placed cells are every instance but taps and
+fillers, which is what the sign-off command reports as placed cells.
+
+| Cells | Tile | Cluster top | Cluster, all levels |
+|---|---|---|---|
+| logic (synthesized) | 9,977 | 11,439 | 91,255 |
+| repair buffers | 1,407 | 12,984 | 24,240 |
+| hold buffers | 614 | 5,720 | 10,632 |
+| clock tree | 57 | 312 | 768 |
+| placed cells | 12,055 | 30,455 | 126,895 |
+| taps | 647 | 9,160 | 14,336 |
+| fillers | 12,544 | 135,085 | 235,437 |
+
+The plan estimated about 206,000 placed instances, from 24,000 a tile. The
+register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
+the tile still synthesizes to about 10,000 cells, so the estimate is corrected
+in the specification to about 12,000 placed cells a tile. Placed with taps,
+the cluster holds 141,231 instances.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the SRAM and the clock-gate cell |
 | `model/`, `tb/` | reference models and testbenches of both levels |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, versions |
-| `scripts/` | the project's own checks and the CI targets |
-| `signoff/` | sign-off settings and locked limits of both levels |
-| `runs/` | run table and run records |
+| `scripts/` | the project's own checks, hand-off, reports and the CI targets |
+| `signoff/` | sign-off settings and locked limits of both levels, pending items |
+| `runs/` | run table, run records and report excerpts |
+| `tests/cases/` | damaged inputs that each own check must reject |
 
 ## Building
 
@@ -71,13 +101,15 @@ synthesis tool, router, simulator and equivalence checker named in
 | Command | Result |
 |---|---|
 | `make tile-final tile-views` | routed tile, GDS, DEF, LEF, Liberty views |
-| `make cluster-final` | routed cluster, GDS with the tiles merged |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | both levels from a clean checkout, both sign-off runs and the project's own checks |
+| `make cluster-final cluster-clock` | routed cluster, GDS with the tiles merged, flat clock report |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both levels, timing and drop reports, manifest, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout, both sign-off runs, every own check, the demos and the hand-off |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of both levels with the sign-off command, the tile's flow through
-placement with its checks and equivalence proof, the early sign-off check of
-both levels, and the floorplan check with two planted faults.
+placement with its checks and equivalence proof, the scan shift and
+four-state run of the tile netlist, the early sign-off check of both placed
+levels, and the floorplan check of both placed levels with three planted
+faults.
