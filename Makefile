@@ -64,7 +64,7 @@ $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SYNTH)/nx_tile_flow.sdc
 
 # The flow is told that its synthesis outputs are old, so the database of a
 # new netlist is made here.
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_SYNTH)/floorplan.mk
 	rm -f $@
 	$(TILE_FLOW) $@
 
