@@ -4,7 +4,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Library, Netlist, module_ports  # noqa: E402
+from netlist import Library, Netlist, Results, module_ports  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", nargs="+", required=True)
@@ -12,18 +12,9 @@ parser.add_argument("--liberty", required=True)
 parser.add_argument("--model", nargs="*", default=[])
 args = parser.parse_args()
 
-results = []
-
-
-def result(ok, name, detail):
-    results.append(ok)
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-
-
-def finish():
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+report = Results()
+result = report.result
+finish = report.finish
 
 
 try:

@@ -1,5 +1,6 @@
 import gzip
 import re
+import sys
 
 
 def plain(name):
@@ -7,6 +8,20 @@ def plain(name):
     if name.startswith("\\"):
         name = name[1:]
     return name.strip()
+
+
+class Results:
+    def __init__(self):
+        self.outcomes = []
+
+    def result(self, ok, name, detail):
+        self.outcomes.append(ok)
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+
+    def finish(self):
+        failed = self.outcomes.count(False)
+        print(f"{len(self.outcomes) - failed} passed, {failed} failed")
+        sys.exit(1 if failed else 0)
 
 
 class Netlist:
