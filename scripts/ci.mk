@@ -30,7 +30,9 @@ $(CI_OUT)/nx_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
 
 # constraints and taps of both levels, placed, before routing
-ci-early: $(CI_OUT)/nx_tile_placed.def $(CI_OUT)/nx_cluster_placed.def
+# The cluster's sign-off reads the tile's view of every corner, the typical
+# one included.
+ci-early: $(CI_OUT)/nx_tile_placed.def $(CI_OUT)/nx_cluster_placed.def tile-views
 	$(SIGNOFF) run signoff/nx_tile.toml --early $(CI_OUT)/nx_tile_placed.def --out $(CI_OUT)/nx_tile_early
 	$(SIGNOFF) run signoff/nx_cluster.toml --early $(CI_OUT)/nx_cluster_placed.def --out $(CI_OUT)/nx_cluster_early
 
