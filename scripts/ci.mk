@@ -1,4 +1,4 @@
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults floorplan-checks
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults ci-scan floorplan-checks
 
 CI_OUT := $(NX_ROOT)/build/ci
 SIGNOFF ?= signoff
@@ -6,7 +6,7 @@ CI_JOBS ?= 8
 TILE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults scan-shift-tile xcheck-tile-netlist
+ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults ci-scan
 	@echo "CI PASS"
 
 # function checks of both levels
@@ -28,6 +28,13 @@ $(CI_OUT)/nx_tile_floorplan.def: $(TILE_RESULTS)/2_1_floorplan.odb
 $(CI_OUT)/nx_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_OUT)
 	DEF_FROM=$< DEF_TO=$@ $(call router,$(NX_ROOT)/scripts/write_def.tcl,$@.log)
+
+# scan shift and four-state run of the placed tile netlist
+# A make of its own names the database, because the checks otherwise take the
+# most advanced one that exists when make reads the rules, which in CI is
+# older than the one that exists when they run.
+ci-scan: tile-place
+	$(MAKE) -C $(NX_ROOT) scan-shift-tile xcheck-tile-netlist CHECK_TILE_DB=$(TILE_RESULTS)/3_place.odb
 
 # constraints and taps of both levels, placed, before routing
 # The cluster's sign-off reads the tile's view of every corner, the typical
