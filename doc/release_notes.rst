@@ -56,8 +56,10 @@ Changes since the first sign-off
 Figures
 ~~~~~~~
 
-The figures of the sign-off runs R12 (tile) and R13 (cluster) are given in
-the README, which also names the runs of the release. In brief: setup
+The release run R14 (``make signoff`` from a clean checkout, 44 minutes)
+gave SIGNOFF PASS on both levels with the release bars, and every own check
+passed. Its figures equal those of the sign-off runs R12 (tile) and R13
+(cluster), which the README gives. In brief: setup
 +45.7 ps (tile) and +87.7 ps (cluster) at SS, hold +15.9 ps and +12.6 ps at
 FF, flat setup +37.5 ps and hold +12.6 ps, clock insertion 467.2 ps and skew
 84.6 ps, and a static drop of 1.30% (VDD) at 1.25 times the workload's power.

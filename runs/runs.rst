@@ -149,3 +149,23 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 3,626.1
+   * - R14
+     - 3868ef4
+     - both
+     - release 1.0 from a clean checkout, SIGNOFF PASS with the release bars
+     - +45.7 tile, +87.7 cluster
+     - 0
+     - +15.9 tile, +12.6 cluster
+     - 0
+     - 0
+     - 2,026.8 tile, 3,626.1 top
+   * - R15
+     - 3868ef4
+     - both
+     - CI from an empty build folder, 12 min 3 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -13,16 +13,19 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS with the installed
-`signoff` command against the locked limits, outline goals included, and the
-project's own checks pass (flat timing across the hierarchy, clock insertion
-and skew, chip-level hops between abutted clusters, scan shift and four-state
-runs of both routed netlists, SLVT share, exceptions, floorplan and scan
-targets). The figures below come from the sign-off runs R12 (tile, layout of
-commit 68c9378) and R13 (cluster, layout of commit 6551f5d), recorded in
-`runs/`. The RTL is frozen at commit 7901d7a, which carries the fixes of
-review rows T2 and T3; later RTL changes need a reason from a report, a
-review or a failing test. `signoff/pending` holds no open item.
+**Status: signed off, release 1.0.** Both levels give SIGNOFF PASS with the
+installed `signoff` command against the locked limits, outline goals
+included, and the project's own checks pass (flat timing across the
+hierarchy, clock insertion and skew, chip-level hops between abutted
+clusters, scan shift and four-state runs of both routed netlists, SLVT share,
+exceptions, floorplan and scan targets). Release 1.0 is commit 3868ef4: run
+R14 built it with `make signoff` from a clean checkout with an empty build
+folder and ran both sign-off runs with `--release`, which passed with every
+figure equal to those of runs R12 (tile) and R13 (cluster) given below. The
+RTL is frozen at commit 7901d7a, which carries the fixes of review rows T2 and
+T3; later RTL changes need a reason from a report, a review or a failing
+test. `signoff/pending` holds no open item. `doc/release_notes.rst` lists the
+release's contents and what is known and left as it is.
 
 ## Targets
 
