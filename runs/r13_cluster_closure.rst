@@ -1,5 +1,5 @@
 R13 Cluster closure with the broadcast pins inside the outline
-=============================================================
+==============================================================
 
 The cluster was rebuilt on the R12 tile with the broadcast ports moved to M7
 pins in the row channel, scan chained by abutment, the stitch of R09 and the
