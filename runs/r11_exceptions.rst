@@ -200,3 +200,13 @@ sign-off was run, and the tile met setup by 1.1 ps in R07. The timing
 sessions read the kit's Liberty files as they are, and their worst slacks
 lie within 0.6 ps of R07's and R08's. The layout flow's own false path from
 ``scan_en`` was left as it is.
+
+At the release layouts
+----------------------
+
+``make exceptions`` ran again on the layouts of R13, which R14 rebuilt byte
+for byte, and passed. The tile now covers 2,583 scan enables and two
+synchronizer first stages from ``clk`` into ``ring_clk``, since the ring node
+gained a synchronizer of the core reset (review row T2). The cluster covers
+3,566 scan enables. Every other count is as above, and the sign-off runs give
+10 exceptions with 280 excepted endpoints (tile) and 16 with 5,524 (cluster).
