@@ -1,7 +1,7 @@
 include $(NX_ROOT)/tools/checks.mk
 
 .PHONY: scan-shift-tile scan-shift-cluster xcheck-tile xcheck-tile-netlist xcheck-cluster xcheck-cluster-netlist \
-	netlist-drivers slvt-tile slvt-cluster checks-demo hold-classes
+	netlist-drivers slvt-tile slvt-cluster checks-demo hold-classes buffer-classes
 
 CHECKS := $(NX_ROOT)/build/checks
 CHECK_TILE := $(CHECKS)/nx_tile
@@ -126,6 +126,31 @@ hold-classes: check-databases
 	HOLD_DB=$(CHECK_TILE_DB) HOLD_SDC=$(TILE_SYNTH)/nx_tile_flow.sdc HOLD_LIBERTY='$(VIEW_LIBERTY_fast)' \
 	HOLD_REPORT=$(CHECK_HOLD)/classes.rpt $(call router,$(NX_ROOT)/scripts/hold_classes.tcl,$(CHECK_HOLD)/classes.log)
 	cat $(CHECK_HOLD)/classes.rpt
+
+# repair and hold buffers of both levels by inserting step and by net class
+BUFFER_TILE_RESULTS ?= $(TILE_RESULTS)
+BUFFER_CLUSTER_RESULTS ?= $(CLUSTER_RESULTS)
+BUFFER_CLASSES ?= $(NX_ROOT)/build/checks/buffers
+BUFFER_STAGES := 1_synth 2_1_floorplan 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+	3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_route 6_final
+BUFFER_TILE_LISTS := $(addprefix $(BUFFER_CLASSES)/nx_tile/,$(addsuffix .cells,$(BUFFER_STAGES) 5_2_route_stock))
+BUFFER_CLUSTER_LISTS := $(addprefix $(BUFFER_CLASSES)/nx_cluster/,$(addsuffix .cells,$(BUFFER_STAGES)))
+
+# A session that fails leaves no list, and the report then fails on it.
+# $(call buffer_session,database,list)
+buffer_session = rm -f $(2) $(2:.cells=.trace); mkdir -p $(dir $(2)); \
+	BUFFER_DB=$(1) BUFFER_CELLS=$(2) BUFFER_TRACE=$(if $(filter 6_final.cells,$(notdir $(2))),$(2:.cells=.trace)) \
+	$(call router,$(NX_ROOT)/scripts/buffer_classes.tcl,$(2:.cells=.log))
+
+$(BUFFER_TILE_LISTS): $(BUFFER_CLASSES)/nx_tile/%.cells: $(NX_ROOT)/scripts/buffer_classes.tcl check-databases
+	-$(call buffer_session,$(BUFFER_TILE_RESULTS)/$*.odb,$@)
+
+$(BUFFER_CLUSTER_LISTS): $(BUFFER_CLASSES)/nx_cluster/%.cells: $(NX_ROOT)/scripts/buffer_classes.tcl check-databases
+	-$(call buffer_session,$(BUFFER_CLUSTER_RESULTS)/$*.odb,$@)
+
+buffer-classes: $(BUFFER_TILE_LISTS) $(BUFFER_CLUSTER_LISTS)
+	python3 $(NX_ROOT)/scripts/buffer_classes.py --tile $(BUFFER_TILE_RESULTS) $(BUFFER_CLASSES)/nx_tile \
+		--cluster $(BUFFER_CLUSTER_RESULTS) $(BUFFER_CLASSES)/nx_cluster --out $(BUFFER_CLASSES)
 
 # Each check is run once on a damaged input, and passes here only if it
 # names the damage and exits non-zero. The netlist run has no reset at all,
