@@ -2,7 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 POPPY ?= poppy
-THREADS ?= 4
+THREADS ?= 8
 
 # the stock flow runs on the router
 OPENROAD_EXE = $(LAYPNR)

@@ -18,3 +18,6 @@ synthesize_cluster = mkdir -p $(4); $(GATESYN) -e 'set_thread_count $(THREADS)' 
 	'report_checks -path_count 20 > $(4)/paths.txt' \
 	'write_netlist $(4)/nx_cluster.v' > $(4).log 2>&1 || (tail -20 $(4).log; false)
 
+
+# settings of the router kept in the database from the floorplan on
+export CLUSTER_ROUTER_SETTINGS := $(NX_ROOT)/tools/router_settings.tcl
