@@ -412,12 +412,12 @@ proc next_hop {net depth} {
             return [list block $iterm]
         }
     }
-    if {$depth >= 40} {
+    if {$depth >= 64} {
         return {}
     }
     foreach iterm [load_iterms $net] {
         set cell [[[$iterm getInst] getMaster] getName]
-        if {![string match BUF* $cell] && ![string match INV* $cell] && ![string match HB* $cell]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} $cell]} {
             continue
         }
         foreach output [[$iterm getInst] getITerms] {

@@ -1,24 +1,34 @@
-# The next chain element on a net, also behind the buffers that repair added.
-proc next_link {net {depth 0}} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
-  }
-  set buffers {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$term getMTerm] getName]
-    if {$pin eq "SI" && [string match SDF* $master]} { return [list flop $inst] }
-    if {[string match scan*_in* $pin] && [[$inst getMaster] isBlock]} { return [list tile $term] }
-    if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} { lappend buffers $inst }
-  }
-  if {$depth < 16} {
-    foreach buffer $buffers {
-      set found [next_link [[$buffer findITerm Y] getNet] [expr {$depth + 1}]]
-      if {[llength $found]} { return $found }
+# The next chain element on a net, also behind the buffers and inverters that
+# repair added or moved a scan input behind. The search goes breadth first
+# through repeaters and takes the first scan input it meets; an output port
+# ends the chain only if it is the chain's own.
+proc next_link {net output} {
+  set queue [list $net]
+  set seen {}
+  set port {}
+  while {[llength $queue] && [llength $seen] < 4096} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [$bterm getName] eq $output} { set port [list port $output] }
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} { return [list flop $inst] }
+      if {[string match scan*_in* $pin] && [[$inst getMaster] isBlock]} { return [list tile $term] }
+      if {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
+      }
     }
   }
+  if {[llength $port]} { return $port }
+  # a foreign port met on the way names the fault
   return {}
 }
 
@@ -31,7 +41,7 @@ proc trace_chain {input output} {
   set tiles {}
   set last ""
   for {set step 0} {$step < 100000} {incr step} {
-    lassign [next_link $net] kind object
+    lassign [next_link $net $output] kind object
     switch $kind {
       port {
         if {$object ne $output} {

@@ -39,9 +39,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
-# Hold is repaired with 15 ps in hand at both corners, since a tile reads 4 to
-# 6 ps worse in flat timing than in its views.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with 10 ps in hand at both corners: in release 1.0 the
+# estimate after global routing read the worst hold 2.5 ps better than the
+# sign-off's extraction (15.1 against 12.6 ps), and a tile reads up to 6 ps
+# worse in flat timing than in its views.
+export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 # Port delays are set again from the built tree before the repair, so the
@@ -53,6 +55,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_s
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing
+# hold repair after global routing with the delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/hold_cells.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
 # final

@@ -104,3 +104,8 @@ namespace eval plan {
     [list $west_strip 0 [tile_x 0] [expr {$ram_end_height - 0.5}]] \
     [list [tile_x 0] 0 $ring_split [expr {$south_strip - 1.0}]]]
 }
+
+# settings of the router that the database keeps, where the build names them
+if {[info exists ::env(CLUSTER_ROUTER_SETTINGS)] && $::env(CLUSTER_ROUTER_SETTINGS) ne ""} {
+  source $::env(CLUSTER_ROUTER_SETTINGS)
+}

@@ -28,9 +28,11 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# Hold is repaired to 20 ps at the fast corner, since flat timing at the top
-# reads hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 12 ps at the fast corner: in release 1.0 the estimate
+# after global routing read the worst hold 4.2 ps better than the sign-off's
+# extraction (20.1 against 15.9 ps), and flat timing at the top reads hold
+# inside a block up to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # clock tree
@@ -40,11 +42,14 @@ export PRE_CTS_TCL = $(NX_ROOT)/flow/nx_tile/cts_wires.tcl
 export POST_CTS_TCL = $(NX_ROOT)/flow/nx_tile/cts_repair.tcl
 export TILE_FLOW_SDC = $(TILE_BUILD)/synth/nx_tile_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# A leaf slew of 55 ps at the slow corner lets each leaf drive 32 registers,
-# which takes out a level of the tree and brings the insertion delay near the
-# planned 180 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 55 \
+# A leaf slew of 70 ps at the slow corner lets each leaf drive 32 registers
+# with smaller buffers than the 55 ps of release 1.0, whose tree drew 15% of
+# the tile's power. The sign-off bounds the slew at the clock pins to 60 ps
+# at the typical corner, where 55 ps at SS read 42.7 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 70 \
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing
+# hold repair after global routing with the delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/hold_cells.tcl
 export MIN_CLK_ROUTING_LAYER = M4

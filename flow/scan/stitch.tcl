@@ -98,6 +98,9 @@ proc scan_port_driver {block net port {buffer_master BUFx2_ASAP7_75t_R}} {
             $buffer setPlacementStatus PLACED
         }
     }
+    # Repair may neither remove nor swap it for an inverter pair, since every
+    # port that switches needs a buffer of its own.
+    $buffer setDoNotTouch 1
     return $buffer
 }
 
