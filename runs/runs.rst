@@ -169,3 +169,15 @@ sign-off command's, from extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - R16
+     - 3a6748e
+     - both
+     - buffer and power trials to global routing and GDS; timing and layout
+       groups of the sign-off on the candidate build, SIGNOFF PARTIAL with
+       every run check passing
+     - +35.8 tile, +42.0 cluster
+     - 0
+     - +13.9 tile, +10.0 cluster
+     - 0
+     - 0
+     - 1,995.1 tile, 2,570.6 top

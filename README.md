@@ -27,6 +27,24 @@ T3; later RTL changes need a reason from a report, a review or a failing
 test. `signoff/pending` holds no open item. `doc/release_notes.rst` lists the
 release's contents and what is known and left as it is.
 
+Commits after release 1.0 work toward release 1.1, which cuts the repair and
+hold buffers and the power (run record R16): hold repair with delay cells and
+margins measured on release 1.0, the SRAM clocks hung with their fetch
+registers, the router's coupling cure off at the top, power recovery after
+the clock tree and a slower leaf slew in the tile's tree. On the candidate
+build the whole cluster holds 15,342 repair and 3,955 hold buffers against
+34,872 in release 1.0. The layouts of these commits are not signed off until
+the release run of release 1.1 is recorded; the tables below are those of
+release 1.0.
+
+| Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
+|---|---|---|---|---|
+| 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
+| 1.1 | after 3a6748e | `make signoff SIGNOFF_FLAGS="-j 6 --release --record"` | 8 (the default since 1.1) | R17 |
+
+The layout steps give the same layout only at the same thread count: the
+make default is 8, the count that both releases use.
+
 ## Targets
 
 | Target | Limit | Measured | Run |
@@ -107,6 +125,7 @@ synthesis tool, router, simulator and equivalence checker named in
 | `make cluster-final cluster-clock` | routed cluster, GDS with the tiles merged, flat clock report |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both levels, timing and drop reports, manifest, in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout, both sign-off runs, every own check, the demos and the hand-off |
+| `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
