@@ -79,8 +79,10 @@ proc scan_port_net {block port} {
 
 # The scan output gets a buffer of its own and a net of the port's name, so
 # that the end flop's net keeps its loads and name and a netlist written from
-# the database joins the port without an assign.
-proc scan_port_driver {block net port {buffer_master BUFx2_ASAP7_75t_R}} {
+# the database joins the port without an assign. Repair may not size it, so
+# it is strong enough for the way to the port: a BUFx2 there gave 336 ps of
+# slew at SS against the limit of 320 ps.
+proc scan_port_driver {block net port {buffer_master BUFx8_ASAP7_75t_R}} {
     set bterm [scan_port_net $block $port]
     if {[$block findNet $port] ne "NULL"} {
         utl::error FLW 917 "scan_stitch: a net named $port is still in use"
