@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.1 (in progress, not signed off)
+-----------------------------------------
+
+Release 1.1 cuts the repair and hold buffers and the power of release 1.0
+without changing the RTL, the testbenches, the limits, the budgets or the
+corners. Run record R16 gives the buffers of release 1.0 by class, the
+causes read on its layouts and the trials. What changed:
+
+* Hold repair may use the kit's HB delay cells, and only hold repair; the
+  hold margins follow the error measured on release 1.0 (tile 12 ps, top
+  10 ps, from 20 and 15).
+* Each SRAM's clock buffer hangs one tree level higher, so the SRAM is
+  clocked with its fetch registers instead of one buffer after them.
+* The router's cure against coupling from neighbouring wires is off at the
+  top, where it buffered nets into and over the tiles that no limit covers.
+* Spare setup slack goes to power recovery after the clock tree's repair,
+  and the tile's tree has a leaf slew of 70 ps (47.3 ps at TT against the
+  limit of 60 ps).
+* Scan port drivers are BUFx8 cells that repair leaves in place; the chain
+  checks follow the inverter pairs that repair adds.
+* ``make`` builds with eight threads by default, the count of both releases.
+
+Candidate builds at eight threads hold 19,297 repair and hold buffers in the
+whole cluster against 34,872, and their tile drew 6.97 mW against 7.19 mW
+in sign-off. The release run from a clean checkout has not been made: the
+first attempt combined ``--record`` with ``--release``, which the sign-off
+command refuses (a release compares with a record written in a run of its
+own), and the candidate cluster before the last change failed the slew
+limit at its ring scan output driver (336 ps against 320 ps at SS). The
+power target of 84.0 mW is expected to be missed: about 85 mW from the
+candidate figures (eight tiles at 6.97 mW, 24 mW of SRAMs, 5.1 mW at the
+top).
+
 Release 1.0
 -----------
 

@@ -32,15 +32,16 @@ hold buffers and the power (run record R16): hold repair with delay cells and
 margins measured on release 1.0, the SRAM clocks hung with their fetch
 registers, the router's coupling cure off at the top, power recovery after
 the clock tree and a slower leaf slew in the tile's tree. On the candidate
-build the whole cluster holds 15,342 repair and 3,955 hold buffers against
-34,872 in release 1.0. The layouts of these commits are not signed off until
+builds the whole cluster holds about 19,300 repair and hold buffers against
+34,872 in release 1.0, and the power target of 84.0 mW is expected to be
+missed at about 85 mW (R16, `doc/release_notes.rst`). The layouts of these commits are not signed off until
 the release run of release 1.1 is recorded; the tables below are those of
 release 1.0.
 
 | Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
 |---|---|---|---|---|
 | 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
-| 1.1 | after 3a6748e | `make signoff SIGNOFF_FLAGS="-j 6 --release --record"` | 8 (the default since 1.1) | R17 |
+| 1.1 | not made yet | `make signoff SIGNOFF_FLAGS="-j 6 --record"`, then `make signoff SIGNOFF_FLAGS="-j 6 --release"` on the committed record | 8 (the default since 1.1) | to come |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that both releases use.
