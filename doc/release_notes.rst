@@ -23,16 +23,16 @@ causes read on its layouts and the trials. What changed:
   checks follow the inverter pairs that repair adds.
 * ``make`` builds with eight threads by default, the count of both releases.
 
-Candidate builds at eight threads hold 19,297 repair and hold buffers in the
-whole cluster against 34,872, and their tile drew 6.97 mW against 7.19 mW
-in sign-off. The release run from a clean checkout has not been made: the
-first attempt combined ``--record`` with ``--release``, which the sign-off
-command refuses (a release compares with a record written in a run of its
-own), and the candidate cluster before the last change failed the slew
-limit at its ring scan output driver (336 ps against 320 ps at SS). The
-power target of 84.0 mW is expected to be missed: about 85 mW from the
-candidate figures (eight tiles at 6.97 mW, 24 mW of SRAMs, 5.1 mW at the
-top).
+Run R17 (commit 8d932bd, ``make signoff`` with ``--record``) gave SIGNOFF
+PASS at both levels: 18,699 repair and hold buffers in the whole cluster
+against 34,872; tile 7.07 mW, setup +36.1 ps, hold +12.1 ps; cluster
+85.6 mW, setup +105.9 ps, hold +8.8 ps; flat setup +73.6 ps and hold
++8.7 ps. It is not a release: the power target of 84.0 mW is missed, and the
+own clock check fails with a skew of 118.5 ps (limit 100 ps) because the SRAMs
+now arrive 35 to 80 ps before the top's flops. Both stand in
+``signoff/pending``. The first attempt at a release run from a clean
+checkout combined ``--record`` with ``--release``, which the sign-off command
+refuses; a release compares with a record written in a run of its own.
 
 Release 1.0
 -----------

@@ -181,3 +181,14 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 1,995.1 tile, 2,570.6 top
+   * - R17
+     - 8d932bd
+     - both
+     - recorded sign-off, SIGNOFF PASS at both levels; own clock check fails
+       (skew 118.5 ps with the SRAMs); power 85.6 mW
+     - +36.1 tile, +105.9 cluster
+     - 0
+     - +12.1 tile, +8.8 cluster
+     - 0
+     - 0
+     - 1,985.1 tile, 2,520.4 top

@@ -2,29 +2,29 @@ name,figure,value
 nx_cluster,bench_lane_evals_per_cycle,256
 nx_cluster,bench_run_end_ns,231606
 nx_cluster,bench_run_start_ns,230886
-nx_cluster,cell_area_um2,3626.12
+nx_cluster,cell_area_um2,2520.44
 nx_cluster,core_area_um2,79915.6
 nx_cluster,die_area_um2,80000
 nx_cluster,excepted_endpoints,5524
 nx_cluster,exceptions,16
-nx_cluster,hold_slack_ns,0.012551
+nx_cluster,hold_slack_ns,0.008759
 nx_cluster,max_delays_ns,0.943
 nx_cluster,period_ns,0.943
-nx_cluster,power_mw,86.6916
-nx_cluster,setup_slack_ns,0.087749
-nx_cluster,synth_cells,11439
+nx_cluster,power_mw,85.6344
+nx_cluster,setup_slack_ns,0.105865
+nx_cluster,synth_cells,11440
 nx_cluster,timed_endpoints,22186
-nx_cluster,wire_length_um,484613
-nx_tile,cell_area_um2,2026.84
+nx_cluster,wire_length_um,492843
+nx_tile,cell_area_um2,1985.1
 nx_tile,core_area_um2,3369.8
 nx_tile,die_area_um2,3625.24
 nx_tile,excepted_endpoints,280
 nx_tile,exceptions,10
-nx_tile,hold_slack_ns,0.015891
+nx_tile,hold_slack_ns,0.012122
 nx_tile,max_delays_ns,0.943
 nx_tile,period_ns,0.943
-nx_tile,power_mw,7.18502
-nx_tile,setup_slack_ns,0.045677
+nx_tile,power_mw,7.06968
+nx_tile,setup_slack_ns,0.036142
 nx_tile,synth_cells,9997
 nx_tile,timed_endpoints,10556
-nx_tile,wire_length_um,132757
+nx_tile,wire_length_um,135488

@@ -24,24 +24,25 @@ folder and ran both sign-off runs with `--release`, which passed with every
 figure equal to those of runs R12 (tile) and R13 (cluster) given below. The
 RTL is frozen at commit 7901d7a, which carries the fixes of review rows T2 and
 T3; later RTL changes need a reason from a report, a review or a failing
-test. `signoff/pending` holds no open item. `doc/release_notes.rst` lists the
+test. `signoff/pending` held no open item at release 1.0. `doc/release_notes.rst` lists the
 release's contents and what is known and left as it is.
 
 Commits after release 1.0 work toward release 1.1, which cuts the repair and
-hold buffers and the power (run record R16): hold repair with delay cells and
-margins measured on release 1.0, the SRAM clocks hung with their fetch
-registers, the router's coupling cure off at the top, power recovery after
-the clock tree and a slower leaf slew in the tile's tree. On the candidate
-builds the whole cluster holds about 19,300 repair and hold buffers against
-34,872 in release 1.0, and the power target of 84.0 mW is expected to be
-missed at about 85 mW (R16, `doc/release_notes.rst`). The layouts of these commits are not signed off until
-the release run of release 1.1 is recorded; the tables below are those of
-release 1.0.
+hold buffers and the power (run records R16 and R17): hold repair with delay
+cells and margins measured on release 1.0, the SRAM clocks hung one tree level
+higher, the router's coupling cure off at the top, power recovery after the
+clock tree and a slower leaf slew in the tile's tree. Run R17 (commit
+8d932bd, recorded into `runs/signoff.csv`) gave SIGNOFF PASS at both levels
+with 18,699 repair and hold buffers in the whole cluster against 34,872, but
+it is not a release: the workload's power is 85.6 mW against the target of
+84.0 mW, and `make cluster-clock` fails with a skew of 118.5 ps, because the
+SRAMs now arrive before the flops (both in `signoff/pending`). The tables
+below are those of release 1.0.
 
 | Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
 |---|---|---|---|---|
 | 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
-| 1.1 | not made yet | `make signoff SIGNOFF_FLAGS="-j 6 --record"`, then `make signoff SIGNOFF_FLAGS="-j 6 --release"` on the committed record | 8 (the default since 1.1) | to come |
+| 1.1 | not made yet | `make signoff SIGNOFF_FLAGS="-j 6 --record"` (R17), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the committed record | 8 (the default since 1.1) | R17 recorded, release run to come |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that both releases use.
