@@ -27,11 +27,19 @@ proc nearest_leaf {term} {
   return $best
 }
 
-# Each SRAM gets a buffer of its own beside the leaf buffer of its nearest
-# register, fed from the net above that leaf's parent. Hung on the leaf itself, its clock pin slowed that leaf and its
-# registers by 45 ps in extracted timing. The pin's load takes the largest
-# tree buffer, since a BUFx4 there arrived 100 ps after its input.
+# Each SRAM's clock pin is held off the tree and fed beside the leaf buffer
+# of its nearest register. Hung on that leaf itself, its clock pin slowed the
+# leaf and its registers by 45 ps in extracted timing, and a BUFx4 driving
+# the pin arrived 100 ps after its input, so the pin gets a BUFx12f of its own.
+# Fed from the leaf's parent net (release 1.0), the SRAM's clock arrived
+# 22 ps after that of the fetch registers that drive its write data and
+# address, and the SRAM asks 50 ps of hold there: 2,223 hold buffers. Fed
+# from the net one level higher through one buffer, it arrived 35 to 80 ps
+# before the cluster's registers and broke the 100 ps skew bound (118.5 ps).
+# Three buffers in series from that net put it inside the registers' own
+# spread (trials of run record R18).
 set ram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set ram_clock_stages 3
 set index 0
 foreach name $::ram_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
@@ -42,23 +50,23 @@ foreach name $::ram_clock_pins {
   set driver [[$leaf getFirstOutput] getInst]
   set beside $driver
   set parent [[$driver findITerm A] getNet]
-  # One level further up, so that the SRAM's clock arrives with that of the
-  # fetch registers, not one buffer after them: the SRAM asks 50 ps of hold
-  # at its inputs, and its read data gain the same time.
   set upper [[$parent getFirstOutput] getInst]
   if {[string match BUF* [[$upper getMaster] getName]]} {
-    set driver $upper
     set parent [[$upper findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block $ram_clock_master ram_clock_buffer_$index]
-  set net [odb::dbNet_create $block ram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation {*}[$beside getLocation]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 943 "$name clock from [$parent getName] beside [$beside getName]"
+  set previous $parent
+  for {set stage 0} {$stage < $ram_clock_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $ram_clock_master ram_clock_buffer_${index}_$stage]
+    set net [odb::dbNet_create $block ram_clock_${index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$beside getLocation]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  $pin connect $previous
+  utl::info FLW 943 "$name clock from [$parent getName] through $ram_clock_stages buffers beside [$beside getName]"
   incr index
 }
 global_connect
