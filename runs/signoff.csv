@@ -2,19 +2,19 @@ name,figure,value
 nx_cluster,bench_lane_evals_per_cycle,256
 nx_cluster,bench_run_end_ns,231606
 nx_cluster,bench_run_start_ns,230886
-nx_cluster,cell_area_um2,2520.44
+nx_cluster,cell_area_um2,2612.07
 nx_cluster,core_area_um2,79915.6
 nx_cluster,die_area_um2,80000
 nx_cluster,excepted_endpoints,5524
 nx_cluster,exceptions,16
-nx_cluster,hold_slack_ns,0.008759
+nx_cluster,hold_slack_ns,0.008925
 nx_cluster,max_delays_ns,0.943
 nx_cluster,period_ns,0.943
-nx_cluster,power_mw,85.6344
-nx_cluster,setup_slack_ns,0.105865
+nx_cluster,power_mw,85.7503
+nx_cluster,setup_slack_ns,0.084996
 nx_cluster,synth_cells,11440
 nx_cluster,timed_endpoints,22186
-nx_cluster,wire_length_um,492843
+nx_cluster,wire_length_um,493287
 nx_tile,cell_area_um2,1985.1
 nx_tile,core_area_um2,3369.8
 nx_tile,die_area_um2,3625.24
