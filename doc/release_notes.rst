@@ -1,19 +1,32 @@
 Release notes
 =============
 
-Release 1.1 (in progress, not signed off)
------------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 cuts the repair and hold buffers and the power of release 1.0
-without changing the RTL, the testbenches, the limits, the budgets or the
-corners. Run record R16 gives the buffers of release 1.0 by class, the
-causes read on its layouts and the trials. What changed:
+Release 1.1 is commit aef3fa4. It cuts the repair and hold buffers and the
+power of release 1.0 without changing the RTL, the testbenches, the limits,
+the budgets or the corners. Run R18 recorded its sign-off figures, and run
+R19 built it with ``make signoff`` from a clean checkout with an empty build
+folder and ran both sign-off runs with ``--release``. Run record R16 gives
+the buffers of release 1.0 by class, the causes read on its layouts and the
+trials; R17 and R18 the candidate runs; ``runs/r19_release.rst`` the release
+run.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
 
 * Hold repair may use the kit's HB delay cells, and only hold repair; the
-  hold margins follow the error measured on release 1.0 (tile 12 ps, top
-  10 ps, from 20 and 15).
-* Each SRAM's clock buffer hangs one tree level higher, so the SRAM is
-  clocked with its fetch registers instead of one buffer after them.
+  hold margins follow the error measured between the flow's estimate and
+  the sign-off's extraction on release 1.0 (tile 12 ps, top 10 ps, from 20
+  and 15).
+* Each SRAM's clock pin is fed from the tree net one level above its nearest
+  register leaf's parent, through three BUFx12f in series. Release 1.0
+  clocked the SRAM 22 ps after the fetch registers that drive its write data
+  and address, where it asks 50 ps of hold (2,223 hold buffers); one buffer
+  from that net (R17) clocked it 35 to 80 ps before the registers and broke
+  the 100 ps skew bound. Three buffers put it inside the registers' spread
+  (R18: skew 88.2 ps, 1,220 hold buffers at the SRAMs).
 * The router's cure against coupling from neighbouring wires is off at the
   top, where it buffered nets into and over the tiles that no limit covers.
 * Spare setup slack goes to power recovery after the clock tree's repair,
@@ -21,18 +34,36 @@ causes read on its layouts and the trials. What changed:
   limit of 60 ps).
 * Scan port drivers are BUFx8 cells that repair leaves in place; the chain
   checks follow the inverter pairs that repair adds.
+* ``make buffer-classes`` classes every repair and hold buffer of both
+  levels by the step that inserted it and the net class that it serves.
 * ``make`` builds with eight threads by default, the count of both releases.
 
-Run R17 (commit 8d932bd, ``make signoff`` with ``--record``) gave SIGNOFF
-PASS at both levels: 18,699 repair and hold buffers in the whole cluster
-against 34,872; tile 7.07 mW, setup +36.1 ps, hold +12.1 ps; cluster
-85.6 mW, setup +105.9 ps, hold +8.8 ps; flat setup +73.6 ps and hold
-+8.7 ps. It is not a release: the power target of 84.0 mW is missed, and the
-own clock check fails with a skew of 118.5 ps (limit 100 ps) because the SRAMs
-now arrive 35 to 80 ps before the top's flops. Both stand in
-``signoff/pending``. The first attempt at a release run from a clean
-checkout combined ``--record`` with ``--release``, which the sign-off command
-refuses; a release compares with a record written in a run of its own.
+Figures
+~~~~~~~
+
+From R18 and R19 (equal): SIGNOFF PASS at both levels; 19,818 repair and
+hold buffers in the whole cluster (34,872 in release 1.0); placed cells
+11,586 a tile and 19,072 at the top (12,055 and 30,455); tile 7.07 mW,
+setup +36.1 ps, hold +12.1 ps; cluster 85.75 mW, setup +85.0 ps, hold
++8.9 ps; flat setup +73.6 ps and hold +8.9 ps; clock insertion 425.7 ps and
+skew 88.2 ps; static drop 1.31% (VDD) at 1.25 times the workload's power.
+
+Open items
+~~~~~~~~~~
+
+* The power target of 84.0 mW is missed at 85.75 mW and stands in
+  ``signoff/pending``. The tiles draw 8 x 7.07 mW, the SRAMs 24 mW from the
+  locked limits and the top 5.2 mW; leakage is 0.008 mW a tile, and four
+  tile attempts (R16) gained 0.1 to 0.2 mW a tile.
+* The boundary link inputs keep 1,770 of the top's 3,252 hold buffers,
+  since the locked port budget bounds their minimum input delay to 0,
+  although the neighbour's fastest output arrives 46.8 ps after the mean
+  clock (R16).
+* The first attempt at a release run combined ``--record`` with
+  ``--release``, which the sign-off command refuses; a release compares
+  with a record written in a run of its own, hence R18 and R19.
+* Eight and four threads build different tile clock trees, so a layout is
+  rebuilt byte for byte only at the thread count of its release.
 
 Release 1.0
 -----------

@@ -374,6 +374,13 @@ controller's core side at the west end of the south strip) within the 100 ps
 limit. Clock gates sit before the
 leaves and are balanced with the free branches.
 
+Each SRAM's clock pin is held off the tree and fed from the net one level
+above its nearest register leaf's parent, through three buffers in series
+beside that leaf. It then arrives inside the spread of the cluster's
+registers, somewhat before the fetch registers that drive its write data
+and address, where the SRAM asks 50 ps of hold (run record R18: SRAMs at
+345.7 to 383.2 ps, registers at 337.5 to 425.7 ps, at SS).
+
 Budgets
 -------
 

@@ -192,3 +192,25 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 1,985.1 tile, 2,520.4 top
+   * - R18
+     - dd789bd
+     - both
+     - SRAM clock trials to GDS; recorded sign-off, SIGNOFF PASS at both
+       levels and every own check passing (skew 88.2 ps); power 85.75 mW
+     - +36.1 tile, +85.0 cluster
+     - 0
+     - +12.1 tile, +8.9 cluster
+     - 0
+     - 0
+     - 1,985.1 tile, 2,612.1 top
+   * - R19
+     - aef3fa4
+     - both
+     - release 1.1: make signoff from a clean checkout, both sign-off runs
+       with the release bars, SIGNOFF PASS, every own check passing
+     - +36.1 tile, +85.0 cluster
+     - 0
+     - +12.1 tile, +8.9 cluster
+     - 0
+     - 0
+     - 1,985.1 tile, 2,612.1 top

@@ -13,36 +13,30 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
-**Status: signed off, release 1.0.** Both levels give SIGNOFF PASS with the
+**Status: signed off, release 1.1.** Both levels give SIGNOFF PASS with the
 installed `signoff` command against the locked limits, outline goals
 included, and the project's own checks pass (flat timing across the
 hierarchy, clock insertion and skew, chip-level hops between abutted
 clusters, scan shift and four-state runs of both routed netlists, SLVT share,
-exceptions, floorplan and scan targets). Release 1.0 is commit 3868ef4: run
-R14 built it with `make signoff` from a clean checkout with an empty build
-folder and ran both sign-off runs with `--release`, which passed with every
-figure equal to those of runs R12 (tile) and R13 (cluster) given below. The
-RTL is frozen at commit 7901d7a, which carries the fixes of review rows T2 and
-T3; later RTL changes need a reason from a report, a review or a failing
-test. `signoff/pending` held no open item at release 1.0. `doc/release_notes.rst` lists the
-release's contents and what is known and left as it is.
-
-Commits after release 1.0 work toward release 1.1, which cuts the repair and
-hold buffers and the power (run records R16 and R17): hold repair with delay
-cells and margins measured on release 1.0, the SRAM clocks hung one tree level
-higher, the router's coupling cure off at the top, power recovery after the
-clock tree and a slower leaf slew in the tile's tree. Run R17 (commit
-8d932bd, recorded into `runs/signoff.csv`) gave SIGNOFF PASS at both levels
-with 18,699 repair and hold buffers in the whole cluster against 34,872, but
-it is not a release: the workload's power is 85.6 mW against the target of
-84.0 mW, and `make cluster-clock` fails with a skew of 118.5 ps, because the
-SRAMs now arrive before the flops (both in `signoff/pending`). The tables
-below are those of release 1.0.
+exceptions, floorplan and scan targets). Release 1.1 is commit aef3fa4: run
+R19 built it with `make signoff` from a clean checkout with an empty build
+folder and ran both sign-off runs with `--release` against the figures that
+run R18 recorded into `runs/signoff.csv`. Release 1.1 cuts the repair and
+hold buffers of the whole cluster from 34,872 to 19,818 (target 22,000, met)
+and the workload's power from 86.7 to 85.75 mW; the power target of 84.0 mW
+is missed and stands in `signoff/pending` with what limits it (run records
+R16 to R18). The figures below are those of R18 and R19 unless a row names
+another run. The RTL is frozen at commit 7901d7a, which carries the fixes of
+review rows T2 and T3, and is unchanged since; later RTL changes need a
+reason from a report, a review or a failing test. Release 1.0 (commit
+3868ef4, run R14) keeps its figures in its own records (R12 to R14).
+`doc/release_notes.rst` lists each release's contents and what is known and
+left as it is.
 
 | Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
 |---|---|---|---|---|
 | 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
-| 1.1 | not made yet | `make signoff SIGNOFF_FLAGS="-j 6 --record"` (R17), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the committed record | 8 (the default since 1.1) | R17 recorded, release run to come |
+| 1.1 | aef3fa4 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R18), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 (the default since 1.1) | R18 recorded, R19 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that both releases use.
@@ -51,23 +45,32 @@ make default is 8, the count that both releases use.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +45.7 ps / +523.1 ps | R12 |
-| Hold, tile | met at SS and FF | +15.9 ps (FF) | R12 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +87.7 ps / +168.8 ps | R13 |
-| Hold, cluster | met at SS and FF | +12.6 ps (FF) | R13 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +37.5 ps, hold +12.6 ps (func); +168.9 ps, +12.6 ps (shift) | R13, `make flat-timing` |
-| Static drop at 1.25 x peak power | 3% per rail | 1.297% VDD, 1.218% VSS (both levels' shares added) | R12, R13, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.139% VDD, 0.152% VSS at 7.19 mW | R12 |
-| Static drop, top share at the workload | 2.0% | 0.899% VDD, 0.822% VSS at 86.7 mW | R13 |
-| Clock insertion delay to every flop | 595 ps | 467.2 ps (SS, flat) | R13, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 84.6 ps (SS, flat) | R13, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; `clk` pins of neighbours within -52.1 to +38.9 ps | R13, `make chip-links` |
-| SLVT share | 25% at each level | 0.6% tile, 12.0% top | R13, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +36.1 ps / +571.0 ps | R18, R19 |
+| Hold, tile | met at SS and FF | +12.1 ps (FF) | R18, R19 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +85.0 ps / +121.3 ps | R18, R19 |
+| Hold, cluster | met at SS and FF | +8.9 ps (FF) | R18, R19 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +73.6 ps, hold +8.9 ps (func); +121.2 ps, +8.9 ps (shift) | R18, R19, `make flat-timing` |
+| Repair and hold buffers, whole cluster (release 1.1) | at most 22,000 | 19,818 (15,166 repair, 4,652 hold; 34,872 in release 1.0) | R18, R19, `make buffer-classes` |
+| Power at the workload (release 1.1) | at most 84.0 mW | 85.75 mW, missed (86.7 mW in release 1.0); in `signoff/pending` | R18, R19 |
+| Static drop at 1.25 x peak power | 3% per rail | 1.313% VDD, 1.222% VSS (both levels' shares added) | R18, R19, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.165% VDD, 0.170% VSS at 7.07 mW | R18, R19 |
+| Static drop, top share at the workload | 2.0% | 0.885% VDD, 0.808% VSS | R18, R19 |
+| Clock insertion delay to every flop | 595 ps | 425.7 ps (SS, flat) | R18, R19, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 88.2 ps (SS, flat, SRAMs included) | R18, R19, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; `clk` pins of neighbours within -29.0 to +37.0 ps at FF | R18, R19, `make chip-links` |
+| SLVT share | 25% at each level | 0.8% tile, 1.7% top | R18, R19, `make slvt-tile slvt-cluster` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R13, cluster workload |
-| Tile utilization at the start | 54% of the core | 53.7% after the scan swap | R12, floorplan check |
-| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R12, R13 |
+| Lane evaluations per cycle | at least 256 | 256 | R18, R19, cluster workload |
+| Tile utilization at the start | 54% of the core | 53.7% after the scan swap | R18, R19, floorplan check |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R18, R19 |
+
+The power at the workload is the eight tiles' 7.07 mW each, the SRAMs'
+3.0 mW each from the locked limits and the top's own 5.2 mW. The cells'
+leakage at TT is 0.008 mW a tile, so a swap of threshold flavours gains
+nothing; the tile's power is internal (3.64 mW) and switching (3.42 mW)
+power of its flops, register-file write nets and clock tree. Run record R16
+gives four tile attempts at it and what each gained.
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -78,25 +81,26 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R12 and R13 (`make handoff-reports`,
+The counts come from the final DEFs of R18 and R19 (`make handoff-reports`,
 `scripts/cell_counts.py`). Placed cells are every instance but taps and
 fillers, which is what the sign-off command reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
-| logic (synthesized) | 9,977 | 11,439 | 91,255 |
-| repair buffers | 1,407 | 12,984 | 24,240 |
-| hold buffers | 614 | 5,720 | 10,632 |
-| clock tree | 57 | 312 | 768 |
-| placed cells | 12,055 | 30,455 | 126,895 |
+| logic (synthesized) | 9,967 | 11,427 | 91,163 |
+| repair buffers | 1,378 | 4,142 | 15,166 |
+| hold buffers | 175 | 3,252 | 4,652 |
+| clock tree | 66 | 251 | 779 |
+| placed cells | 11,586 | 19,072 | 111,760 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,544 | 135,085 | 235,437 |
+| fillers | 12,890 | 132,176 | 235,296 |
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 141,231 instances.
+the cluster holds 126,096 instances (141,231 in release 1.0, whose buffers
+are counted by class in run record R16).
 
 ## Layout of the repository
 
