@@ -9,3 +9,6 @@ source [file join $::env(NX_ROOT) flow nx_cluster pins.tcl]
 
 # scan chains by location
 source [file join $::env(NX_ROOT) flow nx_cluster scan.tcl]
+
+# the scan port drivers join the supply nets
+global_connect

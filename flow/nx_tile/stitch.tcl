@@ -17,3 +17,6 @@ set rows [scan_stitch clk rst_n $core_chains $core_outputs]
 lappend rows {*}[scan_stitch ring_clk ring_rst_n {scan_ring_in} {scan_ring_out}]
 scan_check_stitched
 scan_write_chains $::env(REPORTS_DIR)/scan_chains.tsv $rows
+
+# the scan port drivers join the supply nets
+global_connect
