@@ -64,6 +64,10 @@ Open items
   with a record written in a run of its own, hence R18 and R19.
 * Eight and four threads build different tile clock trees, so a layout is
   rebuilt byte for byte only at the thread count of its release.
+* CI's placed check failed on the release commit: the scan port drivers
+  joined the supply nets only before routing. Commit f04a73b connects them
+  where they are made; the rebuilt layouts equal the release's byte for
+  byte (R19).
 
 Release 1.0
 -----------

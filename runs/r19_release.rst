@@ -99,3 +99,14 @@ wrote the excerpts in ``r19_release/``. From ``ir.txt``::
     rail  tile_pct  top_pct  sum_pct scaled_pct target_pct  verdict
     VDD      0.165    0.885    1.050      1.313        3.0  PASS
     VSS      0.170    0.808    0.978      1.222        3.0  PASS
+
+After the release
+-----------------
+
+CI on the release commit stopped at its placed check of the tile: the BUFx8
+scan port drivers, made after the placement's supply connection, left 18
+supply pins off any net in the placed database (they joined before routing,
+so the routed layouts and their LVS were whole). Commit f04a73b connects
+them where they are made. Both levels rebuilt with it gave final DEFs and
+netlists byte for byte those of this run, so the release's layouts and
+figures stand.

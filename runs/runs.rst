@@ -214,3 +214,14 @@ sign-off command's, from extracted parasitics.
      - 0
      - 0
      - 1,985.1 tile, 2,612.1 top
+   * - R20
+     - f04a73b
+     - both
+     - CI (``.ci/run``, empty home and build folder, alone on the machine),
+       CI PASS in 12 min 13 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
