@@ -9,7 +9,9 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
 the findings on the first plan. Rows S1 to S4 are cases from a second reading
 of the plan, each of which held for it. Rows T1 to T4 are cases from a reading
 of the design as built. T2 and T3 changed the RTL, T1 and T4 the layout of
-both levels.
+both levels. Rows P1 to P3 are power findings of release 1.2, each from a line
+of the sign-off's power report at the workload (release 1.1 layouts, run
+R18), and none of them changes what a register holds in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +209,37 @@ both levels.
        pitch of 89.53 um.
      - tile floorplan check (utilization on the core), outline goals of both levels'
        sign-off runs
+   * - P1
+     - The cluster workload runs the sequencer in 0.3% of its cycles (``sched_valid``
+       duty 0.003), yet the fetch units' hold-multiplexer registers are clocked in
+       every cycle. Power report: ``u_fetch_rX_cX.sched_instr`` 1,024 flops 1.311 mW,
+       ``u_fetch_rX_cX.ram_write_data`` 1,024 flops 1.215 mW,
+       ``u_fetch_rX_cX.ram_address`` 64 flops 0.075 mW, of the top's 5.19 mW, and
+       their leaf clock buffers in ``clkbuf_leaf_*_clk`` (1.43 mW in all).
+     - power
+     - Each fetch unit gates its address register by a read or ring access, its write
+       data staging by a ring write and its fetch register by ``step_fetched``. The SRAM
+       clock is taken only from an ungated register leaf.
+     - cluster benches, mutants and coverage; equivalence of the routed netlist; scan
+       shift of the cluster; cluster clock report
+   * - P2
+     - ``ack_data`` of ``nx_cross_recv`` loads only on finish of a crossing request, but
+       is clocked in every cycle. Power report: ``u_ring_node.u_recv.ack_data`` 33 flops
+       0.043 mW at the tile, ``u_ring_ctrl.u_cross_recv.ack_data`` 128 flops 0.169 mW at
+       the top.
+     - power
+     - The response register has a clock gate enabled by finish outside reset.
+     - tile ``errors`` and ``all``, cluster ``review`` and ``sweep``; crossings check
+   * - P3
+     - The workload's steps write port 1 from the immediate in 49% of steps (bit 85 of
+       the schedule word at a duty of 0.494), but the immediate is loaded in every step.
+       Power report: ``u_decode.immediate_q`` 32 flops 0.067 mW and
+       ``u_decode.immediate_late`` 32 flops 0.082 mW a tile.
+     - power
+     - Both immediate registers are clocked only for steps whose port-1 write takes the
+       immediate.
+     - tile ``pipeline``, ``random`` and ``all``; mutants; equivalence of the routed
+       netlist
 
 Mutants
 -------

@@ -177,6 +177,16 @@ registers are gated by the expect bits, the output registers by their
 selects, and the evaluator stages by the execute enable. While the sequencer
 is stopped every data clock of the tile is gated off.
 
+Registers that hold far more often than they load are gated as well
+(release 1.2). The decode register's immediate is clocked only for steps that
+write it through port 1, and so is its copy in the write-port-1 pipeline.
+The response data of each ``nx_cross_recv`` is clocked only on finish. At the
+top, each fetch unit gates its SRAM address register by a read or ring
+access, its write data staging by a ring write, and its fetch register by
+``step_fetched``. Every gate takes ``scan_en`` on its test enable, so shift
+clocks every register. None of these gates changes what a register holds in
+any cycle, so the ports see the same values as before.
+
 Sizing
 ~~~~~~
 

@@ -125,6 +125,7 @@ module nx_cluster (
     .ring_out_data      (ring_data[1]),
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .set_run_enable     (set_run_enable),
     .set_last_step      (set_last_step),
     .sram_access        (sram_access),
@@ -146,6 +147,7 @@ module nx_cluster (
   nx_fetch u_fetch_r0_c0 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[0]),
@@ -174,6 +176,7 @@ module nx_cluster (
   nx_fetch u_fetch_r1_c0 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[1]),
@@ -202,6 +205,7 @@ module nx_cluster (
   nx_fetch u_fetch_r1_c1 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[2]),
@@ -230,6 +234,7 @@ module nx_cluster (
   nx_fetch u_fetch_r0_c1 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[3]),
@@ -258,6 +263,7 @@ module nx_cluster (
   nx_fetch u_fetch_r0_c2 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[4]),
@@ -286,6 +292,7 @@ module nx_cluster (
   nx_fetch u_fetch_r1_c2 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[5]),
@@ -314,6 +321,7 @@ module nx_cluster (
   nx_fetch u_fetch_r1_c3 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[6]),
@@ -342,6 +350,7 @@ module nx_cluster (
   nx_fetch u_fetch_r0_c3 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue_next     (issue_next),
     .step_next      (step_next),
     .ring_select    (sram_select[7]),

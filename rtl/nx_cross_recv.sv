@@ -3,6 +3,7 @@ module nx_cross_recv #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             req,
   output logic             start,
   input  logic             finish,
@@ -46,10 +47,17 @@ module nx_cross_recv #(
   end
 
   // response data
-  always_ff @(posedge clk) begin
-    if (rst_n && finish) begin
-      ack_data <= finish_data;
-    end
+  logic data_clk;
+
+  nx_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rst_n && finish),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    ack_data <= finish_data;
   end
 
 endmodule

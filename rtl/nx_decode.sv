@@ -111,7 +111,6 @@ module nx_decode (
   end
 
   always_ff @(posedge decode_clk) begin
-    immediate_q <= sched_q[31:0];
     select_q <= select_one_hot;
     read_addr_a_q <= sched_q[52:47];
     read_addr_b_q <= sched_q[58:53];
@@ -128,6 +127,21 @@ module nx_decode (
     truth_table_q <= sched_q[108:101];
     expect_q <= sched_q[112:109];
     bad_q <= sched_reserved_q | bad_select;
+  end
+
+  // The immediate is loaded only for steps that write it through port 1,
+  // about half of the workload's steps.
+  logic immediate_clk;
+
+  nx_clock_gate u_immediate_gate (
+    .clk         (clk),
+    .enable      (sched_valid_q & sched_q[84] & sched_q[85]),
+    .test_enable (scan_en),
+    .gated_clk   (immediate_clk)
+  );
+
+  always_ff @(posedge immediate_clk) begin
+    immediate_q <= sched_q[31:0];
   end
 
   // A reset cycle is never an execute cycle, so the data path holds through
@@ -172,6 +186,18 @@ module nx_decode (
   always_ff @(posedge write1_clk) begin
     write1_addr_late <= write1_addr_q;
     write1_immediate_late <= write1_immediate_q;
+  end
+
+  logic immediate_late_clk;
+
+  nx_clock_gate u_immediate_late_gate (
+    .clk         (clk),
+    .enable      (execute & write1_en_q & write1_immediate_q),
+    .test_enable (scan_en),
+    .gated_clk   (immediate_late_clk)
+  );
+
+  always_ff @(posedge immediate_late_clk) begin
     immediate_late <= immediate_q;
   end
 

@@ -1,6 +1,7 @@
 module nx_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         issue_next,
   input  logic [7:0]   step_next,
@@ -37,19 +38,37 @@ module nx_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address, staging and fetch registers hold far more often than they
+  // load, so each has a clock gate rather than a hold multiplexer.
+  logic address_clk;
+  logic staging_clk;
+  logic fetch_clk;
+
+  nx_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue_next || ring_select),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (issue_next) begin
       ram_address <= step_next;
-    end else if (ring_select) begin
+    end else begin
       ram_address <= ring_address;
     end
   end
 
   // write data staging
-  always_ff @(posedge clk) begin
-    if (ring_select && ring_write) begin
-      ram_write_data <= ring_data;
-    end
+  nx_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (ring_select && ring_write),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    ram_write_data <= ring_data;
   end
 
   // fetch register
@@ -63,10 +82,15 @@ module nx_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_fetched) begin
-      sched_instr <= ram_read_data;
-    end
+  nx_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (step_fetched),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    sched_instr <= ram_read_data;
   end
 
   // The SRAM output holds after a ring read, because the port stays idle

@@ -8,6 +8,7 @@ module nx_ring_ctrl (
 
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   output logic              set_run_enable,
   output logic              set_last_step,
@@ -214,6 +215,7 @@ module nx_ring_ctrl (
   ) u_cross_recv (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req            (cross_req),
     .start          (core_start),
     .finish         (finish),

@@ -3,6 +3,7 @@ module nx_ring_node (
   input  logic        ring_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
@@ -87,6 +88,7 @@ module nx_ring_node (
   nx_cross_recv #(.WIDTH(33)) u_recv (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req            (req),
     .start          (core_start),
     .finish         (core_start),

@@ -159,6 +159,7 @@ module nx_tile #(
     .ring_rst_n     (ring_rst_n),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
