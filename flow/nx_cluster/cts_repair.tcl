@@ -1,7 +1,21 @@
 source [file join $::env(NX_ROOT) flow scan stitch.tcl]
 set block [ord::get_db_block]
 
-# leaf net of the nearest core register
+# clock net reached from the root through buffers alone
+proc ungated_clock {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+# leaf net of the nearest ungated core register
+# Registers behind a clock gate are left out, because a clock taken from
+# their branch would stop with the gate.
 proc nearest_leaf {term} {
   set block [ord::get_db_block]
   set box [$term getBBox]
@@ -16,7 +30,7 @@ proc nearest_leaf {term} {
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[scan_clock_root $clock] ne "clk"} continue
+    if {[scan_clock_root $clock] ne "clk" || ![ungated_clock $net]} continue
     set flop_box [$inst getBBox]
     set distance [expr {abs([$flop_box xCenter] - $x) + abs([$flop_box yCenter] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
