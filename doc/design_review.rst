@@ -9,7 +9,7 @@ runs are named by their plusargs (``+test=NAME``) in the cluster testbench
 the findings on the first plan. Rows S1 to S4 are cases from a second reading
 of the plan, each of which held for it. Rows T1 to T4 are cases from a reading
 of the design as built. T2 and T3 changed the RTL, T1 and T4 the layout of
-both levels. Rows P1 to P3 are power findings of release 1.2, each from a line
+both levels. Rows P1 to P4 are power findings of release 1.2, each from a line
 of the sign-off's power report at the workload (release 1.1 layouts, run
 R18), and none of them changes what a register holds in any cycle.
 
@@ -240,6 +240,17 @@ R18), and none of them changes what a register holds in any cycle.
        immediate.
      - tile ``pipeline``, ``random`` and ``all``; mutants; equivalence of the routed
        netlist
+   * - P4
+     - Each write port's data reaches all 48 entries, so every change of the data moves
+       48 multiplexer inputs and their buffer tree, while the entries are clocked in
+       7.6% of cycles. Power by group (release 1.1 layouts): register-file write data
+       1,769 cells 0.931 mW at 0.46 toggles a cycle, and its 246 repair buffers
+       0.464 mW, the largest group of the tile's 7.07 mW.
+     - power
+     - Write data is isolated by banks of eight entries. A bank's data nets follow a
+       port only while that port writes into the bank.
+     - tile benches, coverage and mutants; equivalence of the routed netlist; tile power
+       and timing at sign-off
 
 Mutants
 -------

@@ -187,6 +187,12 @@ access, its write data staging by a ring write, and its fetch register by
 clocks every register. None of these gates changes what a register holds in
 any cycle, so the ports see the same values as before.
 
+The register file's write data is isolated by bank. The entries form banks
+of eight by address bits 5:3, and each bank receives a port's data through
+AND gates that open only while that port writes into the bank. The data
+nets of the other banks hold at 0, so a write moves the data nets of one
+bank instead of all ``RF_DEPTH`` entries.
+
 Sizing
 ~~~~~~
 

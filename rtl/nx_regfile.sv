@@ -20,8 +20,27 @@ module nx_regfile #(
   input  logic [31:0] write1_data
 );
 
+  localparam int BANK_SIZE = 8;
+  localparam int BANKS = (RF_DEPTH + BANK_SIZE - 1) / BANK_SIZE;
+
   logic [31:0] storage [RF_DEPTH];
   logic [31:0] padded [64];
+
+  // write data by bank
+  // Each bank sees a port's data only while that port writes into it, so
+  // the data nets of the other banks hold still.
+  logic [BANKS-1:0][31:0] bank_data0;
+  logic [BANKS-1:0][31:0] bank_data1;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic select0;
+    logic select1;
+
+    assign select0 = write0_en && write0_addr[5:3] == 3'(bank);
+    assign select1 = write1_en && write1_addr[5:3] == 3'(bank);
+    assign bank_data0[bank] = write0_data & {32{select0}};
+    assign bank_data1[bank] = write1_data & {32{select1}};
+  end
 
   // storage, one clock gate per entry
   for (genvar entry = 0; entry < RF_DEPTH; entry++) begin : g_entry
@@ -43,7 +62,7 @@ module nx_regfile #(
 
     // port 0 wins on the same entry
     always_ff @(posedge entry_clk) begin
-      value <= hit0 ? write0_data : write1_data;
+      value <= hit0 ? bank_data0[entry / BANK_SIZE] : bank_data1[entry / BANK_SIZE];
     end
 
     assign storage[entry] = value;
