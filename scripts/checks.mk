@@ -1,7 +1,8 @@
 include $(NX_ROOT)/tools/checks.mk
 
 .PHONY: scan-shift-tile scan-shift-cluster xcheck-tile xcheck-tile-netlist xcheck-cluster xcheck-cluster-netlist \
-	netlist-drivers slvt-tile slvt-cluster checks-demo hold-classes buffer-classes
+	netlist-drivers slvt-tile slvt-cluster checks-demo hold-classes buffer-classes \
+	power-groups power-groups-demo
 
 CHECKS := $(NX_ROOT)/build/checks
 CHECK_TILE := $(CHECKS)/nx_tile
@@ -151,6 +152,50 @@ $(BUFFER_CLUSTER_LISTS): $(BUFFER_CLASSES)/nx_cluster/%.cells: $(NX_ROOT)/script
 buffer-classes: $(BUFFER_TILE_LISTS) $(BUFFER_CLUSTER_LISTS)
 	python3 $(NX_ROOT)/scripts/buffer_classes.py --tile $(BUFFER_TILE_RESULTS) $(BUFFER_CLASSES)/nx_tile \
 		--cluster $(BUFFER_CLUSTER_RESULTS) $(BUFFER_CLASSES)/nx_cluster --out $(BUFFER_CLASSES)
+
+# power of the workload by group of cause, at both levels
+# The sign-off counts each tile copy at the power of the tile run and each
+# SRAM at its figure in the limits, so the cluster table does the same.
+POWER_GROUPS ?= $(NX_ROOT)/build/power_groups
+POWER_TILE_RUN ?= $(FLAT_TILE_RUN)
+POWER_CLUSTER_RUN ?= $(FLAT_CLUSTER_RUN)
+POWER_LIMITS ?= $(NX_ROOT)/signoff/nx_cluster.limits.toml
+POWER_BEFORE ?=
+power_inputs = $(1)/power/instances.tsv $(1)/activity/activity.tcl $(1)/layout/final.v
+
+power-groups:
+	mkdir -p $(POWER_GROUPS)
+	rm -f $(addprefix $(POWER_GROUPS)/,nx_tile.tsv nx_cluster.tsv power_groups.txt)
+	python3 $(NX_ROOT)/scripts/power_groups.py --tile $(call power_inputs,$(POWER_TILE_RUN)) \
+		--tile-figures $(POWER_TILE_RUN)/report.json --cluster $(call power_inputs,$(POWER_CLUSTER_RUN)) \
+		--cluster-figures $(POWER_CLUSTER_RUN)/report.json --limits $(POWER_LIMITS) --out $(POWER_GROUPS) \
+		$(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+
+# The report is run on a cut power table, one without its leakage column, a
+# tile whose figure disagrees with its instances, and a flop of no register
+# group, and must fail on each.
+POWER_DEMO ?= $(NX_ROOT)/build/power_groups_demo
+power_tile = python3 $(NX_ROOT)/scripts/power_groups.py --tile $(1) $(POWER_TILE_RUN)/activity/activity.tcl $(2) \
+	--tile-figures $(3) --out $(POWER_DEMO)/$(4)
+
+power-groups-demo:
+	rm -rf $(POWER_DEMO) && mkdir -p $(POWER_DEMO)
+	head -c 1000000 $(POWER_TILE_RUN)/power/instances.tsv > $(POWER_DEMO)/cut.tsv
+	cut -f 1-4,6 $(POWER_TILE_RUN)/power/instances.tsv > $(POWER_DEMO)/no_leakage.tsv
+	printf 'name,figure,value\nnx_tile,power_mw,7.5\n' > $(POWER_DEMO)/figures.csv
+	sed 's/core_rst_n\$$_DFF_P_/spare_q$$_DFF_P_/' $(POWER_TILE_RUN)/power/instances.tsv > $(POWER_DEMO)/spare.tsv
+	sed 's/core_rst_n\$$_DFF_P_/spare_q$$_DFF_P_/' $(POWER_TILE_RUN)/layout/final.v > $(POWER_DEMO)/spare.v
+	{ $(expect_fail) power_cut $(POWER_DEMO)/cut.log '^FAIL nx_tile: (unparsed line|.* has no line)' \
+		$(call power_tile,$(POWER_DEMO)/cut.tsv,$(POWER_TILE_RUN)/layout/final.v,$(POWER_TILE_RUN)/report.json,cut); \
+	  $(expect_fail) power_no_column $(POWER_DEMO)/no_column.log '^FAIL nx_tile: .* has no column leakage_w' \
+		$(call power_tile,$(POWER_DEMO)/no_leakage.tsv,$(POWER_TILE_RUN)/layout/final.v,$(POWER_TILE_RUN)/report.json,no_column); \
+	  $(expect_fail) power_total $(POWER_DEMO)/total.log '^FAIL nx_tile total' \
+		$(call power_tile,$(POWER_TILE_RUN)/power/instances.tsv,$(POWER_TILE_RUN)/layout/final.v,$(POWER_DEMO)/figures.csv,total); \
+	  $(expect_fail) power_no_group $(POWER_DEMO)/no_group.log '^FAIL nx_tile: flop spare_q.* is in no register group' \
+		$(call power_tile,$(POWER_DEMO)/spare.tsv,$(POWER_DEMO)/spare.v,$(POWER_TILE_RUN)/report.json,no_group); \
+	} | tee $(POWER_DEMO)/results
+	@passed=$$(grep -c '^PASS demo' $(POWER_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(POWER_DEMO)/results); \
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 4 && test $$failed -eq 0
 
 # Each check is run once on a damaged input, and passes here only if it
 # names the damage and exits non-zero. The netlist run has no reset at all,
