@@ -101,10 +101,19 @@ foreach command [concat $exception_commands set_input_delay] {
 }
 
 # register clocks
+# A clock gate's enable latch counts as a register of the clock at its clock
+# pin, since a held crossing may enable a gate as it may load a register.
 set register_clocks {}
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -cells] {
     dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+  }
+}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] {
+    foreach clock [get_property $pin clocks] {
+      dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+    }
   }
 }
 
