@@ -23,6 +23,10 @@ synthesize = SYNTH_TOP="$(1)" SYNTH_RTL="$(2)" SYNTH_PARAMETERS="$(3)" SYNTH_SDC
 	SYNTH_OUT="$(5)" SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) $(NX_ROOT)/tools/synth.tcl > $(5).log 2>&1 || (tail -20 $(5).log; false)
 
+# coupling-aware repair on global routes, and its end
+export TILE_ROUTE_COUPLING := $(NX_ROOT)/tools/coupling_aim.tcl
+export ROUTE_COUPLING_OFF := $(NX_ROOT)/tools/coupling_aim_off.tcl
+
 # router session: $(call router,script,log)
 router = $(LAYPNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
