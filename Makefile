@@ -113,7 +113,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
 # global and detailed routing, antenna repair and fillers
 tile-route: $(TILE_RESULTS)/5_route.odb
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb \
+		$(addprefix $(NX_ROOT)/flow/nx_tile/,route_hooks.tcl route_done.tcl) $(TILE_ROUTE_COUPLING) $(ROUTE_COUPLING_OFF)
 	rm -f $@
 	$(TILE_FLOW) $@
 

@@ -18,7 +18,10 @@ export FOOTPRINT_TCL = $(NX_ROOT)/flow/nx_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(NX_ROOT)/flow/nx_tile/floorplan.tcl
 export PDN_TCL = $(NX_ROOT)/flow/nx_tile/pdn.tcl
 export TILE_EDGE_DEPTH = 4.32
-export TILE_CENTRE_SHARE = 0.5
+# The register file's region spans 52% of the core side. At 50% the entries
+# and their gates no longer fitted once the write data was isolated by bank,
+# and the tree builder needed 189 buffers for the scattered leaves (68 now).
+export TILE_CENTRE_SHARE = 0.52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -50,6 +53,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_s
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing
-# hold repair after global routing with the delay cells
-export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/hold_cells.tcl
+# hold repair after global routing with the delay cells, and coupling read
+# by that stage's repairs only
+export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/nx_tile/route_hooks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/nx_tile/route_done.tcl
 export MIN_CLK_ROUTING_LAYER = M4
