@@ -251,7 +251,8 @@ handoff-demo: handoff-cluster-views
 # the sign-off runs without starting them.
 SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster \
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
-	chip-links exceptions floorplan-checks checks-demo handoff-demo exceptions-demo handoff
+	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
+	checks-demo handoff-demo exceptions-demo handoff
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
