@@ -125,11 +125,11 @@ $(TILE_RESULTS)/5_2_route_stock.odb: $(TILE_RESULTS)/5_1_grt.odb
 
 # The stock stage can stop with a few markers left. A closing pass on its
 # wires clears them, and fails if any remain.
-$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/nx_tile/route_eco.tcl
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/route_eco.tcl
 	mkdir -p $(TILE_BUILD)/route_eco
-	TILE_DB_IN=$< TILE_DB_OUT=$@ TILE_ECO_REPORT=$(TILE_BUILD)/route_eco/drc.rpt \
-	TILE_ECO_ANTENNAS=$(TILE_BUILD)/route_eco/antennas.rpt \
-		$(call router,$(NX_ROOT)/flow/nx_tile/route_eco.tcl,$(TILE_BUILD)/route_eco/eco.log)
+	ROUTE_ECO_DB_IN=$< ROUTE_ECO_DB_OUT=$@ ROUTE_ECO_REPORT=$(TILE_BUILD)/route_eco/drc.rpt \
+	ROUTE_ECO_ANTENNAS=$(TILE_BUILD)/route_eco/antennas.rpt \
+		$(call router,$(NX_ROOT)/flow/route_eco.tcl,$(TILE_BUILD)/route_eco/eco.log)
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb
 	rm -f $(TILE_RESULTS)/5_3_fillcell.odb $@

@@ -138,9 +138,18 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
-	rm -f $@
-	$(CLUSTER_FLOW) $@
+$(CLUSTER_RESULTS)/5_2_route_stock.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
+	rm -f $(CLUSTER_RESULTS)/5_2_route.odb
+	$(CLUSTER_FLOW) $(CLUSTER_RESULTS)/5_2_route.odb
+	mv $(CLUSTER_RESULTS)/5_2_route.odb $@
+
+# The stock stage left 693 markers around the SRAM columns on the release 1.2
+# candidate, where a further pass on its wires cleared them in 50 s.
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/route_eco.tcl
+	mkdir -p $(CLUSTER_BUILD)/route_eco
+	ROUTE_ECO_DB_IN=$< ROUTE_ECO_DB_OUT=$@ ROUTE_ECO_REPORT=$(CLUSTER_BUILD)/route_eco/drc.rpt \
+	ROUTE_ECO_ANTENNAS=$(CLUSTER_BUILD)/route_eco/antennas.rpt \
+		$(call router,$(NX_ROOT)/flow/route_eco.tcl,$(CLUSTER_BUILD)/route_eco/eco.log)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb
 	rm -f $(CLUSTER_RESULTS)/5_3_fillcell.odb $@
