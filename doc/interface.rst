@@ -383,7 +383,10 @@ are therefore written at the same step after the restart as without the stop.
 
 While ``sched_valid`` is 0 the schedule bus carries no instruction, and the
 value of ``sched_instr`` is free. The cluster does not define it, and the tile
-does not use it.
+does not use it. The fetch register holds its last word while
+``sched_valid`` is 0. Its clock gate, added in release 1.2, opens only in the
+cycle after a read, and none of that release's clock gates changed a value,
+a port timing or a latency.
 
 .. list-table:: Step s, executed in cycle E
    :header-rows: 1
