@@ -132,37 +132,19 @@ proc scan_constant_flops {flops port value} {
     return $values
 }
 
-# A flop behind a clock gate is clocked in reset only if its gate is open
-# then, which the case analysis below does not see, so such flops never end
-# a chain.
-proc scan_clock_gated {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver $term }
-        }
-        if {$driver eq ""} { return 0 }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
-        set next [$inst findITerm A]
-        if {$next eq "NULL"} { return 0 }
-        set net [$next getNet]
-    }
-    return 0
-}
-
 # Flops of one clock that the reset of their domain clears, with the value it
 # clears them to. Only the domain's own flops carry the reset, so that no flop
 # counts as cleared through a crossing that needs the other clock. The reset
 # pipeline, whose flops are constant with the reset released too, is left
-# out, so that a chain end keeps its value after the reset.
+# out, so that a chain end keeps its value after the reset. A flop behind a
+# clock gate is clocked in reset only if its gate is open then, which the case
+# analysis does not see, so such flops never end a chain.
 proc scan_reset_values {clock_port reset_port} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]] && [scan_clock_root [$inst findITerm CLK]] eq $clock_port
-            && ![scan_clock_gated [$inst findITerm CLK]]} {
+            && [scan_clock_gate [$inst findITerm CLK]] eq ""} {
             lappend flops $inst
         }
     }
