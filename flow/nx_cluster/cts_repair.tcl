@@ -51,9 +51,12 @@ proc nearest_leaf {term} {
 # from the net one level higher through one buffer, it arrived 35 to 80 ps
 # before the cluster's registers and broke the 100 ps skew bound (118.5 ps).
 # Three buffers in series from that net put it inside the registers' own
-# spread (trials of run record R18).
+# spread (trials of run record R18). Once the fetch registers sat behind
+# clock gates, the nearest ungated leaf lay deeper, and three buffers
+# clocked the SRAMs up to 34 ps after the latest register (skew 101.1 ps,
+# read-back -16 ps in R22's first run), so two remain.
 set ram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set ram_clock_stages 3
+set ram_clock_stages 2
 set index 0
 foreach name $::ram_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
