@@ -19,5 +19,8 @@ synthesize_cluster = mkdir -p $(4); $(GATESYN) -e 'set_thread_count $(THREADS)' 
 	'write_netlist $(4)/nx_cluster.v' > $(4).log 2>&1 || (tail -20 $(4).log; false)
 
 
+# timing repair on the extracted routes, after the stock detailed route
+export CLUSTER_ROUTE_TIMING := $(NX_ROOT)/tools/route_timing.tcl
+
 # settings of the router kept in the database from the floorplan on
 export CLUSTER_ROUTER_SETTINGS := $(NX_ROOT)/tools/router_settings.tcl

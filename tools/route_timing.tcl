@@ -1,0 +1,8 @@
+# Timing and slew repair on the extracted routes of the cluster. The SRAM
+# read-back into the ring response crosses the die, and after detailed
+# routing it missed setup by up to 31.6 ps with 8 pins over the slew limit,
+# which the repairs on global routes had met.
+set ::clock_tree_built 1
+source $::env(CLUSTER_FLOW_SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 10
