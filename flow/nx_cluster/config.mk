@@ -62,3 +62,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # final
 export PRE_FINAL_REPORT_TCL = $(NX_ROOT)/flow/nx_cluster/rc.tcl
 export SKIP_REPORT_METRICS = 1
+
+# timing repair on the extracted routes
+export POST_DETAIL_ROUTE_TCL = $(NX_ROOT)/flow/nx_cluster/route_done.tcl

@@ -138,7 +138,8 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
-$(CLUSTER_RESULTS)/5_2_route_stock.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
+$(CLUSTER_RESULTS)/5_2_route_stock.odb: $(CLUSTER_RESULTS)/5_1_grt.odb \
+		$(CLUSTER_SCRIPTS)/route_done.tcl $(CLUSTER_ROUTE_TIMING)
 	rm -f $(CLUSTER_RESULTS)/5_2_route.odb
 	$(CLUSTER_FLOW) $(CLUSTER_RESULTS)/5_2_route.odb
 	mv $(CLUSTER_RESULTS)/5_2_route.odb $@
