@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2 candidate
+---------------------
+
+Release 1.2 has not been made. Its candidate, commit 411051d, passes the
+tile's sign-off and misses the cluster's setup by 14.3 ps on one endpoint
+(run R22). The RTL is frozen for it at commit af78a1a. The testbenches,
+models and limits are those of release 1.1.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The top's fetch units gate their address, write data staging and fetch
+  registers, which held with multiplexers while clocked in every cycle
+  (2.6 mW of the top's 5.19 mW in the cluster workload), and each
+  ``nx_cross_recv`` gates its response data (review rows P1 and P2).
+* The tile loads its immediate only for steps that write it (P3).
+* The register file's write data is isolated by banks of eight entries, so
+  a write moves the data nets of one bank, not of all 48 entries (P4). This
+  was the tile's largest power group (1.40 mW with its buffers).
+* The tile outline is held at its frozen 58.05 um core, now 54.2% used, and
+  the register file's region spans 52% of the core side.
+* The tile's repairs on global routes read coupling from switching
+  neighbours, which the new crosstalk reading showed costing up to 152 ps of
+  setup; the tile's reading passes in every class.
+* Each SRAM is clocked through two buffers instead of three, since the
+  nearest ungated register leaf now lies deeper in the tree.
+* The cluster's detailed route ends with a closing pass on its wires and a
+  repair on extracted routes.
+* ``make power-groups`` and ``make crosstalk`` report power by cause and
+  coupling by net class, and ``make signoff`` runs both.
+
+Figures
+~~~~~~~
+
+From R22: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
++25.2 ps, hold +8.3 ps, SIGNOFF PASS; repair and hold buffers of the whole
+cluster 21,941; cluster clock skew 80.9 ps; cluster setup -14.3 ps at SS on
+the SRAM read-back into the ring response.
+
+Open items
+~~~~~~~~~~
+
+* The cluster's setup miss, in ``signoff/pending`` as
+  ``nx_cluster:slack:setup/func/SS`` with flat timing.
+* The top's crosstalk reading and the scan hop between clusters, with the
+  cures tried (R21), in ``signoff/pending``.
+* The router's pricing of power with the workload's activity gained
+  0.09 mW a tile in one trial (R21) and was not taken.
+
 Release 1.1
 -----------
 

@@ -225,3 +225,33 @@ sign-off command's, from extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - R21
+     - 0156071 to 1aa1aa9
+     - tile, top
+     - routed trials: power groups, RTL gates and write-data isolation, crosstalk readings and cures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R22
+     - 411051d
+     - tile
+     - sign-off, SIGNOFF PASS (candidate)
+     - +25.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 2,016.1
+   * - R22
+     - 411051d
+     - top
+     - sign-off, setup missed on one endpoint (candidate)
+     - -14.3
+     - -14.3
+     - +8.3
+     - n/a
+     - 0
+     - see run record

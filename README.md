@@ -13,25 +13,30 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
-**Status: signed off, release 1.1.** Both levels give SIGNOFF PASS with the
-installed `signoff` command against the locked limits, outline goals
-included, and the project's own checks pass (flat timing across the
-hierarchy, clock insertion and skew, chip-level hops between abutted
-clusters, scan shift and four-state runs of both routed netlists, SLVT share,
-exceptions, floorplan and scan targets). Release 1.1 is commit aef3fa4: run
-R19 built it with `make signoff` from a clean checkout with an empty build
-folder and ran both sign-off runs with `--release` against the figures that
-run R18 recorded into `runs/signoff.csv`. Release 1.1 cuts the repair and
-hold buffers of the whole cluster from 34,872 to 19,818 (target 22,000, met)
-and the workload's power from 86.7 to 85.75 mW; the power target of 84.0 mW
-is missed and stands in `signoff/pending` with what limits it (run records
-R16 to R18). The figures below are those of R18 and R19 unless a row names
-another run. The RTL is frozen at commit 7901d7a, which carries the fixes of
-review rows T2 and T3, and is unchanged since; later RTL changes need a
-reason from a report, a review or a failing test. Release 1.0 (commit
-3868ef4, run R14) keeps its figures in its own records (R12 to R14).
-`doc/release_notes.rst` lists each release's contents and what is known and
-left as it is.
+**Status: release 1.1 is signed off; the release 1.2 candidate is not.**
+Release 1.1 gives SIGNOFF PASS at both levels with the installed `signoff`
+command against the locked limits, outline goals included, and the project's
+own checks pass (run R19). Its commit aef3fa4 fails CI's placed check of the
+tile, because the scan port drivers joined the supply nets only before
+routing; commit f04a73b mends that, and its rebuilt layouts equal the
+release's byte for byte (R20, CI PASS). The figures in the tables below are
+those of release 1.1 (R18 and R19) unless a row names another run.
+
+The release 1.2 candidate (commit 411051d, run R22) gates the registers that
+hold far more often than they load and isolates the register file's write
+data by bank (review rows P1 to P4). It passes sign-off at the tile, with
+5.94 mW at the workload against 7.07 mW, and the whole cluster's repair and
+hold buffers stay at 21,941 (target 22,000). The cluster misses setup by
+14.3 ps on one SRAM read-back path into the ring controller, which stands in
+`signoff/pending` with the next attempt, so release 1.2 has not been made.
+The RTL is frozen again at commit af78a1a for release 1.2. `make crosstalk`
+reads both levels with the router's estimate of coupling from switching
+neighbours; it is the router's estimate, not a sign-off check. The tile
+passes it after its coupling-aware repair on global routes, and the top's
+misses, with the cures tried, stand in `signoff/pending` (run records R21
+and R22). Release 1.0 (commit 3868ef4, run R14) keeps its figures in its own
+records (R12 to R14). `doc/release_notes.rst` lists each release's contents
+and what is known and left as it is.
 
 | Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
 |---|---|---|---|---|
@@ -51,7 +56,7 @@ make default is 8, the count that both releases use.
 | Hold, cluster | met at SS and FF | +8.9 ps (FF) | R18, R19 |
 | Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +73.6 ps, hold +8.9 ps (func); +121.2 ps, +8.9 ps (shift) | R18, R19, `make flat-timing` |
 | Repair and hold buffers, whole cluster (release 1.1) | at most 22,000 | 19,818 (15,166 repair, 4,652 hold; 34,872 in release 1.0) | R18, R19, `make buffer-classes` |
-| Power at the workload (release 1.1) | at most 84.0 mW | 85.75 mW, missed (86.7 mW in release 1.0); in `signoff/pending` | R18, R19 |
+| Power at the workload | at most 84.0 mW | release 1.1: 85.75 mW, missed (86.7 mW in release 1.0); release 1.2 candidate: about 73.2 mW (tiles 8 x 5.94 mW, SRAMs 24 mW, top 1.65 mW), met | R18, R19; R22 |
 | Static drop at 1.25 x peak power | 3% per rail | 1.313% VDD, 1.222% VSS (both levels' shares added) | R18, R19, `make handoff-reports` |
 | Static drop, tile share at the workload | 0.4% | 0.165% VDD, 0.170% VSS at 7.07 mW | R18, R19 |
 | Static drop, top share at the workload | 2.0% | 0.885% VDD, 0.808% VSS | R18, R19 |
@@ -65,12 +70,13 @@ make default is 8, the count that both releases use.
 | Tile utilization at the start | 54% of the core | 53.7% after the scan swap | R18, R19, floorplan check |
 | Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R18, R19 |
 
-The power at the workload is the eight tiles' 7.07 mW each, the SRAMs'
-3.0 mW each from the locked limits and the top's own 5.2 mW. The cells'
-leakage at TT is 0.008 mW a tile, so a swap of threshold flavours gains
-nothing; the tile's power is internal (3.64 mW) and switching (3.42 mW)
-power of its flops, register-file write nets and clock tree. Run record R16
-gives four tile attempts at it and what each gained.
+In release 1.1 the power at the workload is the eight tiles' 7.07 mW each,
+the SRAMs' 3.0 mW each from the locked limits and the top's own 5.2 mW. The
+power groups of `make power-groups` (run record R21) put the tile's largest
+share in the register file's write data (1.40 mW with its buffers) and the
+top's in fetch registers clocked in every cycle while the sequencer ran in
+0.3% of the cluster workload's cycles (2.5 mW). The release 1.2 candidate
+changes both at their cause (review rows P1 to P4).
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -132,6 +138,8 @@ synthesis tool, router, simulator and equivalence checker named in
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both levels, timing and drop reports, manifest, in `build/handoff/` |
 | `make signoff` | both levels from a clean checkout, both sign-off runs, every own check, the demos and the hand-off |
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
+| `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
+| `make crosstalk`, `make crosstalk-links` | worst slack by net class and of the chip-level hops, with and without coupling, by the router's estimate (not a sign-off check) |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
