@@ -37,8 +37,10 @@ Figures
 
 From R22: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
 +25.2 ps, hold +8.3 ps, SIGNOFF PASS; repair and hold buffers of the whole
-cluster 21,941; cluster clock skew 80.9 ps; cluster setup -14.3 ps at SS on
-the SRAM read-back into the ring response.
+cluster 21,941; whole cluster 73.19 mW at the workload (85.75 mW); cluster
+clock skew 80.9 ps; cluster setup -14.3 ps at SS on the SRAM read-back into
+the ring response, +17.9 ps after the repair aimed at 30 ps (slack and
+electrical checks alone); CI passes on the candidate.
 
 Open items
 ~~~~~~~~~~

@@ -32,17 +32,20 @@ Attempts
        80.9 ps
    * - 411051d (repair on extracted routes)
      - SIGNOFF PASS, figures equal to 4faa5af
-     - slew and every other timing item pass; setup -14.3 ps at SS on
+     - SIGNOFF FAIL in slack alone (28 checks pass, 73.19 mW); setup -14.3 ps at SS on
        ``u_sched_r1_c3.u_ram/rd_out[98]`` to
        ``u_ring_ctrl.u_cross_recv.ack_data[98]``, one of 10,673 endpoints
 
 The router's repair on extracted routes read +11.4 ps on that path where the
-sign-off's extraction read -14.3 ps. The path runs from the SRAM at the east
+sign-off's extraction read -14.3 ps. With the repair aimed at 30 ps
+(commit after 7745c18), the rebuilt cluster passes the sign-off's slack and
+electrical checks, run alone with ``--only slack,electrical``: setup
++17.9 ps at SS and hold +9.9 ps at FF in function mode, +190.6 ps and
++23.9 ps in shift mode, with the same buffer counts. A whole sign-off run,
+the record and the release run of that layout remain. The path runs from the SRAM at the east
 end of the south row to the ring controller at the west end of the south
 strip, and its SRAM side is timed by the typical-only SRAM view, so the
-sign-off marks it as an estimate. A repair aimed at 30 ps of setup margin
-was started on the same database (``tools/route_timing.tcl`` in the working
-tree, not committed) and is not part of this record.
+sign-off marks it as an estimate.
 
 Figures of the candidate
 ------------------------
@@ -58,7 +61,10 @@ Figures of the candidate
      - 5.942 mW
    * - power at the workload, whole cluster
      - 85.75 mW
-     - see below
+     - 73.19 mW (target 84.0)
+   * - cluster setup / hold (SS / FF)
+     - +85.0 / +8.9 ps
+     - -14.3 / +9.9 ps; +17.9 / +9.9 ps with the repair at 30 ps
    * - tile setup / hold (SS / FF)
      - +36.1 / +12.1 ps
      - +25.2 / +8.3 ps

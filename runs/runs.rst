@@ -251,7 +251,7 @@ sign-off command's, from extracted parasitics.
      - sign-off, setup missed on one endpoint (candidate)
      - -14.3
      - -14.3
-     - +8.3
+     - +9.9
      - n/a
      - 0
-     - see run record
+     - 2,324.5

@@ -26,9 +26,13 @@ The release 1.2 candidate (commit 411051d, run R22) gates the registers that
 hold far more often than they load and isolates the register file's write
 data by bank (review rows P1 to P4). It passes sign-off at the tile, with
 5.94 mW at the workload against 7.07 mW, and the whole cluster's repair and
-hold buffers stay at 21,941 (target 22,000). The cluster misses setup by
+hold buffers stay at 21,941 (target 22,000). The whole cluster draws 73.19 mW
+at the workload (target 84.0 mW). The candidate's cluster misses setup by
 14.3 ps on one SRAM read-back path into the ring controller, which stands in
-`signoff/pending` with the next attempt, so release 1.2 has not been made.
+`signoff/pending`. The repair on extracted routes that followed passes the
+cluster's slack and electrical checks in a partial run (+17.9 ps), but no
+whole sign-off, record or release run has been made of it, so release 1.2
+has not been made. CI passes on the candidate (13 min 24 s).
 The RTL is frozen again at commit af78a1a for release 1.2. `make crosstalk`
 reads both levels with the router's estimate of coupling from switching
 neighbours; it is the router's estimate, not a sign-off check. The tile
@@ -56,7 +60,7 @@ make default is 8, the count that both releases use.
 | Hold, cluster | met at SS and FF | +8.9 ps (FF) | R18, R19 |
 | Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +73.6 ps, hold +8.9 ps (func); +121.2 ps, +8.9 ps (shift) | R18, R19, `make flat-timing` |
 | Repair and hold buffers, whole cluster (release 1.1) | at most 22,000 | 19,818 (15,166 repair, 4,652 hold; 34,872 in release 1.0) | R18, R19, `make buffer-classes` |
-| Power at the workload | at most 84.0 mW | release 1.1: 85.75 mW, missed (86.7 mW in release 1.0); release 1.2 candidate: about 73.2 mW (tiles 8 x 5.94 mW, SRAMs 24 mW, top 1.65 mW), met | R18, R19; R22 |
+| Power at the workload | at most 84.0 mW | release 1.1: 85.75 mW, missed (86.7 mW in release 1.0); release 1.2 candidate: 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24 mW, top 1.65 mW), met | R18, R19; R22 |
 | Static drop at 1.25 x peak power | 3% per rail | 1.313% VDD, 1.222% VSS (both levels' shares added) | R18, R19, `make handoff-reports` |
 | Static drop, tile share at the workload | 0.4% | 0.165% VDD, 0.170% VSS at 7.07 mW | R18, R19 |
 | Static drop, top share at the workload | 2.0% | 0.885% VDD, 0.808% VSS | R18, R19 |
