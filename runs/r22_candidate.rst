@@ -38,7 +38,7 @@ Attempts
 
 The router's repair on extracted routes read +11.4 ps on that path where the
 sign-off's extraction read -14.3 ps. With the repair aimed at 30 ps
-(commit after 7745c18), the rebuilt cluster passes the sign-off's slack and
+(commit b8f7ade), the rebuilt cluster passes the sign-off's slack and
 electrical checks, run alone with ``--only slack,electrical``: setup
 +17.9 ps at SS and hold +9.9 ps at FF in function mode, +190.6 ps and
 +23.9 ps in shift mode, with the same buffer counts. A whole sign-off run,
