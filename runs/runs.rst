@@ -255,3 +255,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,324.5
+   * - R23
+     - c80fe76
+     - tile
+     - sign-off, SIGNOFF PASS, recorded
+     - +25.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 2,016.1
+   * - R23
+     - c80fe76
+     - top
+     - sign-off, SIGNOFF PASS, recorded
+     - +17.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,324.5

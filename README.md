@@ -13,7 +13,7 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.1 is signed off; the release 1.2 candidate is not.**
+**Status: release 1.1 is signed off; release 1.2 is recorded (R23), its release run is R24.**
 Release 1.1 gives SIGNOFF PASS at both levels with the installed `signoff`
 command against the locked limits, outline goals included, and the project's
 own checks pass (run R19). Its commit aef3fa4 fails CI's placed check of the
@@ -22,23 +22,20 @@ routing; commit f04a73b mends that, and its rebuilt layouts equal the
 release's byte for byte (R20, CI PASS). The figures in the tables below are
 those of release 1.1 (R18 and R19) unless a row names another run.
 
-The release 1.2 candidate (commit 411051d, run R22) gates the registers that
-hold far more often than they load and isolates the register file's write
-data by bank (review rows P1 to P4). It passes sign-off at the tile, with
-5.94 mW at the workload against 7.07 mW, and the whole cluster's repair and
-hold buffers stay at 21,941 (target 22,000). The whole cluster draws 73.19 mW
-at the workload (target 84.0 mW). The candidate's cluster misses setup by
-14.3 ps on one SRAM read-back path into the ring controller, which stands in
-`signoff/pending`. The repair on extracted routes that followed passes the
-cluster's slack and electrical checks in a partial run (+17.9 ps), but no
-whole sign-off, record or release run has been made of it, so release 1.2
-has not been made. CI passes on the candidate (13 min 24 s).
+The release 1.2 design (RTL of commit af78a1a, flow of commit b8f7ade)
+gates the registers that hold far more often than they load and isolates
+the register file's write data by bank (review rows P1 to P4). Its recorded
+run R23 gives SIGNOFF PASS at both levels: 5.94 mW a tile and 73.19 mW for
+the whole cluster at the workload (target 84.0 mW), 21,941 repair and hold
+buffers in the whole cluster (target 22,000), setup +17.9 ps and hold
++9.9 ps at the cluster. The release run from a clean checkout of the
+commit that holds R23's record is run R24.
 The RTL is frozen again at commit af78a1a for release 1.2. `make crosstalk`
 reads both levels with the router's estimate of coupling from switching
 neighbours; it is the router's estimate, not a sign-off check. The tile
 passes it after its coupling-aware repair on global routes, and the top's
-misses, with the cures tried, stand in `signoff/pending` (run records R21
-and R22). Release 1.0 (commit 3868ef4, run R14) keeps its figures in its own
+misses, with the cures tried, stand in `signoff/pending` (run records R21,
+R22 and R23), so `make signoff` ends with FAIL on those two checks. Release 1.0 (commit 3868ef4, run R14) keeps its figures in its own
 records (R12 to R14). `doc/release_notes.rst` lists each release's contents
 and what is known and left as it is.
 
