@@ -106,7 +106,7 @@ $(TILE_PLACED)/%.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(NX_ROOT)/flow/nx
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
-		$(addprefix $(NX_ROOT)/flow/nx_tile/,cts_wires.tcl cts_repair.tcl)
+		$(addprefix $(NX_ROOT)/flow/nx_tile/,cts_wires.tcl cts_repair.tcl) $(NX_ROOT)/flow/hold_cells.tcl
 	rm -f $(TILE_RESULTS)/4_1_cts.odb $@
 	$(TILE_FLOW) $@
 
@@ -114,7 +114,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb \
 tile-route: $(TILE_RESULTS)/5_route.odb
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb \
-		$(addprefix $(NX_ROOT)/flow/nx_tile/,route_hooks.tcl route_done.tcl) $(TILE_ROUTE_COUPLING) $(ROUTE_COUPLING_OFF)
+		$(addprefix $(NX_ROOT)/flow/nx_tile/,route_hooks.tcl route_done.tcl) $(TILE_ROUTE_COUPLING) $(ROUTE_COUPLING_OFF) \
+		$(NX_ROOT)/flow/hold_cells.tcl
 	rm -f $@
 	$(TILE_FLOW) $@
 

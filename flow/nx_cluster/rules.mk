@@ -127,14 +127,14 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_RESULTS)/3_place.odb
 cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb \
-		$(addprefix $(CLUSTER_SCRIPTS)/,cts_prepare.tcl cts_repair.tcl)
+		$(addprefix $(CLUSTER_SCRIPTS)/,cts_prepare.tcl cts_repair.tcl) $(NX_ROOT)/flow/hold_cells.tcl
 	rm -f $(CLUSTER_RESULTS)/4_1_cts.odb $@
 	$(CLUSTER_FLOW) $@
 
 # global and detailed routing, antenna repair and fill
 cluster-route: $(CLUSTER_RESULTS)/5_route.odb
 
-$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(NX_ROOT)/flow/hold_cells.tcl
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
