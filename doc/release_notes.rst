@@ -1,13 +1,18 @@
 Release notes
 =============
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-Release 1.2 has not been made. Its candidate, commit 411051d, passes the
-tile's sign-off and misses the cluster's setup by 14.3 ps on one endpoint
-(run R22). The RTL is frozen for it at commit af78a1a. The testbenches,
-models and limits are those of release 1.1.
+Release 1.2 is commit 56f5bf2, which holds the figures that run R23
+recorded into ``runs/signoff.csv``. Run R24 built it with ``make signoff``
+from a clean checkout with an empty build folder and ran both sign-off runs
+with ``--release``. The RTL is frozen for it at commit af78a1a. The
+testbenches, models, limits, budgets, uncertainty, derates and corners are
+those of release 1.1. ``runs/r21_power_and_crosstalk.rst`` gives the power
+by cause and the crosstalk reading that led to it, ``runs/r22_candidate.rst``
+the candidates, ``runs/r23_recorded_run.rst`` the before and after table and
+``runs/r24_release.rst`` the release run.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -19,7 +24,8 @@ What changed, and why
 * The tile loads its immediate only for steps that write it (P3).
 * The register file's write data is isolated by banks of eight entries, so
   a write moves the data nets of one bank, not of all 48 entries (P4). This
-  was the tile's largest power group (1.40 mW with its buffers).
+  was the tile's largest power group (1.40 mW with its buffers, 0.68 mW
+  now).
 * The tile outline is held at its frozen 58.05 um core, now 54.2% used, and
   the register file's region spans 52% of the core side.
 * The tile's repairs on global routes read coupling from switching
@@ -28,29 +34,34 @@ What changed, and why
 * Each SRAM is clocked through two buffers instead of three, since the
   nearest ungated register leaf now lies deeper in the tree.
 * The cluster's detailed route ends with a closing pass on its wires and a
-  repair on extracted routes.
+  repair on extracted routes aimed at 30 ps of setup, since the router's
+  extraction read the SRAM read-back into the ring response about 25 ps
+  better than the sign-off's.
 * ``make power-groups`` and ``make crosstalk`` report power by cause and
   coupling by net class, and ``make signoff`` runs both.
 
 Figures
 ~~~~~~~
 
-From R22: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
-+25.2 ps, hold +8.3 ps, SIGNOFF PASS; repair and hold buffers of the whole
-cluster 21,941; whole cluster 73.19 mW at the workload (85.75 mW); cluster
-clock skew 80.9 ps; cluster setup -14.3 ps at SS on the SRAM read-back into
-the ring response, +17.9 ps after the repair aimed at 30 ps (slack and
-electrical checks alone); CI passes on the candidate.
+From R23 and R24: tile 5.942 mW at the workload (7.070 mW in release 1.1),
+setup +25.2 ps, hold +8.3 ps; whole cluster 73.19 mW at the workload
+(85.75 mW; target 84.0 mW); repair and hold buffers of the whole cluster
+21,941 (19,818; target 22,000); cluster setup +17.9 ps at SS, hold +9.9 ps
+at FF; flat setup +17.6 ps; cluster clock insertion 427.0 ps and skew
+80.9 ps; SIGNOFF PASS at both levels.
 
 Open items
 ~~~~~~~~~~
 
-* The cluster's setup miss, in ``signoff/pending`` as
-  ``nx_cluster:slack:setup/func/SS`` with flat timing.
-* The top's crosstalk reading and the scan hop between clusters, with the
-  cures tried (R21), in ``signoff/pending``.
+* The router's crosstalk reading misses at the cluster top in seven net
+  classes (worst -361.5 ps on SRAM write data at SS) and on the scan hop
+  between clusters (-222.5 ps), with the cures tried (R21, R23), in
+  ``signoff/pending``. ``make signoff`` therefore ends with FAIL on
+  ``crosstalk`` and ``crosstalk-links``; every other own check passes.
 * The router's pricing of power with the workload's activity gained
   0.09 mW a tile in one trial (R21) and was not taken.
+* Release 1.1's commit aef3fa4 fails CI's placed check of the tile; commit
+  f04a73b mends it with equal layouts (R20).
 
 Release 1.1
 -----------

@@ -278,8 +278,41 @@ extracted routes with the coupling aim on, setup only, by cell sizing and
 pin swaps alone, no buffers and no hold repair. It changed no cell: the
 router's own extraction of its result was byte for byte that of its input,
 and it reported that the rounds ended short of the target since the clocks
-that miss were out of reach. Its reading before the repair was -459.1 ps
-with coupling (router's extraction, not the sign-off's).
+that miss were out of reach.
+
+A second trial on the same trial build gave double spacing on M2 to M7
+(a non-default rule) to the nets of every path that failed func setup at SS
+with coupling: 1,012 nets, from the drivers of those paths that existed
+before global routing (98 driver pins were made later and were left out).
+The cluster was routed again from global routing with four threads, and
+detailed routing closed. Read the same way on the router's extraction
+(func setup at SS, with coupling), the classes moved from the trial build's
+own reading as follows; spacing alone does not close them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Without the rule (ps)
+     - With double spacing (ps)
+   * - SRAM write data and address
+     - -375.2
+     - -284.7
+   * - ring
+     - -280.4
+     - -253.9
+   * - SRAM read-back
+     - -238.2
+     - -228.3
+   * - scan and enables
+     - -184.2
+     - -204.5
+   * - schedule bus
+     - -114.9
+     - -86.0
+   * - boundary links
+     - -91.1
+     - -98.5
 
 Targets of release 1.2
 ----------------------

@@ -275,3 +275,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,324.5
+   * - R24
+     - 56f5bf2
+     - tile
+     - release 1.2, SIGNOFF PASS under --release
+     - +25.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 2,016.1
+   * - R24
+     - 56f5bf2
+     - top
+     - release 1.2, SIGNOFF PASS under --release
+     - +17.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,324.5

@@ -11,73 +11,78 @@ and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
 itself on every side.
 
-![Routed cluster: eight tiles, four SRAM columns, strips](doc/images/nx_cluster_routed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.1 is signed off; release 1.2 is recorded (R23), its release run is R24.**
-Release 1.1 gives SIGNOFF PASS at both levels with the installed `signoff`
-command against the locked limits, outline goals included, and the project's
-own checks pass (run R19). Its commit aef3fa4 fails CI's placed check of the
-tile, because the scan port drivers joined the supply nets only before
-routing; commit f04a73b mends that, and its rebuilt layouts equal the
-release's byte for byte (R20, CI PASS). The figures in the tables below are
-those of release 1.1 (R18 and R19) unless a row names another run.
+**Status: release 1.2 is signed off.** Release 1.2 (commit 56f5bf2, runs
+R23 and R24) gives SIGNOFF PASS at both levels under `--release` with the
+installed `signoff` command against the locked limits, outline goals
+included, built with `make signoff` from a clean checkout with an empty
+build folder, and CI passes on its commit. It gates the registers that hold
+far more often than they load and isolates the register file's write data
+by bank (review rows P1 to P4): 5.94 mW a tile and 73.19 mW for the whole
+cluster at the workload (target 84.0 mW; 85.75 mW in release 1.1), with
+21,941 repair and hold buffers in the whole cluster (target 22,000). The RTL
+is frozen for it at commit af78a1a. Every own check passes but the router's
+crosstalk reading: `make crosstalk` reads both levels with the router's
+estimate of coupling from switching neighbours, which is the router's
+estimate and not a sign-off check. The tile passes it after its
+coupling-aware repair on global routes; the top misses it in seven net
+classes and `make crosstalk-links` on the scan hop between clusters, so
+`make signoff` ends with FAIL on those two checks. Both stand in
+`signoff/pending` with the cures tried (run records R21 and R23). The
+figures in the tables below are those of release 1.2 (R23 and R24) unless
+a row names another run.
 
-The release 1.2 design (RTL of commit af78a1a, flow of commit b8f7ade)
-gates the registers that hold far more often than they load and isolates
-the register file's write data by bank (review rows P1 to P4). Its recorded
-run R23 gives SIGNOFF PASS at both levels: 5.94 mW a tile and 73.19 mW for
-the whole cluster at the workload (target 84.0 mW), 21,941 repair and hold
-buffers in the whole cluster (target 22,000), setup +17.9 ps and hold
-+9.9 ps at the cluster. The release run from a clean checkout of the
-commit that holds R23's record is run R24.
-The RTL is frozen again at commit af78a1a for release 1.2. `make crosstalk`
-reads both levels with the router's estimate of coupling from switching
-neighbours; it is the router's estimate, not a sign-off check. The tile
-passes it after its coupling-aware repair on global routes, and the top's
-misses, with the cures tried, stand in `signoff/pending` (run records R21,
-R22 and R23), so `make signoff` ends with FAIL on those two checks. Release 1.0 (commit 3868ef4, run R14) keeps its figures in its own
-records (R12 to R14). `doc/release_notes.rst` lists each release's contents
-and what is known and left as it is.
+Release 1.1 (commit aef3fa4, runs R18 and R19) is signed off too. Its commit
+fails CI's placed check of the tile, because the scan port drivers joined
+the supply nets only before routing; commit f04a73b mends that, and its
+rebuilt layouts equal the release's byte for byte (R20, CI PASS). Release
+1.0 (commit 3868ef4, run R14) keeps its figures in its own records (R12 to
+R14). `doc/release_notes.rst` lists each release's contents and what is
+known and left as it is.
 
 | Release | Commit | Command, from a clean checkout with an empty build folder | Threads | Run |
 |---|---|---|---|---|
 | 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
 | 1.1 | aef3fa4 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R18), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 (the default since 1.1) | R18 recorded, R19 release |
+| 1.2 | 56f5bf2 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 4d98341, the cluster's sign-off again with `--record` at c80fe76 (R23), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R23 recorded, R24 release |
 
 The layout steps give the same layout only at the same thread count: the
-make default is 8, the count that both releases use.
+make default is 8, the count that every release uses.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +36.1 ps / +571.0 ps | R18, R19 |
-| Hold, tile | met at SS and FF | +12.1 ps (FF) | R18, R19 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +85.0 ps / +121.3 ps | R18, R19 |
-| Hold, cluster | met at SS and FF | +8.9 ps (FF) | R18, R19 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +73.6 ps, hold +8.9 ps (func); +121.2 ps, +8.9 ps (shift) | R18, R19, `make flat-timing` |
-| Repair and hold buffers, whole cluster (release 1.1) | at most 22,000 | 19,818 (15,166 repair, 4,652 hold; 34,872 in release 1.0) | R18, R19, `make buffer-classes` |
-| Power at the workload | at most 84.0 mW | release 1.1: 85.75 mW, missed (86.7 mW in release 1.0); release 1.2 candidate: 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24 mW, top 1.65 mW), met | R18, R19; R22 |
-| Static drop at 1.25 x peak power | 3% per rail | 1.313% VDD, 1.222% VSS (both levels' shares added) | R18, R19, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.165% VDD, 0.170% VSS at 7.07 mW | R18, R19 |
-| Static drop, top share at the workload | 2.0% | 0.885% VDD, 0.808% VSS | R18, R19 |
-| Clock insertion delay to every flop | 595 ps | 425.7 ps (SS, flat) | R18, R19, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 88.2 ps (SS, flat, SRAMs included) | R18, R19, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; `clk` pins of neighbours within -29.0 to +37.0 ps at FF | R18, R19, `make chip-links` |
-| SLVT share | 25% at each level | 0.8% tile, 1.7% top | R18, R19, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +25.2 ps / +532.9 ps | R23, R24 |
+| Hold, tile | met at SS and FF | +8.3 ps (FF) | R23, R24 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +17.9 ps / +190.6 ps | R23, R24 |
+| Hold, cluster | met at SS and FF | +9.9 ps (FF) | R23, R24 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +17.6 ps, hold +9.9 ps (func); +190.7 ps, +9.9 ps (shift) | R23, R24, `make flat-timing` |
+| Repair and hold buffers, whole cluster | at most 22,000 | 21,941 (15,344 repair, 6,597 hold; 19,818 in release 1.1, 34,872 in release 1.0) | R23, R24, `make buffer-classes` |
+| Power at the workload | at most 84.0 mW | 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24.0 mW, top 1.65 mW), met; 85.75 mW in release 1.1, 86.7 mW in release 1.0 | R23, R24, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 1.224% VDD, 1.121% VSS (both levels' shares added) | R23, R24, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R23, R24 |
+| Static drop, top share at the workload | 2.0% | 0.747% VDD, 0.681% VSS | R23, R24 |
+| Clock insertion delay to every flop | 595 ps | 427.0 ps (SS, flat) | R23, R24, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 80.9 ps (SS, flat, SRAMs included) | R23, R24, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -55.2 to +58.5 ps north-south and -97.7 to +47.4 ps west-east at FF | R23, R24, `make chip-links` |
+| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | tile: every class passes (worst +6.3 ps, ring hold); top: seven classes miss setup at SS, worst -361.5 ps on SRAM write data; chip-level hops: the scan hop west to east misses by -222.5 ps; all in `signoff/pending` | R23, R24, `make crosstalk crosstalk-links` |
+| SLVT share | 25% at each level | 2.9% tile, 6.1% top | R23, R24, `make slvt-tile slvt-cluster` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R18, R19, cluster workload |
-| Tile utilization at the start | 54% of the core | 53.7% after the scan swap | R18, R19, floorplan check |
-| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R18, R19 |
+| Lane evaluations per cycle | at least 256 | 256 | R23, R24, cluster workload |
+| Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R23, R24, floorplan check |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R23, R24 |
 
-In release 1.1 the power at the workload is the eight tiles' 7.07 mW each,
-the SRAMs' 3.0 mW each from the locked limits and the top's own 5.2 mW. The
-power groups of `make power-groups` (run record R21) put the tile's largest
-share in the register file's write data (1.40 mW with its buffers) and the
-top's in fetch registers clocked in every cycle while the sequencer ran in
-0.3% of the cluster workload's cycles (2.5 mW). The release 1.2 candidate
-changes both at their cause (review rows P1 to P4).
+The power at the workload is the eight tiles' 5.94 mW each, the SRAMs'
+3.0 mW each from the locked limits and the top's own 1.65 mW. The power
+groups of `make power-groups` (run records R21 and R23) put release 1.1's
+largest tile share in the register file's write data (1.40 mW with its
+buffers, 0.68 mW in release 1.2) and the top's in fetch registers clocked in
+every cycle while the sequencer ran in 0.3% of the cluster workload's
+cycles (2.5 mW, 0.03 mW in release 1.2). Release 1.2 changes both at their
+cause (review rows P1 to P4).
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -88,26 +93,28 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R18 and R19 (`make handoff-reports`,
+The counts come from the final DEFs of R23 and R24 (`make handoff-reports`,
 `scripts/cell_counts.py`). Placed cells are every instance but taps and
 fillers, which is what the sign-off command reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
-| logic (synthesized) | 9,967 | 11,427 | 91,163 |
-| repair buffers | 1,378 | 4,142 | 15,166 |
-| hold buffers | 175 | 3,252 | 4,652 |
-| clock tree | 66 | 251 | 779 |
-| placed cells | 11,586 | 19,072 | 111,760 |
+| logic (synthesized) | 10,152 | 9,084 | 90,300 |
+| repair buffers | 1,478 | 3,520 | 15,344 |
+| hold buffers | 348 | 3,813 | 6,597 |
+| clock tree | 59 | 446 | 918 |
+| placed cells | 12,037 | 16,863 | 113,159 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,890 | 132,176 | 235,296 |
+| fillers | 12,233 | 130,764 | 228,628 |
+
+![Routed tile (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_tile_routed.png)
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 126,096 instances (141,231 in release 1.0, whose buffers
-are counted by class in run record R16).
+the cluster holds 127,495 instances (126,096 in release 1.1 and 141,231 in
+release 1.0, whose buffers are counted by class in run record R16).
 
 ## Layout of the repository
 
