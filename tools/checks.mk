@@ -29,10 +29,10 @@ crosstalk_spef_fast := FF
 crosstalk_check_slow := setup
 crosstalk_check_fast := hold
 
-# $(call crosstalk_session,level,mode,corner,parasitics,folder)
+# $(call crosstalk_session,level,mode,corner,parasitics,folder[,database])
 crosstalk_session = rm -f $(5)/$(1)_$(2)_$(3).tsv; \
 	NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) CROSSTALK_LEVEL=$(1) CROSSTALK_MODE=$(2) CROSSTALK_CORNER=$(3) \
-	CROSSTALK_CHECK=$(crosstalk_check_$(3)) CROSSTALK_DB=$(crosstalk_db_$(1)) CROSSTALK_SPEF=$(4) \
+	CROSSTALK_CHECK=$(crosstalk_check_$(3)) CROSSTALK_DB=$(if $(6),$(6),$(crosstalk_db_$(1))) CROSSTALK_SPEF=$(4) \
 	CROSSTALK_SDC=$(NX_ROOT)/constraints/$(1)_$(2).sdc CROSSTALK_LIBERTY='$(VIEW_LIBERTY_$(3))' \
 	CROSSTALK_TILE_LIBERTY=$(CROSSTALK_TILE_VIEWS)/nx_tile_$(3).lib \
 	CROSSTALK_TABLE=$(5)/$(1)_$(2)_$(3).tsv CROSSTALK_REPORT=$(5)/$(1)_$(2)_$(3).rpt \
@@ -105,3 +105,45 @@ crosstalk-links:
 	$(crosstalk_summary) --out $(CROSSTALK_LINKS) --hops $(CROSSTALK_LINKS)/coupled $(CROSSTALK_LINKS)/plain || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL crosstalk links"; else echo "PASS crosstalk links"; fi; \
 	exit $$status
+
+# Trial, not part of the flow or of make signoff: stronger drivers on the
+# cluster top's paths that miss with coupling. Each round reads the top with
+# coupling on the router's own extraction (func and shift setup at SS, hold
+# at FF) and makes the cells on the failing setup paths stronger
+# (flow/nx_cluster/drive_eco.tcl); no cell is added. The summary of every
+# round is kept; the target fails only if a session or a round fails to run.
+DRIVE_TRIAL ?= $(CROSSTALK)/drive_trial
+DRIVE_TRIAL_ROUNDS ?= 3
+DRIVE_TRIAL_RESULTS = $(DRIVE_TRIAL)/orfs/results/asap7/nx_cluster/base
+DRIVE_TRIAL_READINGS := func_slow shift_slow func_fast
+drive_trial_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CLUSTER_SCRIPTS)/config.mk \
+	WORK_HOME=$(DRIVE_TRIAL)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) run
+# output pins of the setup paths that miss with coupling, from a session's table
+drive_trial_pins = awk -F'\t' '$$1=="path" && $$2=="coupled" && $$4<0 {n=split($$9,a," "); for(i=1;i<=n;i++) print a[i]}'
+
+drive_trial_session = $(call crosstalk_session,nx_cluster,$(word 1,$(subst _, ,$(1))),$(word 2,$(subst _, ,$(1))),$(DRIVE_TRIAL_RESULTS)/round$$round.spef,$$folder,$(DRIVE_TRIAL_RESULTS)/round$$round.odb)
+
+.PHONY: cluster-drive-trial
+cluster-drive-trial:
+	rm -rf $(DRIVE_TRIAL) && mkdir -p $(DRIVE_TRIAL_RESULTS)
+	cp $(CLUSTER_RESULTS)/5_route.sdc $(DRIVE_TRIAL_RESULTS)/
+	cp $(CLUSTER_RESULTS)/5_2_route.odb $(DRIVE_TRIAL_RESULTS)/round0.odb
+	DRIVE_IN=round0.odb DRIVE_OUT=round0 $(drive_trial_flow) RUN_SCRIPT=$(CLUSTER_SCRIPTS)/drive_extract.tcl \
+		> $(DRIVE_TRIAL)/round0.log 2>&1 || (tail -20 $(DRIVE_TRIAL)/round0.log; false)
+	set -e; round=0; while :; do \
+		folder=$(DRIVE_TRIAL)/round$$round; mkdir -p $$folder; \
+		$(foreach reading,$(DRIVE_TRIAL_READINGS),\
+			( $(call drive_trial_session,$(reading)) );) \
+		$(crosstalk_summary) --out $$folder $(addprefix $$folder/nx_cluster_,$(addsuffix .tsv,$(DRIVE_TRIAL_READINGS))) \
+			> $$folder/verdict.txt || true; \
+		grep -q "passed, .* failed" $$folder/verdict.txt; \
+		echo "round $$round: $$(tail -1 $$folder/verdict.txt)"; \
+		if [ $$round -ge $(DRIVE_TRIAL_ROUNDS) ]; then break; fi; \
+		cat $$folder/nx_cluster_func_slow.tsv $$folder/nx_cluster_shift_slow.tsv | $(drive_trial_pins) | sort -u > $$folder/pins.txt; \
+		next=$$((round + 1)); \
+		DRIVE_IN=round$$round.odb DRIVE_OUT=round$$next DRIVE_PINS=$$folder/pins.txt $(drive_trial_flow) \
+			RUN_SCRIPT=$(CLUSTER_SCRIPTS)/drive_eco.tcl > $(DRIVE_TRIAL)/round$$next.log 2>&1 \
+			|| { tail -20 $(DRIVE_TRIAL)/round$$next.log; false; }; \
+		grep "^drive_eco:" $(DRIVE_TRIAL)/round$$next.log; \
+		round=$$next; \
+	done
