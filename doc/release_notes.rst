@@ -55,7 +55,8 @@ Open items
 
 * The router's crosstalk reading misses at the cluster top in seven net
   classes (worst -361.5 ps on SRAM write data at SS) and on the scan hop
-  between clusters (-222.5 ps), with the cures tried (R21, R23), in
+  between clusters (-222.5 ps), with the cures tried (R21, R23; after the
+  release, stronger drivers in the trial R25), in
   ``signoff/pending``. ``make signoff`` therefore ends with FAIL on
   ``crosstalk`` and ``crosstalk-links``; every other own check passes.
 * The router's pricing of power with the workload's activity gained

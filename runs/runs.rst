@@ -295,3 +295,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,324.5
+   * - R25
+     - 95e04df
+     - top
+     - trial: three rounds of stronger drivers on R24's routed top, crosstalk reading 19 of 24 classes pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -29,7 +29,7 @@ estimate and not a sign-off check. The tile passes it after its
 coupling-aware repair on global routes; the top misses it in seven net
 classes and `make crosstalk-links` on the scan hop between clusters, so
 `make signoff` ends with FAIL on those two checks. Both stand in
-`signoff/pending` with the cures tried (run records R21 and R23). The
+`signoff/pending` with the cures tried (run records R21, R23 and R25). The
 figures in the tables below are those of release 1.2 (R23 and R24) unless
 a row names another run.
 
@@ -148,6 +148,7 @@ synthesis tool, router, simulator and equivalence checker named in
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
 | `make crosstalk`, `make crosstalk-links` | worst slack by net class and of the chip-level hops, with and without coupling, by the router's estimate (not a sign-off check) |
+| `make cluster-drive-trial` | a trial, not in the flow: rounds of stronger drivers on the cluster top's paths that miss the crosstalk reading, read after each round (run record R25) |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
