@@ -109,16 +109,29 @@ endpoints, which the cluster's buffer target (59 left of 22,000) cannot
 take, and setup repair changed 13 cells and closed nothing. Its result was
 not read further.
 
+Two further steps on the round 3 database, by one-off router sessions that
+the project does not keep, each followed by the same readings in both modes:
+
+* A hold delay cell (HB2xp67) in front of each of the 14 hold endpoints
+  that missed with coupling passed every hold class at FF in both modes
+  (SRAM write data +0.7 ps, scan and enables +5.4 ps) with 14 cells.
+* Repeaters (BUFx12f) on the 14 read-back nets of ``u_sched_r1_c3``, one at
+  the middle of each net or two at its thirds, raised the read-back's own
+  slack without coupling from +26.3 to +53.5 and +72.5 ps, but its reading
+  with coupling fell from -76.0 to -99.7 and -138.6 ps. Those nets run side
+  by side across the die and switch in the same window, so the repeaters'
+  faster edges make each bit a harder neighbour of the next.
+
 What it shows
 -------------
 
 Stronger drivers cure most of the top's reading with no cell added: six of
 the eleven failing classes pass after three rounds, and the setup misses
-left are on wires that an SRAM drives alone across the die. A cure within
-the targets would still need a repeater near each far SRAM's read-back
-output (14 read-back nets of ``u_sched_r1_c3`` missed after round 3), a hold cure for about 14 endpoints that
-costs few cells (delay cells on the SRAM write data pins only, or weaker
-drivers), and the plain timing of the sign-off checked after each round,
-since the SRAM read-back's own slack without coupling moved from +32.2 to
-+26.3 ps by the router's extraction. None of this is in the flow or in a
+left are on wires that an SRAM drives alone across the die. Hold closes with
+14 delay cells. The far SRAMs' read-back bus is left: repeaters alone make
+its reading worse, so it needs its bits kept apart (spacing or shielding
+of those 128 nets of each far SRAM, or other layers) together with
+repeaters, within the 59 buffers left under the cluster's target. The
+sign-off's own timing has to be read after each step, since the router's
+extraction read the read-back about 15 ps better. None of this is in the flow or in a
 release; the misses stand in ``signoff/pending``.
