@@ -121,6 +121,11 @@ the project does not keep, each followed by the same readings in both modes:
   with coupling fell from -76.0 to -99.7 and -138.6 ps. Those nets run side
   by side across the die and switch in the same window, so the repeaters'
   faster edges make each bit a harder neighbour of the next.
+* The two repeaters with triple spacing on M2 to M7 (a non-default rule) on
+  the 42 nets they make read -133.9 ps: spacing changed nothing. On the
+  worst bit the second repeater still drove 91 fF, since each read-back net
+  also has loads near the SRAM and the repeaters were inserted after the
+  SRAM pin for all loads; the far load alone was not split off.
 
 What it shows
 -------------
@@ -128,10 +133,11 @@ What it shows
 Stronger drivers cure most of the top's reading with no cell added: six of
 the eleven failing classes pass after three rounds, and the setup misses
 left are on wires that an SRAM drives alone across the die. Hold closes with
-14 delay cells. The far SRAMs' read-back bus is left: repeaters alone make
-its reading worse, so it needs its bits kept apart (spacing or shielding
-of those 128 nets of each far SRAM, or other layers) together with
-repeaters, within the 59 buffers left under the cluster's target. The
+14 delay cells. The far SRAMs' read-back bus is left: repeaters after the
+SRAM pin, with or without spacing, make its reading worse. The next step to
+try is a repeater chain for the far load alone (the ring controller's
+multiplexer input), leaving the near loads on the SRAM pin, within the 59
+buffers left under the cluster's target. The
 sign-off's own timing has to be read after each step, since the router's
 extraction read the read-back about 15 ps better. None of this is in the flow or in a
 release; the misses stand in ``signoff/pending``.
