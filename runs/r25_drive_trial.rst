@@ -126,6 +126,10 @@ the project does not keep, each followed by the same readings in both modes:
   worst bit the second repeater still drove 91 fF, since each read-back net
   also has loads near the SRAM and the repeaters were inserted after the
   SRAM pin for all loads; the far load alone was not split off.
+* Two repeaters for the far load alone (at a sixth and at half of the way),
+  the near loads left on the SRAM pin, read -118.0 ps with coupling and
+  -15.8 ps without: worse than round 3 in both, so placing repeaters by
+  hand on these nets does not converge either.
 
 What it shows
 -------------
@@ -134,10 +138,12 @@ Stronger drivers cure most of the top's reading with no cell added: six of
 the eleven failing classes pass after three rounds, and the setup misses
 left are on wires that an SRAM drives alone across the die. Hold closes with
 14 delay cells. The far SRAMs' read-back bus is left: repeaters after the
-SRAM pin, with or without spacing, make its reading worse. The next step to
-try is a repeater chain for the far load alone (the ring controller's
-multiplexer input), leaving the near loads on the SRAM pin, within the 59
-buffers left under the cluster's target. The
+SRAM pin, with or without spacing, make its reading worse. A repeater chain
+for the far load alone did not help when placed by hand either. What is
+left to try is the router's own repair of those nets with coupling read,
+allowed buffers on them only, within the 59 buffers left under the
+cluster's target, or a register stage on the read-back path in the RTL,
+which the specification's ring timing would have to allow. The
 sign-off's own timing has to be read after each step, since the router's
 extraction read the read-back about 15 ps better. None of this is in the flow or in a
 release; the misses stand in ``signoff/pending``.
