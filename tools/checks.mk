@@ -126,7 +126,7 @@ drive_trial_session = $(call crosstalk_session,nx_cluster,$(word 1,$(subst _, ,$
 .PHONY: cluster-drive-trial
 cluster-drive-trial:
 	rm -rf $(DRIVE_TRIAL) && mkdir -p $(DRIVE_TRIAL_RESULTS)
-	cp $(CLUSTER_RESULTS)/5_route.sdc $(DRIVE_TRIAL_RESULTS)/
+	cp $(CLUSTER_RESULTS)/5_1_grt.sdc $(DRIVE_TRIAL_RESULTS)/
 	cp $(CLUSTER_RESULTS)/5_2_route.odb $(DRIVE_TRIAL_RESULTS)/round0.odb
 	DRIVE_IN=round0.odb DRIVE_OUT=round0 $(drive_trial_flow) RUN_SCRIPT=$(CLUSTER_SCRIPTS)/drive_extract.tcl \
 		> $(DRIVE_TRIAL)/round0.log 2>&1 || (tail -20 $(DRIVE_TRIAL)/round0.log; false)
