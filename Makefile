@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include $(NX_ROOT)/tools/flow.mk
 -include $(NX_ROOT)/tools/nx_cluster.mk
 -include $(NX_ROOT)/flow/nx_cluster/rules.mk
+include $(NX_ROOT)/tools/cures.mk
 
 .PHONY: tile-synth tile-place tile-timing tile-cts tile-route tile-final tile-views tile-ir tile-equivalence tile-equivalence-placed tile-image tile-depths
 

@@ -131,6 +131,18 @@ foreach line $settings {
   lappend report_lines "  $line"
 }
 
+# output pins along a path, in the cluster's own names
+proc output_pins {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set name [get_full_name $pin]
+    lappend pins [string range $name [expr {[string first / $name] + 1}] end]
+  }
+  return $pins
+}
+
 # worst path through every bit
 # A hop net joins exactly one output to its partner input, so a path through
 # the output pin must end in the partner cluster.
@@ -147,7 +159,8 @@ foreach hop $hops {
       continue
     }
     lappend paths [list $hop $bit [get_property $end slack] \
-      [clock_of [get_property $end startpoint] $clock] [clock_of [get_property $end endpoint] $clock]]
+      [clock_of [get_property $end startpoint] $clock] [clock_of [get_property $end endpoint] $clock] \
+      [output_pins $end]]
   }
 }
 
@@ -179,6 +192,7 @@ foreach clock [lsort -unique [lmap hop $hops { lindex $hop 6 }]] {
 # least slack.
 set worst {}
 set untimed 0
+set short_pins {}
 foreach path $paths {
   lassign $path hop bit slack launch capture
   set key [lrange $hop 2 5]
@@ -196,6 +210,20 @@ foreach path $paths {
     set bound [expr {$slack - ($launch_early + $launch_longest - $earliest) - ($latest - $capture_late - $capture_shortest)}]
   }
   dict lappend worst $key [list $bound $bit $slack $launch_pin $capture_pin]
+  if {[info exists ::env(LINKS_PINS)] && $bound < $::env(LINKS_PINS_MARGIN)} {
+    lappend short_pins {*}[lindex $path 5]
+  }
+}
+
+# With LINKS_PINS set, the output pins of every hop path whose bound lies
+# under LINKS_PINS_MARGIN (ps) are listed there, one a line, for the
+# cluster's crosstalk cures.
+if {[info exists ::env(LINKS_PINS)]} {
+  set pin_file [open $::env(LINKS_PINS) w]
+  foreach pin [lsort -unique $short_pins] {
+    puts $pin_file $pin
+  }
+  close $pin_file
 }
 
 set report [open $::env(LINKS_REPORT) w]

@@ -1,15 +1,21 @@
-# Stronger drivers on listed paths of the routed cluster (a trial ECO)
-# Each listed pin is the output of a cell on a path that misses; the cell
-# takes the next stronger size of its family and threshold, from the sizes
-# below. Buffers and inverters go to at least three times the drive of a
-# small cell, other gates one step up. Registers, clock gates, blocks and
-# cells that may not be touched keep their size. No cell is added. The cells
-# are legalized again, the touched nets are routed again from their global
-# routes, and the result is extracted.
+# Crosstalk cures on the routed cluster, one round
+# Each listed pin of DRIVE_PINS is the output of a cell on a path that misses
+# with coupling; the cell takes the next stronger size of its family and
+# threshold, from the sizes below. Buffers and inverters go to at least three
+# times the drive of a small cell, other gates one step up. Registers, clock
+# gates, blocks and cells that may not be touched keep their size.
+# Each pin of DRIVE_WIDE (optional) drives a net that gets double width and
+# double spacing on M2 to M7, and is routed again; the wider wire has less
+# resistance and the wider gap less coupling to its neighbours.
+# Each pin of DRIVE_HOLD (optional) is a register or block input that misses
+# hold with coupling; it gets one delay cell in front of it.
+# The cells are legalized again, the touched nets are routed again from their
+# global routes, and detailed routing must end without violations.
 # Inputs (environment): DRIVE_IN and DRIVE_OUT (database names in the
-# results folder), DRIVE_PINS (file of pin names, one a line), RCX_RULES.
+# results folder), DRIVE_PINS, DRIVE_WIDE and DRIVE_HOLD (files of pin
+# names, one a line), RCX_RULES. Outputs: DRIVE_OUT .odb, .spef and .v.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DRIVE_IN) 5_route.sdc
+load_design $::env(DRIVE_IN) 5_1_grt.sdc
 
 proc drive_stronger {master} {
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f|DC)?_ASAP7_75t_([A-Z]+)$} $master -> family drive fraction suffix vt]} {
@@ -34,15 +40,23 @@ proc drive_stronger {master} {
   return ""
 }
 
-set pin_file [open $::env(DRIVE_PINS)]
-set pins [split [string trim [read $pin_file]] "\n"]
-close $pin_file
+proc pin_list {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    return {}
+  }
+  set file [open $::env($variable)]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  return $pins
+}
 
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
 set seen [dict create]
 set changed 0
 set kept 0
 global_route -start_incremental
-foreach name $pins {
+foreach name [pin_list DRIVE_PINS] {
   set pin [get_pins -quiet $name]
   set cell [expr {[llength $pin] ? [get_cells -quiet -of_objects $pin] : ""}]
   if {![llength $cell]} {
@@ -67,14 +81,53 @@ foreach name $pins {
   incr changed
 }
 puts "drive_eco: $changed cells made stronger, $kept listed pins kept"
+
+set wide_nets [dict create]
+foreach name [pin_list DRIVE_WIDE] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} {
+    dict set wide_nets [get_full_name $net] 1
+  }
+}
+if {[dict size $wide_nets]} {
+  if {[$block findNonDefaultRule nx_wide] eq "NULL"} {
+    create_ndr -name nx_wide -width {M2:M7 *2} -spacing {M2:M7 *2}
+  }
+  foreach name [dict keys $wide_nets] {
+    assign_ndr -ndr nx_wide -net $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "drive_eco: [dict size $wide_nets] nets widened"
+
+set delay_cell [get_lib_cells */HB2xp67_ASAP7_75t_R]
+set delayed 0
+foreach name [pin_list DRIVE_HOLD] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    utl::error FLW 962 "drive_eco: no hold pin $name"
+  }
+  insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name nx_xt_hold -net_name nx_xt_hold_net
+  incr delayed
+}
+puts "drive_eco: $delayed delay cells in front of hold pins"
+
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 0
 set left [detailed_route_num_drvs]
-puts "drive_eco: $left router violations left"
+puts "drive_eco: $left router violations left, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 if {$left > 0} {
   utl::error FLW 961 "drive_eco: $left router violations left"
 }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_db $::env(RESULTS_DIR)/$::env(DRIVE_OUT).odb
 write_spef $::env(RESULTS_DIR)/$::env(DRIVE_OUT).spef
+write_verilog $::env(RESULTS_DIR)/$::env(DRIVE_OUT).v

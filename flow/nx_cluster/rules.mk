@@ -146,11 +146,20 @@ $(CLUSTER_RESULTS)/5_2_route_stock.odb: $(CLUSTER_RESULTS)/5_1_grt.odb \
 
 # The stock stage left 693 markers around the SRAM columns on the release 1.2
 # candidate, where a further pass on its wires cleared them in 50 s.
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/route_eco.tcl
+$(CLUSTER_RESULTS)/5_2_route_closed.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb $(NX_ROOT)/flow/route_eco.tcl
 	mkdir -p $(CLUSTER_BUILD)/route_eco
 	ROUTE_ECO_DB_IN=$< ROUTE_ECO_DB_OUT=$@ ROUTE_ECO_REPORT=$(CLUSTER_BUILD)/route_eco/drc.rpt \
 	ROUTE_ECO_ANTENNAS=$(CLUSTER_BUILD)/route_eco/antennas.rpt \
 		$(call router,$(NX_ROOT)/flow/route_eco.tcl,$(CLUSTER_BUILD)/route_eco/eco.log)
+
+# crosstalk cures: rounds of stronger drivers, wider wires and hold delay
+# cells against the router's coupling-aware reading (recipe in the tools'
+# make include)
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
+		$(addprefix $(CLUSTER_SCRIPTS)/,drive_eco.tcl drive_extract.tcl) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEWS) \
+		$(addprefix $(NX_ROOT)/scripts/,chip_links.tcl chip_wrapper.py crosstalk_summary.py) \
+		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
+	$(cluster_cures)
 
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb
 	rm -f $(CLUSTER_RESULTS)/5_3_fillcell.odb $@
