@@ -5,13 +5,18 @@
 # in both modes at SS. Setup paths that miss or come within the margin list
 # their output pins: those cells take a stronger size, and from the round
 # CLUSTER_CURES_WIDE_FROM on their nets get double width and spacing too.
+# Nets of hop paths within the margin that run over 150 um get repeaters.
 # Hold endpoints within the hold margin get a delay cell in front. The
 # rounds stop when nothing is listed or after CLUSTER_CURES_ROUNDS; what
 # then still misses is for make crosstalk to report on the final layout.
+# The setup margin covers the difference between the router's extraction
+# and the sign-off's: with a margin of 10 ps the final reading on the
+# sign-off's parasitics kept 0.7 ps on a scan input, with 20 ps it kept
+# 3.1 ps on the read-back (trials on R24's routed top, run record R26).
 CLUSTER_CURES = $(CLUSTER_BUILD)/crosstalk_cures
-CLUSTER_CURES_ROUNDS ?= 6
+CLUSTER_CURES_ROUNDS ?= 8
 CLUSTER_CURES_WIDE_FROM ?= 4
-CLUSTER_CURES_SETUP_MARGIN ?= 10
+CLUSTER_CURES_SETUP_MARGIN ?= 20
 CLUSTER_CURES_HOLD_MARGIN ?= 3
 CLUSTER_CURES_READINGS := func_slow shift_slow func_fast shift_fast
 cluster_cures_flow = $(CLUSTER_FLOW) RUN_SCRIPT=$(CLUSTER_SCRIPTS)/$(1) run > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -45,6 +50,7 @@ DRIVE_IN=cures_round0.odb DRIVE_OUT=cures_round0 $(call cluster_cures_flow,drive
 	grep -q "passed, .* failed" $$folder/verdict.txt; \
 	cat $$folder/nx_cluster_func_slow.tsv $$folder/nx_cluster_shift_slow.tsv | $(cluster_cures_setup_pins) \
 		| cat - $$folder/links_func_pins.txt $$folder/links_shift_pins.txt | sort -u > $$folder/setup_pins.txt; \
+	cat $$folder/links_func_pins.txt $$folder/links_shift_pins.txt | sort -u > $$folder/hop_pins.txt; \
 	cat $$folder/nx_cluster_func_fast.tsv $$folder/nx_cluster_shift_fast.tsv | $(cluster_cures_hold_pins) \
 		| sort -u > $$folder/hold_pins.txt; \
 	echo "round $$round: $$(tail -1 $$folder/verdict.txt) by class, $$(grep -c . $$folder/setup_pins.txt || true) setup pins and $$(grep -c . $$folder/hold_pins.txt || true) hold pins within the margins" \
@@ -53,7 +59,7 @@ DRIVE_IN=cures_round0.odb DRIVE_OUT=cures_round0 $(call cluster_cures_flow,drive
 	next=$$((round + 1)); wide=; \
 	if [ $$next -ge $(CLUSTER_CURES_WIDE_FROM) ]; then wide=$$folder/setup_pins.txt; fi; \
 	DRIVE_IN=cures_round$$round.odb DRIVE_OUT=cures_round$$next DRIVE_PINS=$$folder/setup_pins.txt \
-		DRIVE_WIDE=$$wide DRIVE_HOLD=$$folder/hold_pins.txt \
+		DRIVE_WIDE=$$wide DRIVE_HOLD=$$folder/hold_pins.txt DRIVE_SPLIT=$$folder/hop_pins.txt \
 		$(call cluster_cures_flow,drive_eco.tcl,$(CLUSTER_CURES)/round$$next.log); \
 	grep "^drive_eco:" $(CLUSTER_CURES)/round$$next.log | sed "s/^/round $$next /" | tee -a $(CLUSTER_CURES)/rounds.txt; \
 	round=$$next; \
