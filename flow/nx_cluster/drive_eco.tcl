@@ -7,12 +7,14 @@
 # Each pin of DRIVE_WIDE (optional) drives a net that gets double width and
 # double spacing on M2 to M7, and is routed again; the wider wire has less
 # resistance and the wider gap less coupling to its neighbours.
+# Each pin of DRIVE_SPLIT (optional) drives a net of a chip-level hop; long
+# ones get repeaters (below).
 # Each pin of DRIVE_HOLD (optional) is a register or block input that misses
 # hold with coupling; it gets one delay cell in front of it.
 # The cells are legalized again, the touched nets are routed again from their
 # global routes, and detailed routing must end without violations.
 # Inputs (environment): DRIVE_IN and DRIVE_OUT (database names in the
-# results folder), DRIVE_PINS, DRIVE_WIDE and DRIVE_HOLD (files of pin
+# results folder), DRIVE_PINS, DRIVE_WIDE, DRIVE_SPLIT and DRIVE_HOLD (files of pin
 # names, one a line), RCX_RULES. Outputs: DRIVE_OUT .odb, .spef and .v.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(DRIVE_IN) 5_1_grt.sdc
@@ -106,6 +108,73 @@ if {[dict size $wide_nets]} {
   }
 }
 puts "drive_eco: [dict size $wide_nets] nets widened"
+
+# A listed net of a chip-level hop that runs further than DRIVE_SPLIT_UM from
+# its driver to its farthest load or port gets BUFx12f repeaters spread
+# evenly along that span, one for each DRIVE_SPLIT_UM.
+set repeater_cell [get_lib_cells */BUFx12f_ASAP7_75t_R]
+set repeaters 0
+set split_um [expr {[info exists ::env(DRIVE_SPLIT_UM)] ? $::env(DRIVE_SPLIT_UM) : 150}]
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+foreach name [pin_list DRIVE_SPLIT] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [pin_point $iterm] x0 y0
+  set far 0
+  set x1 $x0
+  set y1 $y0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [pin_point $load] x y
+    if {abs($x - $x0) + abs($y - $y0) > $far} {
+      set far [expr {abs($x - $x0) + abs($y - $y0)}]
+      set x1 $x
+      set y1 $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if {abs($x - $x0) + abs($y - $y0) > $far} {
+      set far [expr {abs($x - $x0) + abs($y - $y0)}]
+      set x1 $x
+      set y1 $y
+    }
+  }
+  set count [expr {int([ord::dbu_to_microns $far] / $split_um)}]
+  # The scan port drivers are kept from repair; they take their repeaters
+  # and are kept again.
+  set driver [$iterm getInst]
+  set kept [$driver isDoNotTouch]
+  if {$count > 0 && $kept} {
+    $driver setDoNotTouch 0
+  }
+  for {set i $count} {$i >= 1} {incr i -1} {
+    # from the far end back to the driver, so that each repeater drives the
+    # part of the net beyond it
+    set x [ord::dbu_to_microns [expr {$x0 + ($x1 - $x0) * $i / ($count + 1)}]]
+    set y [ord::dbu_to_microns [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]]
+    set current [[$iterm getNet] getName]
+    set buffer [insert_buffer -net $current -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name nx_xt_repeater -net_name nx_xt_repeater_net]
+    incr repeaters
+  }
+  if {$kept} {
+    $driver setDoNotTouch 1
+  }
+}
+puts "drive_eco: $repeaters repeaters on long hop nets"
 
 set delay_cell [get_lib_cells */HB2xp67_ASAP7_75t_R]
 set delayed 0
