@@ -305,3 +305,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - n/a
+   * - R26
+     - 46a076d
+     - top
+     - trial: crosstalk cure stage on R24's routed top, candidate c3 passes ``make crosstalk`` 60 of 60 and the hops 64 of 64 (``--only slack,electrical``)
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - n/a
