@@ -12,11 +12,13 @@ def kind_of(name, master):
         return "fillers"
     if "TAP" in master:
         return "taps"
-    if name.startswith("hold"):
+    # the router's hold repair names its buffers hold*, the crosstalk cure
+    # stage its delay cells nx_xt_hold* and its repeaters nx_xt_repeater*
+    if name.startswith("hold") or re.match(r"nx_xt_hold\d", name):
         return "hold buffers"
     if re.match(r"(clkbuf|clkload|ram_clock_buffer|tile_clock_delay)", name):
         return "clock tree"
-    if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew)\d", name):
+    if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater)\d", name):
         return "repair buffers"
     return "logic"
 

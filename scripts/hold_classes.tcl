@@ -14,7 +14,7 @@ write_spef $spef
 read_spef $spef
 
 proc is_hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^(nx_xt_)?hold[0-9]+$} [$inst getName]
 }
 
 proc is_buffer {inst} {
@@ -199,7 +199,7 @@ foreach class $classes {
         set launch_clock [clock_arrival [launch_clock_pin $start]]
         set stages 0
         foreach point [get_property $path points] {
-            if {[regexp {^hold[0-9]+/Y$} [get_full_name [get_property $point pin]]]} { incr stages }
+            if {[regexp {^(nx_xt_)?hold[0-9]+/Y$} [get_full_name [get_property $point pin]]]} { incr stages }
         }
         puts $report [format "%8.1f %8s %8s %6d  %s -> %s" [get_property $path slack] $launch_clock \
             [clock_arrival [get_property $path endpoint_clock_pin]] $stages [get_full_name $start] [get_full_name [get_property $path endpoint]]]
