@@ -427,8 +427,14 @@ and skew, all of which goes to skew between abutted clusters. Hold at FF is
 the tighter bound.
 
 The hops were not timed at TT, nor with a channel or repeaters between
-clusters, nor for crosstalk. The resistance and capacitance of the crossing
-nets are those of the two clusters' own wires up to their pins.
+clusters. The resistance and capacitance of the crossing nets are those of
+the two clusters' own wires up to their pins. On the R27 layout the windows
+at FF are -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east.
+``make crosstalk-links`` reads the same hops with the router's estimate of
+coupling from switching neighbours (not a sign-off check): on the R27
+layout all 64 pass, the tightest being the scan hop west to east in
+function mode at SS (+13.8 ps with coupling, +216.5 ps without), whose
+long nets inside the cluster carry repeaters of the crosstalk cure stage.
 
 Flat timing
 -----------
@@ -487,7 +493,9 @@ Sign-off of everything
 tile and then on the cluster, and runs the project's own checks: flat timing,
 scan shift and four-state runs of both levels (RTL and routed netlists), the
 drivers of every net, the SLVT share of both levels, the cluster's clock
-insertion and skew, the chip-level hops, the exception count, the floorplan
+insertion and skew, the chip-level hops, the router's crosstalk readings of
+both levels and of the hops, the power groups, the exception count, the
+floorplan
 checks of both levels, every check once on a damaged input, and the
 hand-off. Every check runs, and the target fails if any of them fails.
 ``SIGNOFF_FLAGS`` passes flags to both sign-off runs (``--release`` for a

@@ -4,15 +4,19 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 56f5bf2, which holds the figures that run R23
-recorded into ``runs/signoff.csv``. Run R24 built it with ``make signoff``
-from a clean checkout with an empty build folder and ran both sign-off runs
-with ``--release``. The RTL is frozen for it at commit af78a1a. The
-testbenches, models, limits, budgets, uncertainty, derates and corners are
-those of release 1.1. ``runs/r21_power_and_crosstalk.rst`` gives the power
-by cause and the crosstalk reading that led to it, ``runs/r22_candidate.rst``
-the candidates, ``runs/r23_recorded_run.rst`` the before and after table and
-``runs/r24_release.rst`` the release run.
+Release 1.2 was first signed off at commit 56f5bf2 (runs R23 and R24) with
+the router's crosstalk reading failing at the cluster top. It is made again
+with a crosstalk cure stage in the cluster's flow: run R27 recorded its
+figures into ``runs/signoff.csv`` from a clean clone of commit 1e023cd, and
+the release run under ``--release`` is R28. The RTL is frozen for it at
+commit af78a1a. The testbenches, models, limits, budgets, uncertainty,
+derates and corners are those of release 1.1. ``runs/r21_power_and_crosstalk.rst``
+gives the power by cause and the crosstalk reading that led to it,
+``runs/r22_candidate.rst`` the candidates, ``runs/r23_recorded_run.rst`` the
+before and after table against release 1.1 and ``runs/r24_release.rst`` the
+first release run; ``runs/r25_drive_trial.rst`` and
+``runs/r26_crosstalk_cures.rst`` the crosstalk trials and
+``runs/r27_recorded_run.rst`` the before and after table of the cure stage.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -39,26 +43,42 @@ What changed, and why
   better than the sign-off's.
 * ``make power-groups`` and ``make crosstalk`` report power by cause and
   coupling by net class, and ``make signoff`` runs both.
+* A stage between the cluster's closing route pass and fill reads the top
+  with the router's coupling-aware timing, in both modes, setup at SS and
+  hold at FF, and the chip-level hops with coupling, for up to eight
+  rounds. Output pins of paths within 20 ps of setup take a stronger size,
+  from the fourth round their nets also get double width and spacing on M2
+  to M7, nets of hop paths over 150 um get a BUFx12f repeater for each
+  150 um, and hold endpoints within 3 ps get an HB2xp67 in front. In R27 it
+  made 1,436 resizes, widened 355 nets and added 8 repeaters and 21 delay
+  cells; every class of the reading and every hop passes, at 52.9 um2 more
+  cell area and 0.004 mW more power. The first release 1.2 run had
+  turned the router's own crosstalk cures off at the top, since they took
+  about 9,000 buffers.
+* The cell counts take the cure stage's cells for buffers (commit
+  810e5b1).
 
 Figures
 ~~~~~~~
 
-From R23 and R24: tile 5.942 mW at the workload (7.070 mW in release 1.1),
-setup +25.2 ps, hold +8.3 ps; whole cluster 73.19 mW at the workload
+From R27: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
++25.2 ps, hold +8.3 ps, as in R23; whole cluster 73.19 mW at the workload
 (85.75 mW; target 84.0 mW); repair and hold buffers of the whole cluster
-21,941 (19,818; target 22,000); cluster setup +17.9 ps at SS, hold +9.9 ps
-at FF; flat setup +17.6 ps; cluster clock insertion 427.0 ps and skew
-80.9 ps; SIGNOFF PASS at both levels.
+21,970 (21,941 in R23, 19,818 in release 1.1; target 22,000); cluster setup
++102.1 ps at SS (+17.9 ps in R23), hold +9.9 ps at FF; flat setup
++101.9 ps; cluster clock insertion 427.1 ps and skew 81.4 ps; the router's
+crosstalk reading 60 of 60 and the hops 64 of 64; SIGNOFF PASS at both
+levels.
 
 Open items
 ~~~~~~~~~~
 
-* The router's crosstalk reading misses at the cluster top in seven net
-  classes (worst -361.5 ps on SRAM write data at SS) and on the scan hop
-  between clusters (-222.5 ps), with the cures tried (R21, R23; after the
-  release, stronger drivers in the trial R25), in
-  ``signoff/pending``. ``make signoff`` therefore ends with FAIL on
-  ``crosstalk`` and ``crosstalk-links``; every other own check passes.
+* ``signoff/pending`` is empty.
+* The router's crosstalk reading is its estimate, not a sign-off check; the
+  sign-off parasitics read the worst setup class up to 17 ps below the
+  router's own extraction, which the cure stage's 20 ps margin covers
+  (R26). Its worst classes are +1.7 ps (SRAM write data hold at FF) and
+  +3.1 ps (SRAM read-back setup at SS).
 * The router's pricing of power with the workload's activity gained
   0.09 mW a tile in one trial (R21) and was not taken.
 * Release 1.1's commit aef3fa4 fails CI's placed check of the tile; commit

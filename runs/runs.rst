@@ -315,3 +315,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - n/a
+   * - R27
+     - 1e023cd
+     - tile
+     - sign-off, SIGNOFF PASS, recorded (equal to R23)
+     - +25.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 2,016.1
+   * - R27
+     - 1e023cd
+     - top
+     - sign-off with the crosstalk cure stage, SIGNOFF PASS, recorded; every own check passes, the crosstalk readings included
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,377.4

@@ -2,7 +2,7 @@ name,figure,value
 nx_cluster,bench_lane_evals_per_cycle,256
 nx_cluster,bench_run_end_ns,231606
 nx_cluster,bench_run_start_ns,230886
-nx_cluster,cell_area_um2,2324.52
+nx_cluster,cell_area_um2,2377.41
 nx_cluster,core_area_um2,79915.6
 nx_cluster,die_area_um2,80000
 nx_cluster,excepted_endpoints,5560
@@ -10,11 +10,11 @@ nx_cluster,exceptions,16
 nx_cluster,hold_slack_ns,0.009944
 nx_cluster,max_delays_ns,0.943
 nx_cluster,period_ns,0.943
-nx_cluster,power_mw,73.1905
-nx_cluster,setup_slack_ns,0.017857
+nx_cluster,power_mw,73.1946
+nx_cluster,setup_slack_ns,0.102059
 nx_cluster,synth_cells,9180
 nx_cluster,timed_endpoints,22236
-nx_cluster,wire_length_um,527152
+nx_cluster,wire_length_um,526519
 nx_tile,cell_area_um2,2016.11
 nx_tile,core_area_um2,3369.8
 nx_tile,die_area_um2,3625.24

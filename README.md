@@ -13,25 +13,24 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 (commit 56f5bf2, runs
-R23 and R24) gives SIGNOFF PASS at both levels under `--release` with the
-installed `signoff` command against the locked limits, outline goals
-included, built with `make signoff` from a clean checkout with an empty
-build folder, and CI passes on its commit. It gates the registers that hold
-far more often than they load and isolates the register file's write data
-by bank (review rows P1 to P4): 5.94 mW a tile and 73.19 mW for the whole
-cluster at the workload (target 84.0 mW; 85.75 mW in release 1.1), with
-21,941 repair and hold buffers in the whole cluster (target 22,000). The RTL
-is frozen for it at commit af78a1a. Every own check passes but the router's
-crosstalk reading: `make crosstalk` reads both levels with the router's
-estimate of coupling from switching neighbours, which is the router's
-estimate and not a sign-off check. The tile passes it after its
-coupling-aware repair on global routes; the top misses it in seven net
-classes and `make crosstalk-links` on the scan hop between clusters, so
-`make signoff` ends with FAIL on those two checks. Both stand in
-`signoff/pending` with the cures tried (run records R21, R23 and R25). The
-figures in the tables below are those of release 1.2 (R23 and R24) unless
-a row names another run.
+**Status: release 1.2 is recorded with the crosstalk cures (run R27).**
+Release 1.2 gives SIGNOFF PASS at both levels with the installed `signoff`
+command against the locked limits, outline goals included. It gates the
+registers that hold far more often than they load and isolates the
+register file's write data by bank (review rows P1 to P4): 5.94 mW a tile
+and 73.19 mW for the whole cluster at the workload (target 84.0 mW;
+85.75 mW in release 1.1). The RTL is frozen for it at commit af78a1a. Its
+first runs (R23 recorded, R24 release, commit 56f5bf2) left the router's
+crosstalk reading failing at the cluster top; a stage of the cluster's
+flow after the closing route pass now cures it with stronger sizes, wider
+spacing, 8 repeaters and 21 delay cells (run records R25 to R27). Run R27,
+from a clean clone of commit 1e023cd, passes every own check of `make
+signoff`, `make crosstalk` and `make crosstalk-links` included, with
+21,970 repair and hold buffers in the whole cluster (target 22,000).
+`make crosstalk` reads both levels with the router's estimate of coupling
+from switching neighbours; it is the router's estimate and not a sign-off
+check. `signoff/pending` is empty. The figures in the tables below are
+those of R27 unless a row names another run.
 
 Release 1.1 (commit aef3fa4, runs R18 and R19) is signed off too. Its commit
 fails CI's placed check of the tile, because the scan port drivers joined
@@ -54,26 +53,26 @@ make default is 8, the count that every release uses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +25.2 ps / +532.9 ps | R23, R24 |
-| Hold, tile | met at SS and FF | +8.3 ps (FF) | R23, R24 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +17.9 ps / +190.6 ps | R23, R24 |
-| Hold, cluster | met at SS and FF | +9.9 ps (FF) | R23, R24 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +17.6 ps, hold +9.9 ps (func); +190.7 ps, +9.9 ps (shift) | R23, R24, `make flat-timing` |
-| Repair and hold buffers, whole cluster | at most 22,000 | 21,941 (15,344 repair, 6,597 hold; 19,818 in release 1.1, 34,872 in release 1.0) | R23, R24, `make buffer-classes` |
-| Power at the workload | at most 84.0 mW | 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24.0 mW, top 1.65 mW), met; 85.75 mW in release 1.1, 86.7 mW in release 1.0 | R23, R24, `make power-groups` |
-| Static drop at 1.25 x peak power | 3% per rail | 1.224% VDD, 1.121% VSS (both levels' shares added) | R23, R24, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R23, R24 |
-| Static drop, top share at the workload | 2.0% | 0.747% VDD, 0.681% VSS | R23, R24 |
-| Clock insertion delay to every flop | 595 ps | 427.0 ps (SS, flat) | R23, R24, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 80.9 ps (SS, flat, SRAMs included) | R23, R24, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -55.2 to +58.5 ps north-south and -97.7 to +47.4 ps west-east at FF | R23, R24, `make chip-links` |
-| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | tile: every class passes (worst +6.3 ps, ring hold); top: seven classes miss setup at SS, worst -361.5 ps on SRAM write data; chip-level hops: the scan hop west to east misses by -222.5 ps; all in `signoff/pending` | R23, R24, `make crosstalk crosstalk-links` |
-| SLVT share | 25% at each level | 2.9% tile, 6.1% top | R23, R24, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +25.2 ps / +532.9 ps | R23, R24, R27 (equal) |
+| Hold, tile | met at SS and FF | +8.3 ps (FF) | R23, R24, R27 (equal) |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +102.1 ps / +284.0 ps (+17.9 ps / +190.6 ps in R23) | R27 |
+| Hold, cluster | met at SS and FF | +9.9 ps (FF) | R27 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +101.9 ps, hold +9.9 ps (func); +283.5 ps, +9.9 ps (shift) | R27, `make flat-timing` |
+| Repair and hold buffers, whole cluster | at most 22,000 | 21,970 (15,352 repair, 6,618 hold; 21,941 in R23, 19,818 in release 1.1, 34,872 in release 1.0) | R27, `make buffer-classes` |
+| Power at the workload | at most 84.0 mW | 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24.0 mW, top 1.65 mW), met; 85.75 mW in release 1.1, 86.7 mW in release 1.0 | R23, R27, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 1.224% VDD, 1.121% VSS (both levels' shares added) | R27, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R27 |
+| Static drop, top share at the workload | 2.0% | 0.747% VDD, 0.681% VSS | R27 |
+| Clock insertion delay to every flop | 595 ps | 427.1 ps (SS, flat) | R27, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 81.4 ps (SS, flat, SRAMs included) | R27, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east at FF | R27, `make chip-links` |
+| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 pass: tile worst +6.3 ps (ring hold at FF); top worst +1.7 ps (SRAM write data hold at FF) and +3.1 ps (SRAM read-back setup at SS), after the cure stage (R23: seven top classes missed, worst -361.5 ps); chip-level hops 64 of 64, worst +13.8 ps (scan hop west to east, setup at SS; -222.5 ps in R23) | R27, `make crosstalk crosstalk-links` |
+| SLVT share | 25% at each level | 2.9% tile, 6.1% top | R27, `make slvt-tile slvt-cluster` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R23, R24, cluster workload |
-| Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R23, R24, floorplan check |
-| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R23, R24 |
+| Lane evaluations per cycle | at least 256 | 256 | R27, cluster workload |
+| Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R27, floorplan check |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R27 |
 
 The power at the workload is the eight tiles' 5.94 mW each, the SRAMs'
 3.0 mW each from the locked limits and the top's own 1.65 mW. The power
@@ -93,19 +92,20 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R23 and R24 (`make handoff-reports`,
-`scripts/cell_counts.py`). Placed cells are every instance but taps and
+The counts come from the final DEFs of R27 (`make handoff-reports`,
+`scripts/cell_counts.py` of commit 810e5b1, which counts the crosstalk cure
+stage's delay cells and repeaters as buffers). Placed cells are every instance but taps and
 fillers, which is what the sign-off command reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
 | logic (synthesized) | 10,152 | 9,084 | 90,300 |
-| repair buffers | 1,478 | 3,520 | 15,344 |
-| hold buffers | 348 | 3,813 | 6,597 |
+| repair buffers | 1,478 | 3,528 | 15,352 |
+| hold buffers | 348 | 3,834 | 6,618 |
 | clock tree | 59 | 446 | 918 |
-| placed cells | 12,037 | 16,863 | 113,159 |
+| placed cells | 12,037 | 16,892 | 113,188 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,233 | 130,764 | 228,628 |
+| fillers | 12,233 | 130,531 | 228,395 |
 
 ![Routed tile (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_tile_routed.png)
 
@@ -113,7 +113,7 @@ The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 127,495 instances (126,096 in release 1.1 and 141,231 in
+the cluster holds 127,524 instances (127,495 in R23, 126,096 in release 1.1 and 141,231 in
 release 1.0, whose buffers are counted by class in run record R16).
 
 ## Layout of the repository
@@ -148,6 +148,7 @@ synthesis tool, router, simulator and equivalence checker named in
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
 | `make crosstalk`, `make crosstalk-links` | worst slack by net class and of the chip-level hops, with and without coupling, by the router's estimate (not a sign-off check) |
+| `make cluster-final` (its cure stage) | between the cluster's closing route pass and fill, rounds of stronger sizes, wider spacing, repeaters on long hop nets and delay cells in front of hold endpoints on the paths that the router's crosstalk reading puts inside its margins (run records R26, R27) |
 | `make cluster-drive-trial` | a trial, not in the flow: rounds of stronger drivers on the cluster top's paths that miss the crosstalk reading, read after each round (run record R25) |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
