@@ -6,9 +6,11 @@ Release 1.2
 
 Release 1.2 was first signed off at commit 56f5bf2 (runs R23 and R24) with
 the router's crosstalk reading failing at the cluster top. It is made again
-with a crosstalk cure stage in the cluster's flow: run R27 recorded its
-figures into ``runs/signoff.csv`` from a clean clone of commit 1e023cd, and
-the release run under ``--release`` is R28. The RTL is frozen for it at
+with a crosstalk cure stage in the cluster's flow. Release 1.2 is now
+commit 7515294, which holds the figures that run R27 recorded into
+``runs/signoff.csv`` from a clean clone of commit 1e023cd; run R28 built it
+with ``make signoff`` from a clean checkout with an empty build folder and
+ran both sign-off runs with ``--release``, and CI passes on it. The RTL is frozen for it at
 commit af78a1a. The testbenches, models, limits, budgets, uncertainty,
 derates and corners are those of release 1.1. ``runs/r21_power_and_crosstalk.rst``
 gives the power by cause and the crosstalk reading that led to it,
@@ -16,7 +18,8 @@ gives the power by cause and the crosstalk reading that led to it,
 before and after table against release 1.1 and ``runs/r24_release.rst`` the
 first release run; ``runs/r25_drive_trial.rst`` and
 ``runs/r26_crosstalk_cures.rst`` the crosstalk trials and
-``runs/r27_recorded_run.rst`` the before and after table of the cure stage.
+``runs/r27_recorded_run.rst`` the before and after table of the cure
+stage and ``runs/r28_release.rst`` the release run.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +64,7 @@ What changed, and why
 Figures
 ~~~~~~~
 
-From R27: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
+From R27 and R28: tile 5.942 mW at the workload (7.070 mW in release 1.1), setup
 +25.2 ps, hold +8.3 ps, as in R23; whole cluster 73.19 mW at the workload
 (85.75 mW; target 84.0 mW); repair and hold buffers of the whole cluster
 21,970 (21,941 in R23, 19,818 in release 1.1; target 22,000); cluster setup

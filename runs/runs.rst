@@ -335,3 +335,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,377.4
+   * - R28
+     - 7515294
+     - tile
+     - release 1.2, SIGNOFF PASS under --release
+     - +25.2
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 2,016.1
+   * - R28
+     - 7515294
+     - top
+     - release 1.2 with the crosstalk cures, SIGNOFF PASS under --release, every own check passing
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,377.4

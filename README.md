@@ -11,26 +11,30 @@ and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
 itself on every side.
 
-![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_cluster_routed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R28, commit 7515294)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.2 is recorded with the crosstalk cures (run R27).**
-Release 1.2 gives SIGNOFF PASS at both levels with the installed `signoff`
-command against the locked limits, outline goals included. It gates the
-registers that hold far more often than they load and isolates the
-register file's write data by bank (review rows P1 to P4): 5.94 mW a tile
+**Status: release 1.2 is signed off.** Release 1.2 (commit 7515294, runs
+R27 and R28) gives SIGNOFF PASS at both levels under `--release` with the
+installed `signoff` command against the locked limits, outline goals
+included, built with `make signoff` from a clean checkout with an empty
+build folder, and CI passes on its commit. It gates the registers that
+hold far more often than they load and isolates the register file's write
+data by bank (review rows P1 to P4): 5.94 mW a tile
 and 73.19 mW for the whole cluster at the workload (target 84.0 mW;
 85.75 mW in release 1.1). The RTL is frozen for it at commit af78a1a. Its
 first runs (R23 recorded, R24 release, commit 56f5bf2) left the router's
 crosstalk reading failing at the cluster top; a stage of the cluster's
 flow after the closing route pass now cures it with stronger sizes, wider
-spacing, 8 repeaters and 21 delay cells (run records R25 to R27). Run R27,
-from a clean clone of commit 1e023cd, passes every own check of `make
-signoff`, `make crosstalk` and `make crosstalk-links` included, with
-21,970 repair and hold buffers in the whole cluster (target 22,000).
+spacing, 8 repeaters and 21 delay cells (run records R25 to R27). The
+release passes every own check of `make signoff`, `make crosstalk` and
+`make crosstalk-links` included, with 21,970 repair and hold buffers in
+the whole cluster (target 22,000).
 `make crosstalk` reads both levels with the router's estimate of coupling
 from switching neighbours; it is the router's estimate and not a sign-off
 check. `signoff/pending` is empty. The figures in the tables below are
-those of R27 unless a row names another run.
+those of R27, whose DEFs and netlists R28 repeats byte for byte, unless a row names
+another run. Commit 56f5bf2 (R23, R24), the first release 1.2, is
+superseded.
 
 Release 1.1 (commit aef3fa4, runs R18 and R19) is signed off too. Its commit
 fails CI's placed check of the tile, because the scan port drivers joined
@@ -44,7 +48,8 @@ known and left as it is.
 |---|---|---|---|---|
 | 1.0 | 3868ef4 | `make signoff THREADS=8 SIGNOFF_FLAGS="-j 6 --release"` | 8 | R14 |
 | 1.1 | aef3fa4 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R18), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 (the default since 1.1) | R18 recorded, R19 release |
-| 1.2 | 56f5bf2 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 4d98341, the cluster's sign-off again with `--record` at c80fe76 (R23), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R23 recorded, R24 release |
+| 1.2, first (superseded) | 56f5bf2 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 4d98341, the cluster's sign-off again with `--record` at c80fe76 (R23), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R23 recorded, R24 release |
+| 1.2 | 7515294 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 1e023cd (R27), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R27 recorded, R28 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
@@ -107,7 +112,7 @@ fillers, which is what the sign-off command reports as placed cells.
 | taps | 647 | 9,160 | 14,336 |
 | fillers | 12,233 | 130,531 | 228,395 |
 
-![Routed tile (release 1.2, run R24, commit 56f5bf2)](doc/images/nx_tile_routed.png)
+![Routed tile (release 1.2, run R28, commit 7515294; the same picture as R24's)](doc/images/nx_tile_routed.png)
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
