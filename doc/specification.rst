@@ -363,6 +363,47 @@ bump column and on M8 under every bump row, 1.8 um wide and 1.0 um apart, so
 that the pad covers all six. A single 1.6 um pair dropped 3.1% at the SRAMs,
 most of it along the M8 strap of the bump row, against the top's 2.0%.
 
+Power at the peak workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power target (84.0 mW for the cluster) and the static drop limit hold at
+the peak workload, in which every tile steps in every cycle. The cluster
+testbench's workload run spends nearly all of its 236 us loading schedules
+through the ring, and the sequencer runs only in its last 763 core cycles. The
+testbench prints that window as ``run_start_ns`` and ``run_end_ns``, and the
+cluster's power is taken over it, so the top's own cells, the schedule buses
+and the SRAM read data count at their peak activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run that gives the power
+     - Window
+   * - tile
+     - the tile testbench's ``+test=workload +seed=12 +cycles=20000``
+     - the whole run, 20,399 core cycles, of which 20,036 (98.2%) step
+   * - cluster top
+     - the cluster testbench's ``+test=workload``
+     - ``run_start_ns`` to ``run_end_ns`` (763 core cycles, all stepping)
+   * - cluster
+     - each tile copy at the tile's figure, each SRAM at 3 mW, and the top
+     - as above
+
+The tile's cycles that do not step lie in its power-up and in the last few
+cycles of the run. Taken over the stepping cycles alone (1,000 to 19,100 ns),
+the tile draws 1.5% more.
+
+Supply drop budget
+~~~~~~~~~~~~~~~~~~
+
+The slow corner signs timing off at 0.63 V, 90% of the nominal 0.70 V. The
+supply at the bumps is taken as held within 3% of nominal, which leaves 7% of
+VDD (49 mV) for the drop on the die. The budget covers static and dynamic drop
+together, on both rails, at every cell: a tile cell's drop is the tile's own
+from its M6 pins plus the top's drop at that tile's pins. The static limit of
+3% at 1.25 times the peak power is a part of it.
+
 Clock tree
 ----------
 

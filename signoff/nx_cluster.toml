@@ -22,6 +22,10 @@ lib = { slow = "build/sram/fakeram_256x128.lib", typical = "build/sram/fakeram_2
 # bumps at (25 + 50i, 25 + 50j) um, VDD where i + j is even, each fed at
 # three points along every M9 strap of its net under the 16 um pad
 [power]
+# power in the locked bench's run window of the workload, the peak
+# workload, where every tile steps in every cycle
+from_ns = "run_start_ns"
+to_ns = "run_end_ns"
 sources.VDD = [
   ["M9", 18.0, 18.0], ["M9", 18.0, 25.0], ["M9", 18.0, 32.0], ["M9", 23.6, 18.0],
   ["M9", 23.6, 25.0], ["M9", 23.6, 32.0], ["M9", 29.2, 18.0], ["M9", 29.2, 25.0],
