@@ -11,7 +11,10 @@ of the plan, each of which held for it. Rows T1 to T4 are cases from a reading
 of the design as built. T2 and T3 changed the RTL, T1 and T4 the layout of
 both levels. Rows P1 to P4 are power findings of release 1.2, each from a line
 of the sign-off's power report at the workload (release 1.1 layouts, run
-R18), and none of them changes what a register holds in any cycle.
+R18), and none of them changes what a register holds in any cycle. Row P5 is
+a power finding of release 1.3, from the power report over the cluster
+workload's run window (release 1.2 layouts, run R29), and changes only what
+the read-back nets carry while no ring read is open.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +254,19 @@ R18), and none of them changes what a register holds in any cycle.
        port only while that port writes into the bank.
      - tile benches, coverage and mutants; equivalence of the routed netlist; tile power
        and timing at sign-off
+   * - P5
+     - In the run window every fetch unit reads its SRAM in every cycle, and the read
+       data also drives the ring controller's read-back multiplexer at the west end of
+       the south strip, up to 350 um away, although the ring reads an SRAM only while
+       the sequencer is stopped. Power report at the run window: the SRAMs' output
+       switching 3.50 mW in all at 0.41 toggles a cycle, rising from 0.19 to 0.22 mW an
+       SRAM in column 0 to 0.69 and 0.70 mW in column 3 with the distance to the
+       controller.
+     - power
+     - Each fetch unit passes its read data to the read-back nets only from a ring read
+       until the next step read, and holds them at zero otherwise.
+     - cluster benches (ring reads before and after runs), coverage and mutants;
+       equivalence of the routed netlist; cluster power at the run window
 
 Mutants
 -------

@@ -93,8 +93,25 @@ module nx_fetch (
     sched_instr <= ram_read_data;
   end
 
+  // ring read-back
+  // The SRAM output changes in every step while the sequencer runs, and the
+  // read-back nets run to the ring controller at the west end of the strip.
+  // They follow the SRAM only from a ring read until the next step read, so
+  // that they stay at zero during a run.
+  logic ring_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_read <= 1'b0;
+    end else if (ring_select) begin
+      ring_read <= !ring_write;
+    end else if (issue_next) begin
+      ring_read <= 1'b0;
+    end
+  end
+
   // The SRAM output holds after a ring read, because the port stays idle
   // until the next request.
-  assign read_word = ram_read_data;
+  assign read_word = ram_read_data & {128{ring_read}};
 
 endmodule
