@@ -110,8 +110,13 @@ module nx_fetch (
     end
   end
 
+  // The gating stays beside the SRAM rather than merging into the
+  // controller's multiplexer, which would leave the long nets switching.
   // The SRAM output holds after a ring read, because the port stays idle
   // until the next request.
-  assign read_word = ram_read_data & {128{ring_read}};
+  (* keep *) logic [127:0] read_back;
+
+  assign read_back = ram_read_data & {128{ring_read}};
+  assign read_word = read_back;
 
 endmodule
