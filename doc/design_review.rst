@@ -13,8 +13,8 @@ both levels. Rows P1 to P4 are power findings of release 1.2, each from a line
 of the sign-off's power report at the workload (release 1.1 layouts, run
 R18), and none of them changes what a register holds in any cycle. Row P5 is
 a power finding of release 1.3, from the power report over the cluster
-workload's run window (release 1.2 layouts, run R29), and changes only what
-the read-back nets carry while no ring read is open.
+workload's run window (release 1.2 layouts, run R29). Its fix was tried on
+the layout and not taken (run R30).
 
 .. list-table::
    :header-rows: 1
@@ -263,10 +263,13 @@ the read-back nets carry while no ring read is open.
        SRAM in column 0 to 0.69 and 0.70 mW in column 3 with the distance to the
        controller.
      - power
-     - Each fetch unit passes its read data to the read-back nets only from a ring read
-       until the next step read, and holds them at zero otherwise.
-     - cluster benches (ring reads before and after runs), coverage and mutants;
-       equivalence of the routed netlist; cluster power at the run window
+     - None in release 1.3. Read data gated by a ring-read flag in each fetch unit saved
+       0.66 mW where synthesis merged the gate into the multiplexer, and 2.51 mW where
+       the gated word was kept beside each SRAM. The second put 1,024 AND cells into the
+       fetch strips, and the router's crosstalk reading then still failed six net classes
+       after the eight rounds of the cure stage. The cluster meets its power target at
+       the run window without it.
+     - runs R29 and R30
 
 Mutants
 -------

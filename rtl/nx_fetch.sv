@@ -93,30 +93,8 @@ module nx_fetch (
     sched_instr <= ram_read_data;
   end
 
-  // ring read-back
-  // The SRAM output changes in every step while the sequencer runs, and the
-  // read-back nets run to the ring controller at the west end of the strip.
-  // They follow the SRAM only from a ring read until the next step read, so
-  // that they stay at zero during a run.
-  logic ring_read;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_read <= 1'b0;
-    end else if (ring_select) begin
-      ring_read <= !ring_write;
-    end else if (issue_next) begin
-      ring_read <= 1'b0;
-    end
-  end
-
-  // The gating stays beside the SRAM rather than merging into the
-  // controller's multiplexer, which would leave the long nets switching.
   // The SRAM output holds after a ring read, because the port stays idle
   // until the next request.
-  (* keep *) logic [127:0] read_back;
-
-  assign read_back = ram_read_data & {128{ring_read}};
-  assign read_word = read_back;
+  assign read_word = ram_read_data;
 
 endmodule
