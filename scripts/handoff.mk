@@ -147,7 +147,7 @@ HANDOFF_FILES := $(addprefix nx_tile/,nx_tile.gds nx_tile.lef nx_tile.v nx_tile_
 		$(foreach corner,$(HANDOFF_CORNERS),nx_cluster_$(corner).lib nx_cluster_$(corner).spef)) \
 	$(addprefix reports/,$(REPORT_FILES))
 
-handoff: handoff-cluster-views handoff-sdc handoff-reports
+handoff: handoff-cluster-views handoff-sdc handoff-reports current-density
 	rm -rf $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/reports $(HANDOFF)/MANIFEST.tsv
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/reports
 	cp $(TILE_FINAL)/nx_tile.gds $(TILE_FINAL)/nx_tile.v $(TILE_VIEWS)/nx_tile.lef $(TILE_VIEWS)/nx_tile_pins.tsv $(HANDOFF_TILE)/
@@ -157,6 +157,9 @@ handoff: handoff-cluster-views handoff-sdc handoff-reports
 	cp $(HANDOFF_SDC)/nx_tile_*.sdc $(HANDOFF_TILE)/
 	cp $(HANDOFF_SDC)/nx_cluster_*.sdc $(HANDOFF_CLUSTER)/
 	cp $(addprefix $(HANDOFF_REPORTS)/,$(REPORT_FILES)) $(HANDOFF)/reports/
+	$(foreach level,nx_tile nx_cluster,cp $(POWER_INTEGRITY)/current_density/$(level).txt \
+		$(HANDOFF)/reports/current_density_$(level).txt && \
+		cp $(POWER_INTEGRITY)/current_density/$(level).tsv $(HANDOFF)/reports/current_density_$(level).tsv &&) true
 	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
 		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
 	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
@@ -252,7 +255,7 @@ handoff-demo: handoff-cluster-views
 SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster \
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
-	checks-demo handoff-demo exceptions-demo handoff
+	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo activity-demo handoff
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
