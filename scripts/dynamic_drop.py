@@ -203,7 +203,7 @@ def pulse_bounds(first, last, slew):
     return middle - width / 2, width
 
 
-def instance_currents(level, names, times, power, factors, outside, scale_region=None, scale=1.0, positions=None,
+def instance_currents(level, names, times, power, factors, outside, scales=(), positions=None,
                       scale_register_internal=False):
     count = len(names)
     total = power["total_w"].to_numpy()
@@ -236,11 +236,10 @@ def instance_currents(level, names, times, power, factors, outside, scale_region
         registers = kinds == "register"
         scaled[registers] = internal[registers] + (dynamic[registers] - internal[registers]) * factor[registers]
     charge = scaled * PERIOD_PS * 1e-12 / VOLTS
-    if scale_region is not None:
-        x0, y0, x1, y1 = scale_region
+    for x0, y0, x1, y1, scale in scales:
         inside = (positions[:, 0] >= x0) & (positions[:, 0] <= x1) & (positions[:, 1] >= y0) & (positions[:, 1] <= y1)
         charge[inside & cells] *= scale
-        log(f"charge scaled by {scale} for {int((inside & cells).sum())} cells in {scale_region}")
+        log(f"charge scaled by {scale} for {int((inside & cells).sum())} cells in {(x0, y0, x1, y1)}")
     charges[cells] = charge[cells]
     factor_used[cells] = factor[cells]
 
@@ -443,8 +442,8 @@ def run_level(level, args, out, tile_result=None):
         log(f"decap capacitance removed from {int(inside.sum())} cells in {args.remove_decap}")
 
     currents, static, kinds, charges, factor_used = instance_currents(
-        level, names, times, power, factors, outside, args.scale_charge[:4] if args.scale_charge else None,
-        args.scale_charge[4] if args.scale_charge else 1.0, positions, args.scale_register_internal)
+        level, names, times, power, factors, outside, args.scale_charge or (), positions,
+        args.scale_register_internal)
     currents[is_macro] = 0.0
     static[is_macro] = 0.0
 
@@ -559,7 +558,8 @@ def shift_profile(profile, shift_ps):
 def main():
     parser = argparse.ArgumentParser(description="Dynamic supply drop of the tile and the cluster against the budget.")
     parser.add_argument("--level", choices=["nx_tile", "nx_cluster", "all"], default="all")
-    parser.add_argument("--scale-charge", type=lambda t: region(t, 5), metavar="X0,Y0,X1,Y1,FACTOR")
+    parser.add_argument("--scale-charge", type=lambda t: region(t, 5), metavar="X0,Y0,X1,Y1,FACTOR", action="append",
+                        help="scale the charge of the cells in a region; repeated, the factors multiply")
     parser.add_argument("--remove-decap", type=lambda t: region(t, 4), metavar="X0,Y0,X1,Y1")
     parser.add_argument("--damage-level", choices=["nx_tile", "nx_cluster"], default="nx_tile",
                         help="level whose coordinates the damage options use")

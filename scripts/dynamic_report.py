@@ -38,8 +38,8 @@ def place_text(place):
 def write(results, args, out):
     summary = {"budget_mv": dd.BUDGET_MV, "period_ps": dd.PERIOD_PS, "step_ps": dd.STEP_PS, "levels": {}}
     damage = []
-    if args.scale_charge:
-        damage.append(f"charge scaled by {args.scale_charge[4]} in {args.scale_charge[:4]} of {args.damage_level}")
+    for entry in args.scale_charge or ():
+        damage.append(f"charge scaled by {entry[4]} in {entry[:4]} of {args.damage_level}")
     if args.remove_decap:
         damage.append(f"decap capacitance removed in {args.remove_decap} of {args.damage_level}")
     summary["damage"] = damage

@@ -51,7 +51,7 @@ DROP_RUNS ?= --tile-run $(FLAT_TILE_RUN) --cluster-run $(FLAT_CLUSTER_RUN) --til
 	--work $(POWER_INTEGRITY)
 DROP_LABEL ?= sign-off runs of this build
 DROP_THREADS ?= 4
-drop_python = OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3
+drop_python = env OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3
 
 MESH_CHECKED := $(POWER_INTEGRITY)/drop/mesh/checked
 
@@ -66,20 +66,21 @@ supply-mesh: $(MESH_CHECKED)
 dynamic-drop: switch-times activity decap-table supply-mesh
 	$(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py $(DROP_RUNS) --label "$(DROP_LABEL)"
 
-# The estimate is run with the charge of the tile's hottest region doubled,
-# and must fail there, then with every tile charge halved, and must pass, so
-# that it is seen to judge in both directions.
+# The tile alone passes at half its charge. The same run with the charge of
+# the tile's hottest region (its clock leaf buffers) taken back up four times
+# must fail there, so the estimate is seen to judge in both directions.
 DROP_DEMO ?= $(POWER_INTEGRITY)/drop_demo
+drop_demo_run = $(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py --level nx_tile $(DROP_RUNS) \
+	--scale-charge 0,0,61,61,0.5
 
 dynamic-drop-demo: supply-mesh
 	rm -rf $(DROP_DEMO) && mkdir -p $(DROP_DEMO)
-	{ $(expect_fail) drop_hot_region $(DROP_DEMO)/hot.log '^FAIL: nx_tile .* at \(1[0-9]\.[0-9]+, 2[0-9]\.[0-9]+\) um' \
-		$(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py --level nx_tile $(DROP_RUNS) --out $(DROP_DEMO)/hot \
-		--scale-charge 10,20,20,30,2 --label "$(DROP_LABEL), charge doubled in (10, 20) to (20, 30) um"; \
-	  if $(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py --level nx_tile $(DROP_RUNS) --out $(DROP_DEMO)/half \
-		--scale-charge 0,0,61,61,0.5 --label "$(DROP_LABEL), every tile charge halved" > $(DROP_DEMO)/half.log 2>&1; \
-		then echo "PASS demo drop_half_charge: the tile alone passes at half its charge"; \
+	{ if $(drop_demo_run) --out $(DROP_DEMO)/half --label "$(DROP_LABEL), every tile charge halved" \
+		> $(DROP_DEMO)/half.log 2>&1; then echo "PASS demo drop_half_charge: the tile alone passes at half its charge"; \
 		else echo "FAIL demo drop_half_charge: see $(DROP_DEMO)/half.log"; fi; \
+	  $(expect_fail) drop_hot_region $(DROP_DEMO)/hot.log '^FAIL: nx_tile .* at \(1[0-9]\.[0-9]+, 2[0-9]\.[0-9]+\) um' \
+		$(drop_demo_run) --scale-charge 10,20,20,30,4 --out $(DROP_DEMO)/hot \
+		--label "$(DROP_LABEL), every tile charge halved, and doubled in (10, 20) to (20, 30) um"; \
 	} | tee $(DROP_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(DROP_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(DROP_DEMO)/results); \
 	echo "$$passed passed, $$failed failed"; test $$passed -eq 2 && test $$failed -eq 0
