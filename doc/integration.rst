@@ -250,7 +250,44 @@ where the level has no terminal of its own (tiles and SRAMs in the cluster).
 Static drop scales with the current, so the drop at 1.25 times the workload's
 power is 1.25 times the sum of the tile's and the top's shares, and it must
 stay within 3% on each rail. The target fails on a missing report, figure or
-section, and on a sum over 3%.
+section, and on a sum over 3%. The cluster's power and drop are those of the
+workload's run window, where every tile steps in every cycle.
+
+The hand-off also holds ``current_density_nx_tile`` and
+``current_density_nx_cluster`` (``.txt`` and ``.tsv``), from ``make
+current-density``: for each supply net and layer, the worst current per
+micrometre of wire width and per via cut at 1.25 times the peak workload,
+with its place. A long power cut counts as the number of minimum cuts that
+the kit's cut class gives it. The kit states no current-density limit, so
+these figures are not judged here and are given for the chip's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst wire
+     - Worst via
+   * - tile
+     - 2.10 mA/um, M2 rail
+     - 0.027 mA a cut, V3 and V4
+   * - cluster top
+     - 5.77 mA/um, M6 at a tile pin
+     - 0.126 mA a cut, V8
+
+The figures are those of run R29.
+
+Supply drop in the cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make dynamic-drop`` estimates the worst drop within the peak cycle at every
+cell, static drop included, with ideal bumps (the specification, Power).
+It fails the budget of 49 mV on the release layouts: 81.9 mV at a tile
+clock leaf buffer when the tile's own worst (36.9 mV) and the top's worst at
+the tile's pins (45.0 mV) are added, 58.8 mV when they are added at the same
+instant, and 49.4 mV at a clock leaf buffer of the top (run R29). The item
+stands in ``signoff/pending``. A package with inductance would add to these
+figures, and the on-die decap (732 pF in the whole cluster) would then
+matter more than it does here.
 
 Pin order and abstracts
 -----------------------
@@ -496,7 +533,9 @@ drivers of every net, the SLVT share of both levels, the cluster's clock
 insertion and skew, the chip-level hops, the router's crosstalk readings of
 both levels and of the hops, the power groups, the exception count, the
 floorplan
-checks of both levels, every check once on a damaged input, and the
+checks of both levels, the supply integrity estimate (switching windows,
+worst-cycle activity, decap table and maps, supply meshes, dynamic drop and
+current density), every check once on a damaged input, and the
 hand-off. Every check runs, and the target fails if any of them fails.
 ``SIGNOFF_FLAGS`` passes flags to both sign-off runs (``--release`` for a
 release).
@@ -504,7 +543,8 @@ release).
 Open items
 ----------
 
-The open items of both levels would stand in ``signoff/pending`` with their
-figures, and the README gives the state of each target. The list is empty. The skew windows of
+The open items of both levels stand in ``signoff/pending`` with their
+figures, and the README gives the state of each target. The list holds one
+item, the dynamic drop estimate over its budget (run R29). The skew windows of
 the chip-level hops are requirements on the chip's clock tree, which this
 project does not build.

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL and layouts of release 1.2 (RTL frozen at commit
+af78a1a) and judges them at the peak workload. ``runs/r29_peak_window.rst``
+reads release 1.2's layouts at the workload's run window, with the power by
+group beside the whole run's, the static drop, the decap, the dynamic drop
+estimate and the current density; ``runs/r30_read_back_gating.rst`` gives
+the power fix that was tried and not taken.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The cluster's power and static drop are taken over the cluster
+  workload's run window (``run_start_ns`` to ``run_end_ns``, 763 core
+  cycles), where every tile steps in every cycle. Over the whole run the
+  sequencer ran in 0.3% of the cycles, so the top's own 1.65 mW was the top
+  loading schedules; at the window it draws 8.95 mW, and the SRAM output
+  nets 3.50 mW. The tile keeps its own workload run, of whose core cycles
+  98.2% step.
+* The specification derives a budget of 49 mV (7% of VDD) for static and
+  dynamic drop together at every cell, from the 0.63 V of the slow corner
+  and a supply held within 3% at the bumps.
+* ``make decap-table`` characterises the decap and every other master in
+  ngspice and maps decap and power density by 5 um region;
+  ``make dynamic-drop`` solves both levels' supply meshes over the peak
+  cycle; ``make current-density`` reports the worst current per width and
+  per via cut for the hand-off. ``make signoff`` runs all three.
+
+Figures
+~~~~~~~
+
+From R29: cluster 83.99 mW at the run window (target 84.0 mW; 73.19 mW over
+the whole run); top static drop 0.771% VDD and 0.704% VSS (limit 2.0%), both
+levels at 1.25 times 1.254% and 1.149% (limit 3%); decap 19.08 pF a tile
+and 579.24 pF at the top; dynamic drop estimate 81.9 mV at a tile cell and
+49.4 mV at a top cell (budget 49 mV); worst current density 2.10 mA/um
+(tile M2) and 5.77 mA/um (top M6), 0.126 mA a via cut (top V8). Timing,
+buffers, clock and crosstalk are release 1.2's.
+
+Open items
+~~~~~~~~~~
+
+* The dynamic drop estimate misses its budget and stands in
+  ``signoff/pending``. The drop is resistive, in the tile's via stacks
+  below the M5 straps and its thin M1 and M2 rails, and is drawn by the
+  clock leaf buffers and clock gates at each clock edge; more decap does
+  not lower it in this estimate.
+* The power target has no margin at the peak workload: 83.99 mW as the
+  sign-off counts it, 84.72 mW with the tiles over their stepping cycles
+  alone. The read-back gating of review row P5 saved 2.51 mW but was not
+  taken (R30).
+* The estimate takes the bumps as ideal sources and leaves out inductance,
+  glitches and the cells' own resistance; the activity factors count
+  register bits only.
+* Current density is reported, not judged, since the kit's technology LEF
+  and design rule manual give no limit.
+
 Release 1.2
 -----------
 

@@ -404,6 +404,54 @@ together, on both rails, at every cell: a tile cell's drop is the tile's own
 from its M6 pins plus the top's drop at that tile's pins. The static limit of
 3% at 1.25 times the peak power is a part of it.
 
+Decoupling
+~~~~~~~~~~
+
+The fill places the kit's decap cells wherever they fit, and plain fillers
+only in gaps of one or two sites. The capacitance of each decap master, and
+of every other master with its inputs held, is characterised between VDD and
+VSS at TT from the kit's extracted cell netlists in ngspice (``make
+decap-table``, a 10 mV sine at 1 GHz on 0.70 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master (R flavour)
+     - Capacitance
+   * - DECAPx1
+     - 0.560 fF
+   * - DECAPx2
+     - 1.134 fF
+   * - DECAPx4
+     - 2.191 fF
+   * - DECAPx6
+     - 3.248 fF
+   * - DECAPx10
+     - 5.359 fF
+
+The L and SL flavours are 1% and 2% larger. A tile holds 6,540 decap cells
+(19.1 pF) and the top 116,868 (579.2 pF).
+
+Supply drop in the cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make dynamic-drop`` estimates the worst drop within the peak cycle at every
+cell of both levels. It is the project's own estimate and not a sign-off
+check. Each level's VDD and VSS nets form one resistive mesh, taken from the
+sign-off's static drop analysis with the layout's wire widths and via cuts
+and the kit's resistances, and the mesh must reproduce the sign-off's static
+drop within 5% before it is used. The decap and the quiet cells join the
+nets at their pins. Each cell draws its charge of the cycle from its power in
+the peak window, scaled to the workload's worst cycle by register toggles,
+within its switching window at TT: clock buffers and clock gates at their
+clock arrival on both edges, registers from clock arrival to clock-to-output,
+logic over its arrival window. At the top each tile is its own current
+profile at its pins, and each SRAM draws 10% of its 3 mW steadily and the
+rest within 100 ps of its clock. The cycle is solved in steps of 9.93 ps from
+the static solution until it repeats. The bumps and the tile's M6 pins are
+ideal sources, so the package is not modelled, and the estimate leaves out
+inductance, glitches, and the cells' own resistance.
+
 Clock tree
 ----------
 

@@ -355,3 +355,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,377.4
+   * - R29
+     - 7515294 (scripts of c1b4241)
+     - tile, top
+     - release 1.2 at the workload's run window: cluster 83.99 mW, top drop 0.771%, dynamic drop estimate 81.9 mV against 49 mV (fails)
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,377.4
+   * - R30
+     - 1c5871e, 022648b
+     - top
+     - read-back gating trials, routed: 83.33 and 81.48 mW, 3 and 6 crosstalk classes failing after the cure stage; not taken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

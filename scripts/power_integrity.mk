@@ -49,7 +49,7 @@ include $(NX_ROOT)/scripts/activity_profile.mk
 # estimate, not a sign-off check)
 DROP_RUNS ?= --tile-run $(FLAT_TILE_RUN) --cluster-run $(FLAT_CLUSTER_RUN) --tile-lef $(TILE_VIEWS)/nx_tile.lef \
 	--work $(POWER_INTEGRITY)
-DROP_LABEL ?= sign-off runs of this build
+DROP_LABEL ?= sign-off runs of commit $(shell git -C $(NX_ROOT) rev-parse --short HEAD 2>/dev/null)
 DROP_THREADS ?= 4
 drop_python = env OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3
 

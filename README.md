@@ -13,28 +13,36 @@ itself on every side.
 
 ![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R28, commit 7515294)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 (commit 7515294, runs
-R27 and R28) gives SIGNOFF PASS at both levels under `--release` with the
-installed `signoff` command against the locked limits, outline goals
-included, built with `make signoff` from a clean checkout with an empty
-build folder, and CI passes on its commit. It gates the registers that
+**Status: release 1.3 is the layouts of release 1.2, judged at the peak
+workload, and the supply drop in the cycle misses its budget.** Release
+1.3 takes the cluster's power and static drop over the workload's run
+window, where every tile steps in every cycle, and adds the project's own
+supply integrity estimate. Its RTL and layouts are those of release 1.2
+(RTL frozen at commit af78a1a), which gives SIGNOFF PASS at both levels
+under `--release` with the installed `signoff` command against the locked
+limits, outline goals included. At the run window the cluster draws
+83.99 mW against its target of 84.0 mW (73.19 mW over the whole workload
+run), met with no margin: taken over their stepping cycles alone the tiles
+would bring it to 84.72 mW. A gate on the SRAM read-back nets saved
+2.51 mW but failed the router's crosstalk reading of six net classes and
+was not taken (review row P5, run R30). The static drop at 1.25 times the
+peak power is 1.254% (limit 3%). `make dynamic-drop`, the project's
+estimate and not a sign-off check, reads 81.9 mV at a tile clock leaf
+buffer against the budget of 49 mV (7% of VDD, static and dynamic drop and
+both levels together), so it stands in `signoff/pending`. The current
+density on every supply layer is reported in the hand-off and not judged,
+because the kit gives no limit. The figures in the tables below are those
+of R27 (release 1.2's recorded run, whose layouts R28 repeats byte for
+byte) or of R29 (the same layouts at the peak workload), as each row
+names.
+
+Release 1.2 (commit 7515294, runs R27 and R28) gates the registers that
 hold far more often than they load and isolates the register file's write
-data by bank (review rows P1 to P4): 5.94 mW a tile
-and 73.19 mW for the whole cluster at the workload (target 84.0 mW;
-85.75 mW in release 1.1). The RTL is frozen for it at commit af78a1a. Its
-first runs (R23 recorded, R24 release, commit 56f5bf2) left the router's
-crosstalk reading failing at the cluster top; a stage of the cluster's
-flow after the closing route pass now cures it with stronger sizes, wider
-spacing, 8 repeaters and 21 delay cells (run records R25 to R27). The
-release passes every own check of `make signoff`, `make crosstalk` and
-`make crosstalk-links` included, with 21,970 repair and hold buffers in
-the whole cluster (target 22,000).
-`make crosstalk` reads both levels with the router's estimate of coupling
-from switching neighbours; it is the router's estimate and not a sign-off
-check. `signoff/pending` is empty. The figures in the tables below are
-those of R27, whose DEFs and netlists R28 repeats byte for byte, unless a row names
-another run. Commit 56f5bf2 (R23, R24), the first release 1.2, is
-superseded.
+data by bank (review rows P1 to P4), and cures the router's crosstalk
+reading at the cluster top by a stage after the closing route pass (run
+records R25 to R27). `make crosstalk` reads both levels with the router's
+estimate of coupling from switching neighbours; it is not a sign-off
+check. Commit 56f5bf2 (R23, R24), the first release 1.2, is superseded.
 
 Release 1.1 (commit aef3fa4, runs R18 and R19) is signed off too. Its commit
 fails CI's placed check of the tile, because the scan port drivers joined
@@ -64,10 +72,13 @@ make default is 8, the count that every release uses.
 | Hold, cluster | met at SS and FF | +9.9 ps (FF) | R27 |
 | Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +101.9 ps, hold +9.9 ps (func); +283.5 ps, +9.9 ps (shift) | R27, `make flat-timing` |
 | Repair and hold buffers, whole cluster | at most 22,000 | 21,970 (15,352 repair, 6,618 hold; 21,941 in R23, 19,818 in release 1.1, 34,872 in release 1.0) | R27, `make buffer-classes` |
-| Power at the workload | at most 84.0 mW | 73.19 mW (tiles 8 x 5.94 mW, SRAMs 24.0 mW, top 1.65 mW), met; 85.75 mW in release 1.1, 86.7 mW in release 1.0 | R23, R27, `make power-groups` |
-| Static drop at 1.25 x peak power | 3% per rail | 1.224% VDD, 1.121% VSS (both levels' shares added) | R27, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R27 |
-| Static drop, top share at the workload | 2.0% | 0.747% VDD, 0.681% VSS | R27 |
+| Power at the peak workload (the cluster workload's run window) | at most 84.0 mW | 83.99 mW (tiles 8 x 5.94 mW, SRAMs 27.50 mW with their output nets, top 8.95 mW), met with no margin; 84.72 mW with the tiles taken over their stepping cycles alone; 73.19 mW over the whole workload run (release 1.2's figure) | R29, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 1.254% VDD, 1.149% VSS (both levels' shares added) | R29, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R27, R29 |
+| Static drop, top share at the peak workload | 2.0% | 0.771% VDD, 0.704% VSS | R29 |
+| Static and dynamic drop in the peak cycle at every cell, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 81.9 mV at a tile clock leaf buffer (tile 36.9 mV, top at its pins 45.0 mV), 49.4 mV at a top clock leaf buffer; not met, listed in `signoff/pending` | R29, `make dynamic-drop` |
+| Decap capacitance | no limit | 19.1 pF a tile, 579.2 pF at the top, 731.9 pF in the whole cluster | R29, `make decap-table` |
+| Current density at 1.25 x peak power | none in the kit, not judged | worst 2.10 mA/um (tile M2), 5.77 mA/um (top M6), 0.126 mA a via cut (top V8) | R29, `make current-density` |
 | Clock insertion delay to every flop | 595 ps | 427.1 ps (SS, flat) | R27, `make cluster-clock` |
 | Clock skew across the cluster | 100 ps | 81.4 ps (SS, flat, SRAMs included) | R27, `make cluster-clock` |
 | Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east at FF | R27, `make chip-links` |
@@ -139,10 +150,12 @@ release 1.0, whose buffers are counted by class in run record R16).
 
 ## Building
 
-The build needs the OpenROAD flow scripts with the ASAP7 platform, Verilator,
-KLayout, the installed `signoff` command (the project's sign-off), and the
-synthesis tool, router, simulator and equivalence checker named in
-`tools/README.rst`, which also says which tool runs each step.
+The build needs the OpenROAD flow scripts with the ASAP7 platform and the
+kit's cell netlists and device models, Verilator, KLayout, ngspice, Python 3
+with NumPy, pandas, SciPy and Matplotlib, the installed `signoff` command
+(the project's sign-off), and the synthesis tool, router, simulator and
+equivalence checker named in `tools/README.rst`, which also says which tool
+runs each step.
 
 | Command | Result |
 |---|---|
@@ -152,6 +165,8 @@ synthesis tool, router, simulator and equivalence checker named in
 | `make signoff` | both levels from a clean checkout, both sign-off runs, every own check, the demos and the hand-off |
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
+| `make dynamic-drop` | the project's estimate of static and dynamic drop in the peak cycle at every cell of both levels, against 49 mV (not a sign-off check), from `make switch-times`, `make activity`, `make decap-table` and `make supply-mesh` |
+| `make current-density` | worst supply current per micrometre of width and per via cut on every layer at 1.25 times the peak workload, for the hand-off |
 | `make crosstalk`, `make crosstalk-links` | worst slack by net class and of the chip-level hops, with and without coupling, by the router's estimate (not a sign-off check) |
 | `make cluster-final` (its cure stage) | between the cluster's closing route pass and fill, rounds of stronger sizes, wider spacing, repeaters on long hop nets and delay cells in front of hold endpoints on the paths that the router's crosstalk reading puts inside its margins (run records R26, R27) |
 | `make cluster-drive-trial` | a trial, not in the flow: rounds of stronger drivers on the cluster top's paths that miss the crosstalk reading, read after each round (run record R25) |
