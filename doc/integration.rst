@@ -284,8 +284,9 @@ cell, static drop included, with ideal bumps (the specification, Power).
 It fails the budget of 49 mV on the release layouts: 81.9 mV at a tile
 clock leaf buffer when the tile's own worst (36.9 mV) and the top's worst at
 the tile's pins (45.0 mV) are added, 58.8 mV when they are added at the same
-instant, and 49.4 mV at a clock leaf buffer of the top (run R29). The item
-stands in ``signoff/pending``. A package with inductance would add to these
+instant, and 49.4 mV at a clock leaf buffer of the top (run R29). Three
+attempts brought it to about 65 mV at best (run R31), because the top drops
+45 mV at every tile's pins, and the item stands in ``signoff/pending``. A package with inductance would add to these
 figures, and the on-die decap (732 pF in the whole cluster) would then
 matter more than it does here.
 

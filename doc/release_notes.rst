@@ -9,7 +9,8 @@ af78a1a) and judges them at the peak workload. ``runs/r29_peak_window.rst``
 reads release 1.2's layouts at the workload's run window, with the power by
 group beside the whole run's, the static drop, the decap, the dynamic drop
 estimate and the current density; ``runs/r30_read_back_gating.rst`` gives
-the power fix that was tried and not taken.
+the power fix that was tried and not taken, and ``runs/r31_drop_trials.rst``
+the attempts on the dynamic drop.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -48,7 +49,13 @@ Open items
   ``signoff/pending``. The drop is resistive, in the tile's via stacks
   below the M5 straps and its thin M1 and M2 rails, and is drawn by the
   clock leaf buffers and clock gates at each clock edge; more decap does
-  not lower it in this estimate.
+  not lower it in this estimate. Three attempts (``runs/r31_drop_trials.rst``)
+  took the tile's own worst from 36.9 to 19.4 mV by spreading its clock
+  cells onto rail segments of their own and doubling its M5 straps, and
+  the top's own worst from 49.4 to 39.5 mV, but the top's 45 mV at the
+  tile pins holds the total at about 65 mV. None was taken: the denser tile
+  straps add 2% to the tile's power, and the rest would rebuild the top for
+  a budget still missed.
 * The power target has no margin at the peak workload: 83.99 mW as the
   sign-off counts it, 84.72 mW with the tiles over their stepping cycles
   alone. The read-back gating of review row P5 saved 2.51 mW but was not

@@ -375,3 +375,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - R31
+     - c1b4241 and 26b02f1 with trial patches
+     - tile, top
+     - three attempts on the dynamic drop: tile clock cells spread, tile M5 straps doubled, smaller leaf buffers, top tree and straps; best about 65 mV against 49 mV; not taken
+     - +32.0 (tile, T4c)
+     - 0
+     - +12.3 (tile, T4c)
+     - n/a
+     - n/a
+     - n/a

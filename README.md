@@ -29,7 +29,10 @@ was not taken (review row P5, run R30). The static drop at 1.25 times the
 peak power is 1.254% (limit 3%). `make dynamic-drop`, the project's
 estimate and not a sign-off check, reads 81.9 mV at a tile clock leaf
 buffer against the budget of 49 mV (7% of VDD, static and dynamic drop and
-both levels together), so it stands in `signoff/pending`. The current
+both levels together). Three attempts on the tile's clock cells and grid
+and on the top's tree and grid brought it to about 65 mV at best (run
+R31), since the top drops 45 mV at every tile's pins whatever the tile
+does, so it stands in `signoff/pending` and none of them was taken. The current
 density on every supply layer is reported in the hand-off and not judged,
 because the kit gives no limit. The figures in the tables below are those
 of R27 (release 1.2's recorded run, whose layouts R28 repeats byte for
@@ -76,7 +79,7 @@ make default is 8, the count that every release uses.
 | Static drop at 1.25 x peak power | 3% per rail | 1.254% VDD, 1.149% VSS (both levels' shares added) | R29, `make handoff-reports` |
 | Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R27, R29 |
 | Static drop, top share at the peak workload | 2.0% | 0.771% VDD, 0.704% VSS | R29 |
-| Static and dynamic drop in the peak cycle at every cell, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 81.9 mV at a tile clock leaf buffer (tile 36.9 mV, top at its pins 45.0 mV), 49.4 mV at a top clock leaf buffer; not met, listed in `signoff/pending` | R29, `make dynamic-drop` |
+| Static and dynamic drop in the peak cycle at every cell, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 81.9 mV at a tile clock leaf buffer (tile 36.9 mV, top at its pins 45.0 mV), 49.4 mV at a top clock leaf buffer; about 65 mV at best in three attempts; not met, listed in `signoff/pending` | R29, R31, `make dynamic-drop` |
 | Decap capacitance | no limit | 19.1 pF a tile, 579.2 pF at the top, 731.9 pF in the whole cluster | R29, `make decap-table` |
 | Current density at 1.25 x peak power | none in the kit, not judged | worst 2.10 mA/um (tile M2), 5.77 mA/um (top M6), 0.126 mA a via cut (top V8) | R29, `make current-density` |
 | Clock insertion delay to every flop | 595 ps | 427.1 ps (SS, flat) | R27, `make cluster-clock` |
