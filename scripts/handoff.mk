@@ -122,6 +122,7 @@ HANDOFF_EXCERPTS ?= $(NX_ROOT)/build/handoff/excerpts
 HANDOFF_TILE_RUN ?= $(SIGNOFF_RUNS)/nx_tile_full
 HANDOFF_CLUSTER_RUN ?= $(SIGNOFF_RUNS)/nx_cluster_full
 REPORT_FILES := timing.txt ir.txt cells.tsv $(foreach level,nx_tile nx_cluster,$(foreach rail,VDD VSS,drop_$(level)_$(rail).png))
+DENSITY_FILES := $(foreach level,nx_tile nx_cluster,current_density_$(level).txt current_density_$(level).tsv)
 
 handoff-reports:
 	rm -rf $(HANDOFF_REPORTS)
@@ -145,7 +146,7 @@ HANDOFF_FILES := $(addprefix nx_tile/,nx_tile.gds nx_tile.lef nx_tile.v nx_tile_
 	$(addprefix nx_cluster/,nx_cluster.gds nx_cluster.lef nx_cluster.v \
 		$(foreach mode,$(HANDOFF_MODES),nx_cluster_$(mode).sdc) \
 		$(foreach corner,$(HANDOFF_CORNERS),nx_cluster_$(corner).lib nx_cluster_$(corner).spef)) \
-	$(addprefix reports/,$(REPORT_FILES))
+	$(addprefix reports/,$(REPORT_FILES) $(DENSITY_FILES))
 
 handoff: handoff-cluster-views handoff-sdc handoff-reports current-density
 	rm -rf $(HANDOFF_TILE) $(HANDOFF_CLUSTER) $(HANDOFF)/reports $(HANDOFF)/MANIFEST.tsv
@@ -157,9 +158,8 @@ handoff: handoff-cluster-views handoff-sdc handoff-reports current-density
 	cp $(HANDOFF_SDC)/nx_tile_*.sdc $(HANDOFF_TILE)/
 	cp $(HANDOFF_SDC)/nx_cluster_*.sdc $(HANDOFF_CLUSTER)/
 	cp $(addprefix $(HANDOFF_REPORTS)/,$(REPORT_FILES)) $(HANDOFF)/reports/
-	$(foreach level,nx_tile nx_cluster,cp $(POWER_INTEGRITY)/current_density/$(level).txt \
-		$(HANDOFF)/reports/current_density_$(level).txt && \
-		cp $(POWER_INTEGRITY)/current_density/$(level).tsv $(HANDOFF)/reports/current_density_$(level).tsv &&) true
+	$(foreach file,$(DENSITY_FILES),cp $(POWER_INTEGRITY)/current_density/$(subst current_density_,,$(file)) \
+		$(HANDOFF)/reports/$(file) &&) true
 	$(check_abstract) --level nx_tile --lef $(HANDOFF_TILE)/nx_tile.lef --gds $(HANDOFF_TILE)/nx_tile.gds \
 		--pin-order $(HANDOFF_TILE)/nx_tile_pins.tsv --blocked $(TILE_BLOCKED) --open $(TILE_FREE)
 	$(check_abstract) --level nx_cluster --lef $(HANDOFF_CLUSTER)/nx_cluster.lef --gds $(HANDOFF_CLUSTER)/nx_cluster.gds \
