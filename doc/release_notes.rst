@@ -5,7 +5,12 @@ Release 1.3
 -----------
 
 Release 1.3 keeps the RTL and layouts of release 1.2 (RTL frozen at commit
-af78a1a) and judges them at the peak workload. ``runs/r29_peak_window.rst``
+af78a1a) and judges them at the peak workload. Run R33 built commit 216730b
+with ``make signoff`` from a clean checkout with an empty build folder and
+recorded its figures: SIGNOFF PASS at both levels, layouts byte for byte
+release 1.2's, every own check passing but the dynamic drop estimate, which
+``signoff/pending`` lists; CI passes on the commit
+(``runs/r33_release_1_3.rst``, with the before and after table). ``runs/r29_peak_window.rst``
 reads release 1.2's layouts at the workload's run window, with the power by
 group beside the whole run's, the static drop, the decap, the dynamic drop
 estimate and the current density; ``runs/r30_read_back_gating.rst`` gives

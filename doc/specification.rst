@@ -408,7 +408,7 @@ Decoupling
 ~~~~~~~~~~
 
 The fill places the kit's decap cells wherever they fit, and plain fillers
-only in gaps of one or two sites. The capacitance of each decap master, and
+only in gaps narrower than the smallest decap (four sites). The capacitance of each decap master, and
 of every other master with its inputs held, is characterised between VDD and
 VSS at TT from the kit's extracted cell netlists in ngspice (``make
 decap-table``, a 10 mV sine at 1 GHz on 0.70 V).

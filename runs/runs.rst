@@ -385,3 +385,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - n/a
      - n/a
+   * - R32
+     - 27e9dc9
+     - tile, top
+     - release 1.3 sign-off, SIGNOFF PASS at both levels, recorded; the hand-off manifest refused the new current density reports
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,377.4
+   * - R33
+     - 216730b
+     - tile, top
+     - release 1.3 sign-off, SIGNOFF PASS at both levels, recorded; every own check passes but the dynamic drop estimate, which signoff/pending lists
+     - +102.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,377.4

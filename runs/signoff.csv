@@ -10,7 +10,7 @@ nx_cluster,exceptions,16
 nx_cluster,hold_slack_ns,0.009944
 nx_cluster,max_delays_ns,0.943
 nx_cluster,period_ns,0.943
-nx_cluster,power_mw,73.1946
+nx_cluster,power_mw,83.9895
 nx_cluster,setup_slack_ns,0.102059
 nx_cluster,synth_cells,9180
 nx_cluster,timed_endpoints,22236

@@ -14,8 +14,11 @@ itself on every side.
 ![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R28, commit 7515294)](doc/images/nx_cluster_routed.png)
 
 **Status: release 1.3 is the layouts of release 1.2, judged at the peak
-workload, and the supply drop in the cycle misses its budget.** Release
-1.3 takes the cluster's power and static drop over the workload's run
+workload, and the supply drop in the cycle misses its budget.** Run R33
+built commit 216730b with `make signoff` from a clean checkout with an
+empty build folder: SIGNOFF PASS at both levels, every own check passing
+except the dynamic drop estimate, which `signoff/pending` lists, and CI
+passes on the commit. Release 1.3 takes the cluster's power and static drop over the workload's run
 window, where every tile steps in every cycle, and adds the project's own
 supply integrity estimate. Its RTL and layouts are those of release 1.2
 (RTL frozen at commit af78a1a), which gives SIGNOFF PASS at both levels
@@ -61,6 +64,7 @@ known and left as it is.
 | 1.1 | aef3fa4 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R18), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 (the default since 1.1) | R18 recorded, R19 release |
 | 1.2, first (superseded) | 56f5bf2 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 4d98341, the cluster's sign-off again with `--record` at c80fe76 (R23), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R23 recorded, R24 release |
 | 1.2 | 7515294 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 1e023cd (R27), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R27 recorded, R28 release |
+| 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
