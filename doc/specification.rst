@@ -351,17 +351,63 @@ The tile grid has M1 and M2 rails and M5 and M6 straps, with the M6 straps
 as the tile's supply pins. The plan had the straps denser over the register
 file and switch. At 5.4 um between straps outside the centre the drop at the
 tile edges reached 0.77%, because the link registers and their clock gates sit
-there, so the straps are 2.7 um apart over the whole tile. The
-top adds M7 strap pairs over everything, landing on the tile pins and on macro
-grids over the SRAMs (M5 and M6 to their M4 pins). They repeat seven times a
-column (12.79 um) and start 2 um east of each SRAM, so no pair lies over the
-edge of a tile or SRAM, where the V6 arrays of two block grids would meet. M8 and M9 carry wide VDD
-and VSS straps from the bump array. Bumps sit at (25 + 50i, 25 + 50j) um, VDD
-where i + j is even and VSS where it is odd, and each feeds its net's M9
-straps under a 16 um pad. Three VDD and VSS strap pairs run on M9 under every
-bump column and on M8 under every bump row, 1.8 um wide and 1.0 um apart, so
-that the pad covers all six. A single 1.6 um pair dropped 3.1% at the SRAMs,
-most of it along the M8 strap of the bump row, against the top's 2.0%.
+there, so the straps are 2.7 um apart over the whole tile.
+
+The top's grid carries the supply from the bumps to the tile pins, the SRAM
+pins and its own rails. Bumps sit at (25 + 50i, 25 + 50j) um, VDD where
+i + j is even and VSS where it is odd, and each feeds its net's M9 straps
+under a 16 um pad. M8 and M9 carry only the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width and pitch
+     - Share of the layer, each net
+   * - M9, vertical
+     - VDD and VSS pairs, three under each bump column (from 18 + 50k um) and
+       five centred between them (from 37.4 + 50k um), none over
+       x = 183.8 to 218.0 um
+     - 1.8 um, 1.0 um apart, pairs 5.6 um apart
+     - 28.8%
+   * - M8, horizontal
+     - as M9 along y, none within 2 um of the broadcast pins' row
+       (y = 100.0 um)
+     - as M9
+     - 28.8% (25.2% between y = 68 and 118 um)
+   * - M7, vertical
+     - two VDD and VSS pairs side by side, repeated seven times a column
+       (12.79 um), starting 1.73 um east of each SRAM
+     - 0.544 um, 0.512 um apart
+     - 8.5%
+   * - M6 and M5
+     - core straps in the strips and channels
+     - 0.288 um at 4.32 um, 0.12 um at 2.16 um
+     -
+   * - M6 and M5 over the SRAMs
+     - a macro grid down to the SRAM's M4 pins
+     - 0.288 um at 2.16 um, 0.12 um at 1.08 um
+     -
+
+The V6 arrays land each M7 strap on every crossing tile pin and SRAM grid
+strap at a cut pitch of 0.078 um, and the V7 and V8 arrays fill each crossing
+of M7, M8 and M9 (V8 at 0.114 um). M7 pairs never lie over the edge of a tile
+or SRAM, where the V6 arrays of two block grids would meet. The M9 gap at the
+centre and the M8 row at y = 100 um stay open for chip routes down to the
+broadcast pins.
+
+The grid was sized from the drop in the peak cycle (run record R34). In
+release 1.3 the top's share at the worst tile copy lay 45% in the single M7
+pair, 26% along the tile pins to it and 22% in M8, and the worst SRAM lost
+half of its drop along M8 from the nearest M9 group, since the SRAM columns
+repeat every 89.53 um against the 50 um bump pitch and columns 2 and 3 lie
+between the groups. A single 1.6 um pair under each bump row and column had
+dropped 3.1% at the SRAMs, most of it along the M8 strap of the bump row. The
+grid above halves M7 and fills M8 and M9 to 57.6% between the broadcast
+openings, which leaves the bump pitch and the upper layers' 0.4 ohm a square
+as the limit: at the peak current the path from a VDD bump to a tile's pins
+runs 30 to 40 um through M8 and M9, and the via arrays take about 1% each.
 
 Power at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

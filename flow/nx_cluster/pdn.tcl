@@ -11,27 +11,30 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $plan::m7_width -spacing $plan::m7_spacing -pitch $plan::m7_pitch \
-  -offset $plan::m7_offset
+
+# M7 pairs, two side by side
+namespace eval plan {
+  for {set pair 0} {$pair < $m7_pairs} {incr pair} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+      -offset [expr {$m7_offset + $pair * 2 * ($m7_width + $m7_spacing)}]
+  }
+}
 
 # bump straps
-# Three VDD and VSS pairs, 1.8 um wide and 1.0 um apart, span 15.8 um under each
-# bump row and column at 25 + 50k um, so a 16 um pad covers all six. M8 and M9
-# may be 2 um wide at most. With one 1.6 um pair, M9 and M8 alone dropped 2.3%
-# of the supply on the way to the SRAMs.
-# Each group is one call with -number_of_straps, because pdngen left out some
-# straps of each further call on the same layer.
-# The gaps between the groups stay open for chip routes down to the broadcast pins.
+# VDD and VSS pairs of 1.8 um straps, 1.0 um apart, so that a 16 um pad covers
+# the three pairs under it. M8 and M9 may be 2 um wide at most. plan.tcl lays
+# out the groups. Each group is one call with -number_of_straps, because
+# pdngen left out some straps of each further call on the same layer.
 namespace eval plan {
-  for {set row 0} {$row < $die_height / $bump_pitch} {incr row} {
+  foreach group $m8_groups {
+    lassign $group bottom count
     add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
-      -pitch $bump_strap_pitch -number_of_straps $bump_strap_pairs \
-      -offset [expr {$bump_strap_offset + $bump_pitch * $row}] -extend_to_boundary
+      -pitch $bump_strap_pitch -number_of_straps $count -offset $bottom -extend_to_boundary
   }
-  for {set column 0} {$column < $die_width / $bump_pitch} {incr column} {
+  foreach group $m9_groups {
+    lassign $group west count
     add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
-      -pitch $bump_strap_pitch -number_of_straps $bump_strap_pairs \
-      -offset [expr {$bump_strap_offset + $bump_pitch * $column}] -extend_to_boundary
+      -pitch $bump_strap_pitch -number_of_straps $count -offset $west -extend_to_boundary
   }
 }
 
@@ -50,9 +53,11 @@ define_pdn_grid -name tiles -macro -cells nx_tile -voltage_domains CORE -grid_ov
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # schedule SRAMs, M5 and M6 down to their M4 supply pins
+# The straps are twice as dense as the core's, because at the read pulse the
+# SRAM's own grid from M6 down to its pins took 27 to 38 mV.
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078

@@ -37,11 +37,15 @@ namespace eval plan {
   # M7 pairs repeat seven times a column and start 2 um east of each SRAM, so
   # none lies over the edge of a tile or SRAM. At a 10.8 um pitch one pair lay
   # over the 0.6 um gap between a tile and an SRAM, where the V6 arrays of the
-  # two block grids met 4 nm apart.
+  # two block grids met 4 nm apart. Each place holds two pairs side by side,
+  # because one pair took 45% of the top's drop on the way to the worst tile
+  # copy at the peak current.
   variable m7_pitch [expr {round($column_pitch / 7 * 1000) / 1000.0}]
   variable m7_offset [expr {fmod($west_strip + $ram_gap + $ram_width + 2.0, $m7_pitch)}]
   variable m7_width 0.544
   variable m7_spacing 0.512
+  variable m7_pairs 2
+  variable m7_group [expr {$m7_pairs * (2 * $m7_width + $m7_spacing) + ($m7_pairs - 1) * $m7_spacing}]
   variable bump_pitch 50.0
   variable bump_strap_offset 18.0
   variable bump_strap_width 1.8
@@ -58,19 +62,65 @@ namespace eval plan {
     floor(($die_width / 2 - $bump_strap_offset - $bump_strap_span) / $bump_pitch) * $bump_pitch}]
   set gap_east [expr {$gap_west + $bump_pitch - $bump_strap_span}]
   variable broadcast_windows {}
-  for {set strap_end [expr {$m7_offset + 2 * $m7_width + $m7_spacing}]} {$strap_end < $gap_east} {set strap_end [expr {$strap_end + $m7_pitch}]} {
+  for {set strap_end [expr {$m7_offset + $m7_group}]} {$strap_end < $gap_east} {set strap_end [expr {$strap_end + $m7_pitch}]} {
     set west [expr {max($strap_end, $gap_west) + 1.0}]
-    set east [expr {min($strap_end + $m7_pitch - 2 * $m7_width - $m7_spacing, $gap_east) - 1.0}]
+    set east [expr {min($strap_end + $m7_pitch - $m7_group, $gap_east) - 1.0}]
     if {$east - $west >= 4.0} {
       lappend broadcast_windows [list $west $east]
     }
   }
-  for {set row 0} {$row < $die_height / $bump_pitch} {incr row} {
-    set bottom [expr {$bump_strap_offset + $row * $bump_pitch}]
-    if {$broadcast_y + 0.5 > $bottom && $broadcast_y - 0.5 < $bottom + $bump_strap_span} {
-      error "broadcast pins at y $broadcast_y um fall under the M8 straps at $bottom um"
+
+  # upper strap pairs
+  # Three pairs lie under each bump row and column, where the pads feed them.
+  # The 34.2 um between two such groups holds five more pairs, which carry the
+  # peak current of the tiles and SRAMs to the bumps. Pairs are left out over
+  # the broadcast pins, so that a chip route still reaches them from above.
+  variable fill_pairs 5
+  variable fill_span [expr {($fill_pairs - 1) * $bump_strap_pitch + 2 * $bump_strap_width + $bump_strap_spacing}]
+  variable fill_offset [expr {$bump_strap_offset + $bump_strap_span + ($bump_pitch - $bump_strap_span - $fill_span) / 2}]
+
+  proc strap_groups {length keep_low keep_high} {
+    variable bump_pitch
+    variable bump_strap_offset
+    variable bump_strap_pitch
+    variable bump_strap_pairs
+    variable bump_strap_width
+    variable bump_strap_spacing
+    variable fill_pairs
+    variable fill_offset
+    set pair_span [expr {2 * $bump_strap_width + $bump_strap_spacing}]
+    set starts {}
+    for {set base [expr {-$bump_pitch}]} {$base < $length} {set base [expr {$base + $bump_pitch}]} {
+      foreach {offset count} [list $bump_strap_offset $bump_strap_pairs $fill_offset $fill_pairs] {
+        for {set pair 0} {$pair < $count} {incr pair} {
+          set start [expr {$base + $offset + $pair * $bump_strap_pitch}]
+          if {$start < 0.5 || $start + $pair_span > $length - 0.5} continue
+          if {$start < $keep_high && $start + $pair_span > $keep_low} {
+            if {$offset == $bump_strap_offset} {
+              error "bump straps at $start um lie over the broadcast pins"
+            }
+            continue
+          }
+          lappend starts $start
+        }
+      }
     }
+    set groups {}
+    foreach start [lsort -real $starts] {
+      if {[llength $groups] > 0} {
+        lassign [lindex $groups end] first count
+        if {abs($first + $count * $bump_strap_pitch - $start) < 1e-6} {
+          lset groups end [list $first [expr {$count + 1}]]
+          continue
+        }
+      }
+      lappend groups [list $start 1]
+    }
+    return $groups
   }
+
+  variable m8_groups [strap_groups $die_height [expr {$broadcast_y - 2.0}] [expr {$broadcast_y + 2.0}]]
+  variable m9_groups [strap_groups $die_width $gap_west $gap_east]
   if {[llength $broadcast_windows] < 3} {
     error "only [llength $broadcast_windows] M7 windows between $gap_west and $gap_east um for the broadcast pins"
   }
