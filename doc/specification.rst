@@ -492,11 +492,43 @@ the peak window, scaled to the workload's worst cycle by register toggles,
 within its switching window at TT: clock buffers and clock gates at their
 clock arrival on both edges, registers from clock arrival to clock-to-output,
 logic over its arrival window. At the top each tile is its own current
-profile at its pins, and each SRAM draws 10% of its 3 mW steadily and the
-rest within 100 ps of its clock. The cycle is solved in steps of 9.93 ps from
-the static solution until it repeats. The bumps and the tile's M6 pins are
-ideal sources, so the package is not modelled, and the estimate leaves out
-inductance, glitches, and the cells' own resistance.
+profile at its pins, with the tile's capacitance across them. The cycle is
+solved in steps of 9.93 ps from the static solution until it repeats. The
+bumps and the tile's M6 pins are ideal sources, so the package is not
+modelled, and the estimate leaves out inductance, glitches, and the cells'
+own resistance.
+
+The budget is judged at every cell of both levels, a tile cell with the
+top's worst drop at its copy's pins added, and at every SRAM's supply pins.
+The drop inside the SRAM is not modelled, so the drop at its pins is the
+least that its bit cells see. Each SRAM draws the 3 mW of its read in every
+cycle as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Value
+     - Basis
+   * - steady current
+     - 10% of 3 mW
+     - the kit's SRAM Liberty gives 0.13 mW of leakage (4%), rounded up for
+       the clock and periphery
+   * - read charge
+     - 90% of 3 mW over one period at 0.70 V, 3.64 pC
+     - the rest of the specification's 3 mW
+   * - read pulse
+     - 100 ps from the SRAM's clock arrival, evenly
+     - half of the Liberty's 218 ps clock to output, so that the charge of
+       the read is drawn at twice its mean rate over the access
+
+``make drop-split`` follows the path that carries the most current from the
+bumps to the worst pin node of every tile copy and SRAM at its worst step,
+and books the drop along it to each layer and via level. The dynamic drop
+script also takes the tile's capacitance at the top scaled
+(``--tile-capacitance-scale``), the SRAM pulse's length
+(``--sram-pulse-ps``) and the clock arrival of a tile copy moved
+(``--tile-clock-shift``), for the studies of run record R34.
 
 Clock tree
 ----------

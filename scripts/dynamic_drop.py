@@ -28,8 +28,9 @@ STEPS = 95
 STEP_PS = PERIOD_PS / STEPS
 BUDGET_MV = 0.07 * VOLTS * 1e3
 SRAM_POWER_W = mesh_tools.SRAM_POWER_W
-# the SRAM model gives no split of its 3 mW, so a tenth is taken as steady and the rest
-# as the read charge drawn over 100 ps from its clock arrival
+# Neither the SRAM model nor its timing-only Liberty splits the 3 mW, so a tenth is taken
+# as steady and the rest as the read charge, drawn from the clock arrival over a pulse
+# shorter than the Liberty's 218 ps clock-to-output, which errs towards a higher peak.
 SRAM_STEADY_SHARE = 0.1
 SRAM_PULSE_PS = 100.0
 SETTLED_MV = 0.01
@@ -55,7 +56,7 @@ def read_times(level):
     frame = pd.read_csv(path, sep="\t", dtype={"clock": str, "state": str}, keep_default_na=False)
     missing = [c for c in TIMES_COLUMNS + ["state"] if c not in frame.columns]
     if missing or frame.empty:
-        raise InputError(f"{path}: missing columns {missing}")
+        raise InputError(f"{path}: no rows" if not missing else f"{path}: missing columns {missing}")
     timed = frame["state"] == "timed"
     for column in ("t_first_ps", "t_last_ps", "slew_ps"):
         values = pd.to_numeric(frame[column].where(timed, "nan"), errors="coerce")
@@ -312,7 +313,7 @@ def extra_loads(net, spread_v, spread_s, macro_names, macro_currents):
     return sp.csr_matrix((vals, (rows, cols)), shape=(len(net.free), len(macro_names)))
 
 
-def transient(net, currents, macro_load=None, macro_currents=None, watch=None, record=False):
+def transient(net, currents, macro_load=None, macro_currents=None, watch=None, record=False, keep=False):
     started = time.time()
     system = (net.conductance + net.coupling / (STEP_PS * 1e-12)).tocsc()
     factor = spla.splu(system, permc_spec="COLAMD")
@@ -336,9 +337,12 @@ def transient(net, currents, macro_load=None, macro_currents=None, watch=None, r
         worst_step = np.zeros(net.pins.shape[0], int)
         source_current = np.zeros(STEPS)
         watched = {name: np.zeros(STEPS) for name in (watch or {})}
+        kept = {}
+        state_sum = np.zeros_like(state)
         waves = np.zeros((net.pins.shape[0], STEPS), np.float32) if record else None
         for step in range(STEPS):
             state = factor.solve(history @ state + load(step))
+            state_sum += state
             total = net.pins @ state
             if record:
                 waves[:, step] = total
@@ -347,7 +351,11 @@ def transient(net, currents, macro_load=None, macro_currents=None, watch=None, r
             worst_step[better] = step
             source_current[step] = net.source_row @ state
             for name, (vdd_nodes, vss_nodes) in (watch or {}).items():
-                watched[name][step] = state[vdd_nodes].max() + state[vss_nodes].max()
+                value = state[vdd_nodes].max() + state[vss_nodes].max()
+                # the state of each macro's worst step, for the split of its drop
+                if keep and (step == 0 or value > watched[name][:step].max()):
+                    kept[name] = state.copy()
+                watched[name][step] = value
         change = np.inf if previous_worst is None else np.abs(worst - previous_worst).max() * 1e3
         log(f"  cycle {cycle}: worst at any pin {worst.max() * 1e3:.3f} mV, change from the cycle before {change:.4f} mV "
             f"({time.time() - started:.0f} s)")
@@ -357,7 +365,7 @@ def transient(net, currents, macro_load=None, macro_currents=None, watch=None, r
     else:
         raise RuntimeError(f"the cycle did not repeat within {MAX_CYCLES} cycles")
     return {"worst": worst, "worst_step": worst_step, "source_current": source_current, "watched": watched,
-            "waves": waves,
+            "waves": waves, "kept_states": kept, "mean_state": state_sum / STEPS,
             "cycles": cycle, "change_mv": change, "static_factor": static_factor}
 
 
@@ -407,7 +415,8 @@ def draw_map(path, values, extent, title):
     plt.close(figure)
 
 
-def run_level(level, args, out, tile_result=None):
+def run_level(level, args, out, tile_result=None, keep=False):
+    # keep holds the solution at each macro's worst step and leaves the cell table unwritten
     started = time.time()
     run = mesh_tools.run_name(level)
     times, times_path = read_times(level)
@@ -457,8 +466,8 @@ def run_level(level, args, out, tile_result=None):
         for name in macro_names:
             row = names.index(name)
             macro_rows[row] = (*spread_v[name], *spread_s[name])
-            if power.loc[name, "cell"] == "nx_tile" and tile_result is not None and not args.no_tile_capacitance:
-                capacitance[row] = tile_result["capacitance_pf"] * 1e-12
+            if power.loc[name, "cell"] == "nx_tile" and tile_result is not None:
+                capacitance[row] = tile_result["capacitance_pf"] * 1e-12 * args.tile_capacitance_scale
     net = build_network(vdd, vss, names, capacitance, macro_rows)
     macro_load, macro_currents, watch, arrivals = None, None, {}, {}
     macro_static = np.zeros(len(macro_names))
@@ -472,8 +481,10 @@ def run_level(level, args, out, tile_result=None):
             if row is None or row["state"] != "timed":
                 raise InputError(f"{level}: macro {name} has no clock arrival in {times_path}")
             arrival = (float(row["t_first_ps"]) + float(row["t_last_ps"])) / 2
-            arrivals[name] = arrival
             master = power.loc[name, "cell"]
+            if master == "nx_tile":
+                arrival += args.tile_clock_shift.get(name, 0.0)
+            arrivals[name] = arrival
             own = (power.loc[name, "internal_w"] + power.loc[name, "switching_w"]) * PERIOD_PS * 1e-12 / VOLTS
             pin_window = deposit(np.array([float(row["t_first_ps"])]), None,
                                  np.array([max(float(row["t_last_ps"]) - float(row["t_first_ps"]), float(row["slew_ps"]), 1.0)]),
@@ -486,7 +497,7 @@ def run_level(level, args, out, tile_result=None):
                 macro_static[column] = mesh_tools.tile_power_w() / VOLTS
             elif master == "fakeram_256x128":
                 read = (1 - SRAM_STEADY_SHARE) * SRAM_POWER_W * PERIOD_PS * 1e-12 / VOLTS
-                pulse = deposit(np.array([arrival]), None, np.array([SRAM_PULSE_PS]), np.array([read]))[0]
+                pulse = deposit(np.array([arrival]), None, np.array([args.sram_pulse_ps]), np.array([read]))[0]
                 macro_currents[column] = (pulse / (STEP_PS * 1e-12) + SRAM_STEADY_SHARE * SRAM_POWER_W / VOLTS
                                           + pin_window + power.loc[name, "leakage_w"] / VOLTS)
                 macro_static[column] = SRAM_POWER_W / VOLTS
@@ -501,7 +512,7 @@ def run_level(level, args, out, tile_result=None):
         f"average current {currents.mean(axis=1).sum() * 1e3:.3f} mA plus macros "
         f"{0 if macro_currents is None else macro_currents.mean(axis=1).sum() * 1e3:.3f} mA, "
         f"capacitance {capacitance[~is_macro].sum() * 1e12:.2f} pF of cells and {capacitance[is_macro].sum() * 1e12:.2f} pF of tiles")
-    result = transient(net, currents, macro_load, macro_currents, watch, record=level == "nx_tile")
+    result = transient(net, currents, macro_load, macro_currents, watch, record=level == "nx_tile", keep=keep)
 
     static_load = net.load @ static
     if macro_load is not None:
@@ -513,7 +524,8 @@ def run_level(level, args, out, tile_result=None):
         "static_mv": static_pins * 1e3, "worst_mv": result["worst"] * 1e3,
         "worst_time_ps": (result["worst_step"] + 1) * STEP_PS})
     cells = frame[~is_macro].reset_index(drop=True)
-    cells.to_csv(out / f"{level}_cells.tsv", sep="\t", index=False, float_format="%.4f")
+    if not keep:
+        cells.to_csv(out / f"{level}_cells.tsv", sep="\t", index=False, float_format="%.4f")
     charge_frame = pd.DataFrame({"instance": names, "cell": masters, "kind": kinds, "x_um": positions[:, 0],
                                  "y_um": positions[:, 1], "charge_fc": charges * 1e15})
     seconds = time.time() - started
@@ -528,6 +540,9 @@ def run_level(level, args, out, tile_result=None):
         "waves": None if result["waves"] is None else result["waves"][~is_macro],
         "macro_top_mv": {name: float(result["watched"][name].max() * 1e3) for name in macro_names},
         "macro_top_time_ps": {name: float((np.argmax(result["watched"][name]) + 1) * STEP_PS) for name in macro_names},
+        # the drop of the cycle's average current, which no capacitance changes
+        "macro_mean_mv": {name: float((result["mean_state"][watch[name][0]].max()
+                                       + result["mean_state"][watch[name][1]].max()) * 1e3) for name in macro_names},
         "inputs": {"times": str(times_path), "caps": [str(p) for p in caps_paths], "activity": str(activity_path),
                    "power": str(power_path)},
         "substituted_caps": substituted, "group_factors": factors, "outside_factor": outside,
@@ -539,6 +554,11 @@ def run_level(level, args, out, tile_result=None):
         "average_current_ma": float(result["source_current"].mean() * 1e3),
         "peak_source_current_ma": float(result["source_current"].max() * 1e3),
         "die": (60.21, 60.21) if level == "nx_tile" else (400.0, 200.0),
+        "tile_capacitance_scale": args.tile_capacitance_scale, "sram_pulse_ps": args.sram_pulse_ps,
+        "kept": None if not keep else {
+            "states": result["kept_states"], "vdd": vdd, "vss": vss, "free": net.free, "nv": net.nv,
+            "watch": watch, "macro_currents": macro_currents, "macro_names": macro_names,
+            "macro_cells": {name: str(power.loc[name, "cell"]) for name in macro_names}},
     }
 
 
@@ -565,11 +585,11 @@ def main():
                         help="level whose coordinates the damage options use")
     parser.add_argument("--scale-register-internal", action="store_true",
                         help="apply the worst-cycle ratio to the registers' internal power too")
-    parser.add_argument("--no-tile-capacitance", action="store_true",
-                        help="leave the tile's own capacitance out of the top, so each copy is a bare current source")
+    add_model_options(parser)
     parser.add_argument("--out", type=Path)
     mesh_tools.add_input_options(parser)
     args = parser.parse_args()
+    check_model_options(parser, args)
     mesh_tools.configure(args)
     out = args.out or mesh_tools.work() / "drop"
     out.mkdir(parents=True, exist_ok=True)
@@ -577,11 +597,7 @@ def main():
         levels = ["nx_tile", "nx_cluster"] if args.level == "all" else [args.level]
         results = {}
         for level in levels:
-            damage = argparse.Namespace(
-                scale_charge=args.scale_charge if args.damage_level == level else None,
-                remove_decap=args.remove_decap if args.damage_level == level else None,
-                scale_register_internal=args.scale_register_internal,
-                no_tile_capacitance=args.no_tile_capacitance)
+            damage = level_options(args, level)
             tile = results.get("nx_tile")
             if level == "nx_cluster" and tile is None:
                 tile = load_tile_profile(out)
@@ -595,6 +611,47 @@ def main():
         return 2
     import dynamic_report
     return dynamic_report.write(results, args, out)
+
+
+def add_model_options(parser):
+    parser.add_argument("--no-tile-capacitance", action="store_true",
+                        help="leave the tile's own capacitance out of the top, so each copy is a bare current source")
+    parser.add_argument("--tile-capacitance-scale", type=float, default=1.0, metavar="FACTOR",
+                        help="scale the tile's own capacitance across each copy's pins at the top")
+    parser.add_argument("--sram-pulse-ps", type=float, default=SRAM_PULSE_PS, metavar="PS",
+                        help="length of each SRAM's read pulse from its clock arrival")
+    parser.add_argument("--tile-clock-shift", action="append", default=[], metavar="COPY=PS",
+                        help="move a tile copy's clock arrival by PS, to judge clock arrivals spread between the "
+                        "tiles; repeated for several copies")
+
+
+def check_model_options(parser, args):
+    if args.tile_capacitance_scale < 0:
+        parser.error("--tile-capacitance-scale must not be negative")
+    if args.no_tile_capacitance:
+        args.tile_capacitance_scale = 0.0
+    if not 0 < args.sram_pulse_ps <= PERIOD_PS:
+        parser.error(f"--sram-pulse-ps must lie in (0, {PERIOD_PS:g}]")
+    shifts = {}
+    for entry in args.tile_clock_shift:
+        name, _, value = entry.partition("=")
+        try:
+            shifts[name] = float(value)
+        except ValueError:
+            parser.error(f"--tile-clock-shift takes COPY=PS, not {entry}")
+        if not name.startswith("u_tile_"):
+            parser.error(f"--tile-clock-shift names a tile copy, not {name}")
+    args.tile_clock_shift = shifts
+
+
+def level_options(args, level):
+    damage_level = getattr(args, "damage_level", "nx_tile")
+    return argparse.Namespace(
+        scale_charge=getattr(args, "scale_charge", None) if damage_level == level else None,
+        remove_decap=getattr(args, "remove_decap", None) if damage_level == level else None,
+        scale_register_internal=getattr(args, "scale_register_internal", False),
+        tile_capacitance_scale=args.tile_capacitance_scale, sram_pulse_ps=args.sram_pulse_ps,
+        tile_clock_shift=args.tile_clock_shift)
 
 
 def load_tile_profile(out):

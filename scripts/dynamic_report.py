@@ -20,8 +20,8 @@ LEFT_OUT = [
     "worst-cycle ratios, shifted by the copy's clock arrival at the top (the midpoint of its window). "
     "The tile's capacitance sits directly across the copy's pins at the top, without the tile mesh's "
     "resistance in series, which makes it somewhat more effective than it is.",
-    "Each SRAM draws its 3.0 mW as 10% steady current and 90% as a charge over 100 ps from its "
-    "clock arrival; the SRAM model gives no better split.",
+    "The supply inside the SRAM macros: an SRAM is judged at its M4 pins, so the drop on its own grid "
+    "from the pins to its bit cells is not counted.",
     "Cells of the ring clock, constant cells and unclocked cells draw their average current steadily.",
     "Register and logic windows are the timed earliest to latest switching times at the typical corner; "
     "the pulse of a cell is rectangular over its window, and at least as wide as its slew.",
@@ -35,14 +35,30 @@ def place_text(place):
             f"{place['worst_time_ps']:.0f} ps, {place['instance']} ({place['cell']}); nearby charges: {charges}")
 
 
+def sram_profile(pulse_ps):
+    return (f"Each SRAM draws its {dd.SRAM_POWER_W * 1e3:.1f} mW as {dd.SRAM_STEADY_SHARE:.0%} steady current and "
+            f"{1 - dd.SRAM_STEADY_SHARE:.0%} as a read charge spread evenly over {pulse_ps:g} ps from its clock "
+            "arrival. Neither the SRAM model nor its Liberty, which gives timing only, sets the split or the length.")
+
+
 def write(results, args, out):
-    summary = {"budget_mv": dd.BUDGET_MV, "period_ps": dd.PERIOD_PS, "step_ps": dd.STEP_PS, "levels": {}}
+    summary = {"budget_mv": dd.BUDGET_MV, "period_ps": dd.PERIOD_PS, "step_ps": dd.STEP_PS, "levels": {},
+               "sram_pulse_ps": args.sram_pulse_ps, "sram_steady_share": dd.SRAM_STEADY_SHARE,
+               "tile_capacitance_scale": args.tile_capacitance_scale}
     damage = []
     for entry in args.scale_charge or ():
         damage.append(f"charge scaled by {entry[4]} in {entry[:4]} of {args.damage_level}")
     if args.remove_decap:
         damage.append(f"decap capacitance removed in {args.remove_decap} of {args.damage_level}")
     summary["damage"] = damage
+    variants = []
+    if args.tile_capacitance_scale != 1.0:
+        variants.append(f"tile capacitance at the top scaled by {args.tile_capacitance_scale:g}")
+    if args.sram_pulse_ps != dd.SRAM_PULSE_PS:
+        variants.append(f"SRAM read pulse of {args.sram_pulse_ps:g} ps instead of {dd.SRAM_PULSE_PS:g} ps")
+    for name, shift in sorted(args.tile_clock_shift.items()):
+        variants.append(f"clock arrival of {name} moved by {shift:+g} ps")
+    summary["variants"] = variants
     failures = []
 
     for level, result in results.items():
@@ -75,9 +91,12 @@ def write(results, args, out):
                 shift = int(round(cluster["macro_arrival_ps"][name] / dd.STEP_PS))
                 aligned = (np.roll(waves, shift, axis=1) * 1e3 + cluster["macro_waves"][name][None, :] * 1e3).max()
                 copies[name] = {"top_mv": top, "tile_mv": float(tile_worst), "total_mv": float(top + tile_worst),
-                                "top_time_ps": cluster["macro_top_time_ps"][name], "aligned_mv": float(aligned)}
+                                "top_time_ps": cluster["macro_top_time_ps"][name], "aligned_mv": float(aligned),
+                                "mean_mv": cluster["macro_mean_mv"][name]}
         summary["tile_copies"] = copies
-        summary["sram_pins"] = {name: {"top_mv": top, "top_time_ps": cluster["macro_top_time_ps"][name]}
+        summary["sram_pins"] = {name: {"top_mv": top, "top_time_ps": cluster["macro_top_time_ps"][name],
+                                       "mean_mv": cluster["macro_mean_mv"][name],
+                                       "status": "FAIL" if top > dd.BUDGET_MV else "PASS"}
                                 for name, top in cluster["macro_top_mv"].items() if not name.startswith("u_tile")}
 
     # budget
@@ -89,6 +108,12 @@ def write(results, args, out):
         over_count += len(over)
         for row in over.sort_values("worst_mv", ascending=False).head(5).itertuples():
             failures.append(f"nx_cluster {row.instance} at ({row.x_um:.2f}, {row.y_um:.2f}) um: {row.worst_mv:.2f} mV")
+        srams = summary["sram_pins"]
+        judged += len(srams)
+        over_count += sum(entry["status"] == "FAIL" for entry in srams.values())
+        for name, entry in sorted(srams.items(), key=lambda item: -item[1]["top_mv"]):
+            if entry["status"] == "FAIL":
+                failures.append(f"nx_cluster SRAM {name} at its pins: {entry['top_mv']:.2f} mV")
     if tile is not None:
         top = max((c["top_mv"] for c in copies.values()), default=0.0)
         copy = max(copies, key=lambda n: copies[n]["top_mv"]) if copies else "the tile alone"
@@ -99,6 +124,7 @@ def write(results, args, out):
             failures.append(f"nx_tile {row.instance} at ({row.x_um:.2f}, {row.y_um:.2f}) um in {copy}: "
                             f"{row.worst_mv + top:.2f} mV")
     combined = max([c["total_mv"] for c in copies.values()]
+                   + [entry["top_mv"] for entry in summary.get("sram_pins", {}).values()]
                    + ([cluster["cells"].worst_mv.max()] if cluster is not None else [])
                    + ([tile["cells"].worst_mv.max()] if tile is not None and cluster is None else []))
     summary["combined_worst_mv"] = float(combined)
@@ -127,8 +153,8 @@ def write(results, args, out):
             values = np.vstack(parts)
             title = (f"nx_cluster with its tile copies (tile plus top): worst VDD drop + VSS bounce,\n"
                      f"{dd.mesh_tools.label()}, worst {values[:, 2].max():.2f} mV")
-        if damage:
-            title += "\n" + "; ".join(damage)
+        if damage or variants:
+            title += "\n" + "; ".join(damage + variants)
         dd.draw_map(out / f"{level}_map.png", values, result["die"], title)
 
     (out / "summary.json").write_text(json.dumps(summary, indent=1, default=float))
@@ -150,10 +176,12 @@ def summary_text(summary, results):
     lines = [f"Dynamic supply drop, {dd.mesh_tools.label()}", ""]
     if summary["damage"]:
         lines += ["Damaged inputs for a demonstration: " + "; ".join(summary["damage"]) + ".", ""]
+    if summary["variants"]:
+        lines += ["Variant of the model: " + "; ".join(summary["variants"]) + ".", ""]
     lines += [
         "The drop is the VDD drop plus the VSS bounce at every cell's supply pins over the worst cycle of the "
         f"peak workload, static drop included. The budget is 7% of VDD, {summary['budget_mv']:.0f} mV, at every "
-        "cell, with the top's drop at a tile's pins added to the tile's own.", "",
+        "cell, with the top's drop at a tile's pins added to the tile's own, and at every SRAM's supply pins.", "",
         "Result", "",
         f"{'level':12} {'static mV':>10} {'worst mV':>9} {'time ps':>8}  where",
     ]
@@ -161,26 +189,31 @@ def summary_text(summary, results):
         lines.append(f"{level:12} {entry['static_worst_mv']:10.3f} {entry['worst_mv']:9.3f} "
                      f"{entry['worst_time_ps']:8.0f}  {entry['worst_instance']} at "
                      f"({entry['worst_xy_um'][0]:.2f}, {entry['worst_xy_um'][1]:.2f}) um")
-    lines += ["", f"Combined worst: {summary['combined_worst_mv']:.3f} mV against {summary['budget_mv']:.0f} mV, "
+    lines += ["", f"Combined worst at any cell or SRAM pin: {summary['combined_worst_mv']:.3f} mV against "
+              f"{summary['budget_mv']:.0f} mV, "
               f"{summary['status']}" + ("" if summary["complete"] else " (one level only, so not the full check)") + ".", ""]
     if summary.get("tile_copies"):
         lines += ["Tile copies", "",
                   "The tile's own worst comes from the tile's mesh with ideal sources at its M6 pins. The top's "
                   "share is the worst VDD drop plus the worst VSS bounce at the copy's pin nodes over the cycle.", "",
-                  f"{'copy':14} {'top mV':>8} {'at ps':>6} {'tile mV':>8} {'total mV':>9} {'same time mV':>13}"]
+                  f"{'copy':14} {'top mV':>8} {'at ps':>6} {'mean mV':>8} {'tile mV':>8} {'total mV':>9} "
+                  f"{'same time mV':>13}"]
         for name, copy in summary["tile_copies"].items():
-            lines.append(f"{name:14} {copy['top_mv']:8.3f} {copy['top_time_ps']:6.0f} {copy['tile_mv']:8.3f} "
-                         f"{copy['total_mv']:9.3f} {copy['aligned_mv']:13.3f}")
+            lines.append(f"{name:14} {copy['top_mv']:8.3f} {copy['top_time_ps']:6.0f} {copy['mean_mv']:8.3f} "
+                         f"{copy['tile_mv']:8.3f} {copy['total_mv']:9.3f} {copy['aligned_mv']:13.3f}")
         lines += ["", "The total adds the two worst values whenever they occur, as the budget is checked. The last "
                   "column adds, for every tile cell, its own drop and the top's drop at the copy's pins at the same "
-                  "instant (the tile's times shifted by the copy's clock arrival), and is given for information.", ""]
+                  "instant (the tile's times shifted by the copy's clock arrival), and is given for information. "
+                  "The mean is the top's share for the cycle's average currents (worst VDD pin node plus worst VSS pin "
+                  "node of the mean over the cycle), which no capacitance at the top or in the tile can lower.", ""]
     if summary.get("sram_pins"):
         lines += ["SRAM pins", "",
-                  "The SRAMs' own supply inside the macro is not modelled, so their pins are not judged against the "
-                  "budget. The drop at their pin nodes (worst VDD drop plus worst VSS bounce) is given for the "
-                  "SRAM's own margin.", "", f"{'SRAM':22} {'top mV':>8} {'at ps':>6}"]
+                  "Each SRAM is judged against the budget at its pin nodes, by the worst VDD drop plus the worst VSS "
+                  "bounce over the cycle. " + sram_profile(summary["sram_pulse_ps"]), "",
+                  f"{'SRAM':22} {'top mV':>8} {'at ps':>6} {'mean mV':>8}  status"]
         for name, entry in summary["sram_pins"].items():
-            lines.append(f"{name:22} {entry['top_mv']:8.3f} {entry['top_time_ps']:6.0f}")
+            lines.append(f"{name:22} {entry['top_mv']:8.3f} {entry['top_time_ps']:6.0f} {entry['mean_mv']:8.3f}  "
+                         f"{entry['status']}")
         lines.append("")
     for level, entry in summary["levels"].items():
         lines += [f"Ten worst places of {level}", ""]
@@ -218,10 +251,13 @@ def summary_text(summary, results):
               "pin node carries in the static solution, where each macro is tied to the node nearest the centre "
               "of each of its pin shapes as in the sign-off.", ""]
     for level, entry in summary["levels"].items():
-        if entry.get("macro_capacitance_pf"):
-            lines.append(f"{level}: {entry['macro_capacitance_pf']:.1f} pF of tile capacitance across the tile pins.")
+        if level == "nx_cluster":
+            lines.append(f"{level}: {entry['macro_capacitance_pf']:.1f} pF of tile capacitance across the tile pins "
+                         f"(the tile's own times {summary['tile_capacitance_scale']:g}).")
     lines += ["", "Left out", ""]
     lines += [f"- {item}" for item in LEFT_OUT]
+    if "nx_cluster" in summary["levels"]:
+        lines.append(f"- The SRAMs' real current profile. {sram_profile(summary['sram_pulse_ps'])}")
     if summary["failures"]:
         lines += ["", "Over the budget", ""] + [f"- {line}" for line in summary["failures"]]
     return "\n".join(lines) + "\n"

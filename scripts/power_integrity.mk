@@ -1,6 +1,6 @@
 # supply integrity at the peak workload: switching windows, activity,
 # decoupling, dynamic drop and current density
-.PHONY: switch-times decap-table supply-mesh dynamic-drop dynamic-drop-demo current-density power-integrity
+.PHONY: switch-times decap-table supply-mesh dynamic-drop dynamic-drop-demo drop-split current-density power-integrity
 
 POWER_INTEGRITY ?= $(NX_ROOT)/build/power_integrity
 
@@ -66,6 +66,12 @@ supply-mesh: $(MESH_CHECKED)
 dynamic-drop: switch-times activity decap-table supply-mesh
 	$(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py $(DROP_RUNS) --label "$(DROP_LABEL)"
 
+# the top's drop at every tile copy's and SRAM's pins by layer and via level,
+# along the path of most current from the bumps; it reads the windows, activity
+# and capacitances that dynamic-drop left, and fails if any is missing
+drop-split: supply-mesh
+	$(drop_python) $(NX_ROOT)/scripts/drop_split.py $(DROP_RUNS) --label "$(DROP_LABEL)"
+
 # The tile alone passes at half its charge. The same run with the charge of
 # the tile's hottest region (its clock leaf buffers) taken back up four times
 # must fail there, so the estimate is seen to judge in both directions.
@@ -90,4 +96,4 @@ dynamic-drop-demo: supply-mesh
 current-density: supply-mesh
 	$(drop_python) $(NX_ROOT)/scripts/current_density.py $(DROP_RUNS) --label "$(DROP_LABEL)"
 
-power-integrity: dynamic-drop dynamic-drop-demo current-density activity-demo
+power-integrity: dynamic-drop dynamic-drop-demo drop-split current-density activity-demo
