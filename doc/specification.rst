@@ -427,8 +427,9 @@ and the SRAM read data count at their peak activity.
      - Run that gives the power
      - Window
    * - tile
-     - the tile testbench's ``+test=workload +seed=12 +cycles=20000``
-     - the whole run, 20,399 core cycles, of which 20,036 (98.2%) step
+     - the tile testbench's ``+test=workload +seed=12 +cycles=20000 +trace``
+     - its stepping cycles 354 to 20,357 (20,004 core cycles, 334.059 to
+       19,197.831 ns)
    * - cluster top
      - the cluster testbench's ``+test=workload``
      - ``run_start_ns`` to ``run_end_ns`` (763 core cycles, all stepping)
@@ -436,9 +437,16 @@ and the SRAM read data count at their peak activity.
      - each tile copy at the tile's figure, each SRAM at 3 mW, and the top
      - as above
 
-The tile's cycles that do not step lie in its power-up and in the last few
-cycles of the run. Taken over the stepping cycles alone (1,000 to 19,100 ns),
-the tile draws 1.5% more.
+The tile's workload run has 20,399 core cycles, counted from the first rising
+edge of clk at 0.473 ns. The tile steps in 20,036 of them: 32 while the
+testbench writes the register file at power-up (cycles 73 to 104), and 20,004
+in one unbroken run from cycle 354 to cycle 20,357. The tile's power is taken
+over that run alone. The window opens at 334.059 ns and closes at
+19,197.831 ns, each 0.236 ns before a rising edge of clk, so it holds exactly
+those cycles. With ``+trace`` the testbench prints each cycle's step into the
+sign-off's run, and ``make activity-tile-window`` fails if a cycle in the
+window does not step or a stepping cycle lies next to it. Over the window the
+tile draws 1.5% more than over its whole run.
 
 Supply drop budget
 ~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 import numpy as np
 
@@ -154,12 +155,14 @@ def read_log(path, level):
 # declarations of the dump
 
 class Design:
-    def __init__(self, modules, top, scope, group_by):
+    def __init__(self, modules, top, scope, group_by, step=None):
         self.modules = modules
         self.top = top
         self.scope = scope.split(".")
         self.group_by = group_by
         self.clock = None
+        self.step_path = step
+        self.step = None
         self.registers = {}
         self.widths = {}
         self.groups = []
@@ -184,6 +187,10 @@ class Design:
             return
         path = stack[start + count:]
         name = reference.split("[")[0].strip()
+        if self.step_path and ".".join(path + [name]) == self.step_path:
+            if width != 1:
+                raise Fail(f"line {number}: step signal {self.step_path} has {width} bits, not one")
+            self.step = ident
         if not path and name == "clk":
             self.clock = ident
         module = self.top
@@ -246,6 +253,8 @@ class Design:
     def check(self, values):
         if self.clock is None:
             raise Fail(f"no clk at scope {'.'.join(self.scope)}")
+        if self.step_path and self.step is None:
+            raise Fail(f"no step signal {self.step_path} under scope {'.'.join(self.scope)}")
         if not self.registers:
             raise Fail(f"no register of the RTL under scope {'.'.join(self.scope)}")
         for instance, module in sorted(self.instances.items()):
@@ -335,6 +344,9 @@ def read_vcd(path, design):
     block = {}
     cycles = []
     rises = []
+    steps = []
+    step_now = None
+    block_step = None
     current = None
     rise_time = None
     block_rise = False
@@ -353,6 +365,7 @@ def read_vcd(path, design):
             if current is not None:
                 cycles.append(current)
                 rises.append(rise_time)
+                steps.append(block_step)
             current = [0] * slots
             rise_time = block_time
         for ident, old in block.items():
@@ -377,6 +390,7 @@ def read_vcd(path, design):
                         raise Fail(f"{path} line {number}: unparsed time {token!r}")
                     flush()
                     block_rise = False
+                    block_step = step_now
                     time = block_time = int(token[1:])
                     continue
                 if mode == "comment":
@@ -424,6 +438,8 @@ def read_vcd(path, design):
 
                 if mode == "off":
                     continue
+                if ident == design.step:
+                    step_now = value
                 if ident in watched:
                     if ident == design.clock and mode is None and dumping and values.get(ident) == "0" \
                             and value == "1":
@@ -455,6 +471,7 @@ def read_vcd(path, design):
         "counts": counts[:, :-1],
         "unknown": counts[:, -1],
         "rises_ns": np.array(rises, dtype=np.float64) * unit_ns,
+        "steps": [value if value in ("0", "1") else "x" for value in steps] if design.step else None,
         "unknown_total": unknown_total,
         "closed_ns": closed_time * unit_ns,
     }
@@ -482,6 +499,24 @@ def ratio(value):
     return "n/a" if value is None else f"{value:.4f}"
 
 
+def step_runs(steps):
+    runs = []
+    for cycle, value in enumerate(steps):
+        if value != "1":
+            continue
+        if runs and runs[-1][1] == cycle - 1:
+            runs[-1][1] = cycle
+        else:
+            runs.append([cycle, cycle])
+    return runs
+
+
+def describe_runs(runs, offset=0):
+    if not runs:
+        return "none"
+    return ", ".join(f"{first + offset} to {last + offset} ({last - first + 1})" for first, last in runs)
+
+
 def write_outputs(level, trace, design, figures, arguments):
     os.makedirs(arguments.out, exist_ok=True)
     groups = design.groups
@@ -492,11 +527,14 @@ def write_outputs(level, trace, design, figures, arguments):
     order = sorted(range(len(groups)), key=lambda index: (groups[index] == "top", groups[index]))
     names = [groups[index] for index in order]
 
+    steps = trace["steps"]
     with open(os.path.join(arguments.out, f"{level}_profile.tsv"), "w") as handle:
-        handle.write("\t".join(["cycle", "time_ns"] + names + ["total", "unknown_bits"]) + "\n")
+        handle.write("\t".join(["cycle", "time_ns"] + names + ["total", "unknown_bits"]
+                               + (["step"] if steps else [])) + "\n")
         for cycle in range(len(counts)):
             row = [str(cycle), f"{rises_ns[cycle]:.3f}"] + [str(counts[cycle, index]) for index in order]
-            handle.write("\t".join(row + [str(totals[cycle]), str(unknown[cycle])]) + "\n")
+            row += [str(totals[cycle]), str(unknown[cycle])] + ([steps[cycle]] if steps else [])
+            handle.write("\t".join(row) + "\n")
 
     result = {
         "level": level,
@@ -524,6 +562,14 @@ def write_outputs(level, trace, design, figures, arguments):
     result["total"] = entry
     # an unknown earlier value flips half of its bits on average
     result["total_half_unknown"] = statistics(totals + 0.5 * unknown, rises_ns)
+    if steps:
+        runs = step_runs(steps)
+        result["steps"] = {
+            "signal": arguments.step,
+            "stepping_cycles": steps.count("1"),
+            "unknown_cycles": steps.count("x"),
+            "runs": [[first, last] for first, last in runs],
+        }
     result["note"] = LOGIC_NOTE
     result["left_out"] = LEFT_OUT
 
@@ -545,6 +591,9 @@ def write_outputs(level, trace, design, figures, arguments):
                  f"{result['first_rise_ns']:.3f} to {result['last_rise_ns']:.3f} ns")
     lines.append(f"bit changes from or to an unknown value, not counted: {result['unknown_bits_in_cycles']} "
                  f"in the profiled cycles")
+    if steps:
+        lines.append(f"cycles that step ({arguments.step} high before the edge that ends the cycle): "
+                     f"{result['steps']['stepping_cycles']}, in runs {describe_runs(step_runs(steps))}")
     lines.append("")
     lines.append("\t".join(["group", "bits", "mean", "rate", "share", "max", "max_cycle", "max_ns", "max/mean",
                             "p99", "p99/mean"]))
@@ -567,16 +616,221 @@ def write_outputs(level, trace, design, figures, arguments):
     return result, lines
 
 
+# step record and power window
+
+TRACE_LINE = re.compile(r"^(\d+) rst (\S+) v (\S+) ")
+CLOCK_LINE = re.compile(r"\bclk (\d+)\+(\d+) ps\b")
+
+
+def read_profile_steps(path, lines):
+    header = lines[0].split("\t")
+    if "step" not in header or header[:2] != ["cycle", "time_ns"]:
+        raise Fail(f"{path}: the profile has no step column")
+    column = header.index("step")
+    cycles, rises, steps = [], [], []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header) or fields[column] not in ("0", "1", "x") or not fields[0].isdigit():
+            raise Fail(f"{path} line {number}: unparsed row {line[:60]!r}")
+        try:
+            rises.append(float(fields[1]))
+        except ValueError:
+            raise Fail(f"{path} line {number}: unparsed time {fields[1]!r}")
+        cycles.append(int(fields[0]))
+        steps.append(fields[column])
+    if not cycles:
+        raise Fail(f"{path}: the profile holds no cycle")
+    if cycles != list(range(cycles[0], cycles[0] + len(cycles))):
+        raise Fail(f"{path}: the cycles are not consecutive")
+    period = float(np.median(np.diff(rises))) if len(rises) > 1 else None
+    if period is None or period <= 0:
+        raise Fail(f"{path}: too few cycles to give the clock period")
+    # the dump gives no falling edge, so the high phase is taken as half the period
+    return {"kind": "dump profile", "first": cycles[0], "rises_ns": rises, "steps": steps,
+            "period_ns": period, "high_ns": period / 2}
+
+
+def read_trace_steps(path, lines):
+    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
+    if not verdicts:
+        raise Fail(f"{path}: the bench printed no verdict")
+    if verdicts[-1] != "BENCH PASS" or len(set(verdicts)) != 1:
+        raise Fail(f"{path}: the bench did not end with BENCH PASS ({verdicts[-1]})")
+    clocks = [CLOCK_LINE.search(line) for line in lines if line.startswith("test ")]
+    clocks = [match for match in clocks if match]
+    if len(clocks) != 1:
+        raise Fail(f"{path}: no single line that gives the clk phases")
+    high_ps, low_ps = int(clocks[0].group(1)), int(clocks[0].group(2))
+    resets, valids = {}, {}
+    for number, line in enumerate(lines, 1):
+        if not re.match(r"^\d+ rst ", line):
+            continue
+        match = TRACE_LINE.match(line)
+        if not match or match.group(2) not in "01xz" or match.group(3) not in "01xz":
+            raise Fail(f"{path} line {number}: unparsed trace line {line[:60]!r}")
+        cycle = int(match.group(1))
+        if cycle in resets:
+            raise Fail(f"{path} line {number}: cycle {cycle} traced twice")
+        resets[cycle], valids[cycle] = match.group(2), match.group(3)
+    if not resets:
+        raise Fail(f"{path}: no per-cycle trace lines; the run needs +trace")
+    last = max(resets)
+    if sorted(resets) != list(range(1, last + 1)):
+        raise Fail(f"{path}: the trace lines do not cover cycles 1 to {last} one by one")
+    # Line N is printed at the falling edge after rising edge N - 1 (counted
+    # from 0) and shows what that edge sampled. The step then executes in
+    # cycle N, from rising edge N, if the tile's registered reset was high at
+    # edges N - 2 to N, which lines N - 1 to N + 1 show.
+    steps = ["x"]
+    for cycle in range(1, last + 1):
+        around = [resets.get(cycle + offset, "x") for offset in (-1, 0, 1)]
+        if valids[cycle] == "1" and around == ["1", "1", "1"]:
+            steps.append("1")
+        elif valids[cycle] == "0" or "0" in around:
+            steps.append("0")
+        else:
+            steps.append("x")
+    # the bench starts clk low, 1 ps after time zero
+    rises = [(1 + low_ps + cycle * (high_ps + low_ps)) / 1000.0 for cycle in range(last + 1)]
+    return {"kind": "bench trace", "first": 0, "rises_ns": rises, "steps": steps,
+            "period_ns": (high_ps + low_ps) / 1000.0, "high_ns": high_ps / 1000.0}
+
+
+def read_steps(path):
+    if not os.path.isfile(path):
+        raise Fail(f"no step record {path}")
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    if not lines:
+        raise Fail(f"{path} is empty")
+    if lines[0].startswith("cycle\t"):
+        return read_profile_steps(path, lines)
+    return read_trace_steps(path, lines)
+
+
+def window_bounds(arguments):
+    if arguments.window:
+        bounds = arguments.window
+        source = "the command line"
+    else:
+        if not os.path.isfile(arguments.window_config):
+            raise Fail(f"no configuration {arguments.window_config}")
+        with open(arguments.window_config, "rb") as handle:
+            try:
+                power = tomllib.load(handle).get("power", {})
+            except tomllib.TOMLDecodeError as error:
+                raise Fail(f"{arguments.window_config}: {error}")
+        if "from_ns" not in power or "to_ns" not in power:
+            raise Fail(f"{arguments.window_config}: [power] sets no from_ns and to_ns")
+        bounds = [power["from_ns"], power["to_ns"]]
+        source = f"[power] of {arguments.window_config}"
+    values = []
+    for bound in bounds:
+        try:
+            values.append(float(bound))
+        except (TypeError, ValueError):
+            raise Fail(f"window bound {bound!r} from {source} is not a time; a FIGURE name cannot be placed "
+                       f"on the step record")
+    if values[1] <= values[0]:
+        raise Fail(f"window {values[0]} to {values[1]} ns is empty")
+    return values[0], values[1], source
+
+
+def check_window(record, start_ns, end_ns):
+    rises = record["rises_ns"]
+    steps = record["steps"]
+    first = record["first"]
+    period, high = record["period_ns"], record["high_ns"]
+    tolerance = 0.0005
+    for name, bound in (("from_ns", start_ns), ("to_ns", end_ns)):
+        index = int(np.searchsorted(rises, bound + tolerance)) - 1
+        if index < 0 or bound > rises[-1] + period:
+            raise Fail(f"{name} {bound:.3f} lies outside the record, {rises[0]:.3f} to "
+                       f"{rises[-1] + period:.3f} ns")
+        offset = bound - rises[index]
+        if offset < high + tolerance or offset > period - tolerance:
+            raise Fail(f"{name} {bound:.3f} is not between a falling edge of clk and the next rising edge "
+                       f"(the cycle from {rises[index]:.3f} ns falls at {rises[index] + high:.3f} ns), so the "
+                       f"window does not hold whole cycles")
+    # a change counts when it lies after from_ns and no later than to_ns
+    inside = [index for index, rise in enumerate(rises) if start_ns < rise <= end_ns]
+    if not inside:
+        raise Fail(f"window {start_ns:.3f} to {end_ns:.3f} ns holds no rising edge of clk")
+    lines = []
+    low, high_index = inside[0], inside[-1]
+    quiet = [index for index in inside if steps[index] != "1"]
+    outside = [index for index in (low - 1, high_index + 1) if 0 <= index < len(steps) and steps[index] == "1"]
+    if high_index + 1 >= len(steps):
+        raise Fail(f"the record ends at cycle {high_index + first}, inside the window")
+    summary = (f"cycles {low + first} to {high_index + first} ({len(inside)} cycles), rising edges of clk "
+               f"{rises[low]:.3f} to {rises[high_index]:.3f} ns, {len(inside) * period:.3f} ns")
+    lines.append(f"window {start_ns:.3f} to {end_ns:.3f} ns: {summary}")
+    lines.append(f"stepping runs in the record: {describe_runs(step_runs(steps), first)}")
+    if quiet:
+        named = ", ".join(f"cycle {index + first} at {rises[index]:.3f} ns ({steps[index]})" for index in quiet[:5])
+        raise WindowFail(lines, f"{len(quiet)} of {len(inside)} cycles in the window do not step: {named}"
+                                f"{', ...' if len(quiet) > 5 else ''}")
+    if outside:
+        named = ", ".join(f"cycle {index + first} at {rises[index]:.3f} ns" for index in outside)
+        raise WindowFail(lines, f"the window leaves out stepping {named}")
+    lines.append(f"every cycle in the window steps, and cycles {low - 1 + first} and {high_index + 1 + first} "
+                 f"do not")
+    return lines
+
+
+class WindowFail(Fail):
+    def __init__(self, lines, message):
+        super().__init__(message)
+        self.lines = lines
+
+
+def window_main(arguments):
+    lines = []
+    try:
+        if not arguments.steps:
+            raise Fail("--steps names no step record")
+        start_ns, end_ns, source = window_bounds(arguments)
+        record = read_steps(arguments.steps)
+        lines.append(f"step record: {os.path.abspath(arguments.steps)} ({record['kind']})")
+        lines.append(f"window from {source}")
+        lines += check_window(record, start_ns, end_ns)
+    except Fail as error:
+        lines += getattr(error, "lines", [])
+        lines.append(f"FAIL window: {error}")
+        print("\n".join(lines))
+        print("0 passed, 1 failed")
+        sys.exit(1)
+    lines.append("PASS window: the window holds exactly the stepping cycles")
+    if arguments.out:
+        os.makedirs(arguments.out, exist_ok=True)
+        with open(os.path.join(arguments.out, "window.txt"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print("1 passed, 0 failed")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="register-bit toggles by core cycle from a value-change dump")
-    parser.add_argument("--design", required=True, help="design description (JSON)")
-    parser.add_argument("--vcd", required=True)
-    parser.add_argument("--log", required=True, help="log of the bench run that wrote the dump")
-    parser.add_argument("--out", required=True)
+    parser = argparse.ArgumentParser(description="register-bit toggles by core cycle from a value-change dump, "
+                                                 "or a power window checked against a per-cycle step record")
+    parser.add_argument("--design", help="design description (JSON)")
+    parser.add_argument("--vcd")
+    parser.add_argument("--log", help="log of the bench run that wrote the dump")
+    parser.add_argument("--out")
+    parser.add_argument("--step", help="one-bit signal below the top, high in the cycles that step")
+    window = parser.add_mutually_exclusive_group()
+    window.add_argument("--window", nargs=2, metavar=("FROM_NS", "TO_NS"))
+    window.add_argument("--window-config", help="configuration whose [power] gives from_ns and to_ns")
+    parser.add_argument("--steps", help="step record: a profile with a step column, or a bench log with +trace")
     parser.add_argument("--scope", default="bench.dut", help="instance path of the design top in the dump")
     parser.add_argument("--group-by", action="append", default=[],
                         help="module whose instances under the top are groups (default: every child instance)")
     arguments = parser.parse_args()
+    if arguments.window or arguments.window_config:
+        window_main(arguments)
+        return
+    missing = [name for name in ("design", "vcd", "log", "out") if not getattr(arguments, name)]
+    if missing:
+        parser.error("a profile needs " + ", ".join(f"--{name}" for name in missing))
 
     level = "activity"
     try:
@@ -590,7 +844,7 @@ def main():
         if level not in modules:
             raise Fail(f"the RTL holds no module {level}")
         figures = read_log(arguments.log, level)
-        design = Design(modules, level, arguments.scope, set(arguments.group_by))
+        design = Design(modules, level, arguments.scope, set(arguments.group_by), arguments.step)
         trace = read_vcd(arguments.vcd, design)
         result, lines = write_outputs(level, trace, design, figures, arguments)
     except Fail as error:

@@ -255,7 +255,8 @@ handoff-demo: handoff-cluster-views
 SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster \
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
-	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo activity-demo handoff
+	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo drop-split activity-demo \
+	activity-tile-window handoff
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 

@@ -78,3 +78,12 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# power over the workload's stepping cycles 354 to 20357; each bound lies
+# 0.236 ns before a rising edge of clk, in its low phase, so the window holds
+# whole cycles. +trace prints each cycle's step for make activity-tile-window
+# and leaves the activity as it is
+[power]
+workload = "+test=workload +seed=12 +cycles=20000 +trace"
+from_ns = 334.059
+to_ns = 19197.831
