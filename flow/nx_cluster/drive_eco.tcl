@@ -2,8 +2,9 @@
 # Each listed pin of DRIVE_PINS is the output of a cell on a path that misses
 # with coupling; the cell takes the next stronger size of its family and
 # threshold, from the sizes below. Buffers and inverters go to at least three
-# times the drive of a small cell, other gates one step up. Registers, clock
-# gates, blocks and cells that may not be touched keep their size.
+# times the drive of a small cell, other gates one step up, scan flops too,
+# since a launch register of x1 drove some of the longest coupled nets. Plain
+# flops, clock gates, blocks and cells that may not be touched keep their size.
 # Each pin of DRIVE_WIDE (optional) drives a net that gets double width and
 # double spacing on M2 to M7, and is routed again; the wider wire has less
 # resistance and the wider gap less coupling to its neighbours.
@@ -71,7 +72,7 @@ foreach name [pin_list DRIVE_PINS] {
   }
   dict set seen $cell_name 1
   set master [get_property $cell ref_name]
-  if {[regexp {^(SDF|DFF|ICG|fakeram|nx_tile)} $master]} {
+  if {[regexp {^(DFF|ICG|fakeram|nx_tile)} $master]} {
     incr kept
     continue
   }

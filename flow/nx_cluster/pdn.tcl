@@ -11,14 +11,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-
-# M7 pairs, two side by side
-namespace eval plan {
-  for {set pair 0} {$pair < $m7_pairs} {incr pair} {
-    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-      -offset [expr {$m7_offset + $pair * 2 * ($m7_width + $m7_spacing)}]
-  }
-}
+add_pdn_stripe -grid core -layer M7 -width $plan::m7_width -spacing $plan::m7_spacing -pitch $plan::m7_pitch \
+  -offset $plan::m7_offset
 
 # bump straps
 # VDD and VSS pairs of 1.8 um straps, 1.0 um apart, so that a 16 um pad covers
@@ -53,11 +47,9 @@ define_pdn_grid -name tiles -macro -cells nx_tile -voltage_domains CORE -grid_ov
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # schedule SRAMs, M5 and M6 down to their M4 supply pins
-# The straps are twice as dense as the core's, because at the read pulse the
-# SRAM's own grid from M6 down to its pins took 27 to 38 mV.
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
