@@ -14,7 +14,7 @@
 # sign-off's parasitics kept 0.7 ps on a scan input, with 20 ps it kept
 # 3.1 ps on the read-back (trials on R24's routed top, run record R26).
 CLUSTER_CURES = $(CLUSTER_BUILD)/crosstalk_cures
-CLUSTER_CURES_ROUNDS ?= 8
+CLUSTER_CURES_ROUNDS ?= 12
 CLUSTER_CURES_WIDE_FROM ?= 4
 CLUSTER_CURES_SETUP_MARGIN ?= 20
 CLUSTER_CURES_HOLD_MARGIN ?= 3
