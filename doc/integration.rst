@@ -51,25 +51,25 @@ rising edge of its clock.
      - ``clk`` (``scan_ring_out``: ``ring_clk``)
      - 40% of the clock period
    * - ``ring_clk``, ``ring_rst_n``
-     - M7 at x = 187.7 and 190.7 um, y = 100.0 um
+     - M7 at x = 187.3 and 190.3 um, y = 100.0 um
      - none
      - reset bounded to one core period of wire, hold not checked
    * - ``clk``, ``rst_n``
-     - M7 at x = 200.5 and 203.5 um, y = 100.0 um
+     - M7 at x = 199.4 and 202.4 um, y = 100.0 um
      - none
      - as above
    * - ``seq_run``, ``scan_en``
-     - M7 at x = 212.6 and 215.6 um, y = 100.0 um
+     - M7 at x = 211.5 and 214.5 um, y = 100.0 um
      - ``clk``
      - 40% of the core period
 
 Each broadcast pin is 0.032 x 0.576 um, on an M7 track, and drawn as metal of
 its own net under the pin shape. The pins stand under the gap between the M9
-strap groups at x = 183.8 and 218.0 um and between the M8 straps at y = 97.6
-and 104.2 um, and clear of the cluster's M7 straps. The chip reaches them
+strap groups at x = 182.9 and 217.1 um and between the M8 straps at y = 96.7
+and 103.3 um, and clear of the cluster's M7 straps. The chip reaches them
 from above without a channel, in any abutted array. A chip route runs on M8
-along the row of clusters (y = 97.6 to 104.2 um is free of straps in every
-cluster) or on M9 along the column (x = 183.8 to 218.0 um), and drops by a V7
+along the row of clusters (y = 96.7 to 103.3 um is free of straps in every
+cluster) or on M9 along the column (x = 182.9 to 217.1 um), and drops by a V7
 via onto each pin. The cluster's abstract blocks M8 and M9 only around its
 bump straps, so those gaps stay open from edge to edge. Scan data and the ring
 chain by abutment instead, each output facing the matching input of the east

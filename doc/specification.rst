@@ -366,28 +366,25 @@ under a 16 um pad. M8 and M9 carry only the supply.
      - Width and pitch
      - Share of the layer, each net
    * - M9, vertical
-     - VDD and VSS pairs, three under each bump column (from 18 + 50k um) and
-       five centred between them (from 37.4 + 50k um), none over
-       x = 183.8 to 218.0 um
+     - VDD and VSS pairs, three under each bump column (the first strap
+       centred at 18 + 50k um) and five between them (the first at
+       37.4 + 50k um), none between x = 182.9 and 217.1 um
      - 1.8 um, 1.0 um apart, pairs 5.6 um apart
      - 28.8%
    * - M8, horizontal
-     - as M9 along y, none within 2 um of the broadcast pins' row
-       (y = 100.0 um)
+     - as M9 along y, none between y = 96.7 and 103.3 um, the broadcast
+       pins' row
      - as M9
      - 28.8% (25.2% between y = 68 and 118 um)
    * - M7, vertical
-     - two VDD and VSS pairs side by side, repeated seven times a column
-       (12.79 um), starting 1.73 um east of each SRAM
+     - one VDD and VSS pair, repeated seven times a column (12.79 um),
+       starting 1.73 um east of each SRAM
      - 0.544 um, 0.512 um apart
-     - 8.5%
+     - 4.3%
    * - M6 and M5
-     - core straps in the strips and channels
+     - core straps in the strips and channels, and a macro grid over each
+       SRAM down to its M4 pins
      - 0.288 um at 4.32 um, 0.12 um at 2.16 um
-     -
-   * - M6 and M5 over the SRAMs
-     - a macro grid down to the SRAM's M4 pins
-     - 0.288 um at 2.16 um, 0.12 um at 1.08 um
      -
 
 The V6 arrays land each M7 strap on every crossing tile pin and SRAM grid
@@ -395,19 +392,22 @@ strap at a cut pitch of 0.078 um, and the V7 and V8 arrays fill each crossing
 of M7, M8 and M9 (V8 at 0.114 um). M7 pairs never lie over the edge of a tile
 or SRAM, where the V6 arrays of two block grids would meet. The M9 gap at the
 centre and the M8 row at y = 100 um stay open for chip routes down to the
-broadcast pins.
+broadcast pins. M8 and M9 hold 57.6% metal between those openings, against
+64% for 1.8 um straps at their 1.0 um spacing.
 
 The grid was sized from the drop in the peak cycle (run record R34). In
-release 1.3 the top's share at the worst tile copy lay 45% in the single M7
-pair, 26% along the tile pins to it and 22% in M8, and the worst SRAM lost
-half of its drop along M8 from the nearest M9 group, since the SRAM columns
-repeat every 89.53 um against the 50 um bump pitch and columns 2 and 3 lie
-between the groups. A single 1.6 um pair under each bump row and column had
-dropped 3.1% at the SRAMs, most of it along the M8 strap of the bump row. The
-grid above halves M7 and fills M8 and M9 to 57.6% between the broadcast
-openings, which leaves the bump pitch and the upper layers' 0.4 ohm a square
-as the limit: at the peak current the path from a VDD bump to a tile's pins
-runs 30 to 40 um through M8 and M9, and the via arrays take about 1% each.
+release 1.3, with three pairs under each bump row and column only, the top's
+share at the worst tile copy lay 45% in the M7 pair, 26% along the tile pins
+to it and 22% in M8, and the worst SRAM lost half of its drop along M8 from
+the nearest M9 group, since the SRAM columns repeat every 89.53 um against
+the 50 um bump pitch and columns 2 and 3 lie between the groups. Filling M8
+and M9 took the top's drop at the tile pins from 35.8 - 45.0 mV to
+26.5 - 33.4 mV and at the SRAM pins from 44.5 - 81.2 mV to 31.5 - 48.3 mV. A
+second M7 pair beside each took them to 20.0 - 28.9 and 16.0 - 31.8 mV, but
+changed the top's routing so far that the crosstalk cures no longer closed,
+so M7 keeps one pair. What remains lies in M8 and M9 along the 30 to 40 um
+from a tile's pins to the nearest bump of each net, at the upper layers'
+0.4 ohm a square, and the via arrays take about 1% each.
 
 Power at the peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,8 +454,9 @@ Supply drop budget
 The slow corner signs timing off at 0.63 V, 90% of the nominal 0.70 V. The
 supply at the bumps is taken as held within 3% of nominal, which leaves 7% of
 VDD (49 mV) for the drop on the die. The budget covers static and dynamic drop
-together, on both rails, at every cell: a tile cell's drop is the tile's own
-from its M6 pins plus the top's drop at that tile's pins. The static limit of
+together, on both rails, at every cell and at every SRAM's supply pins: a
+tile cell's drop is the tile's own from its M6 pins plus the top's drop at
+that tile's pins. The static limit of
 3% at 1.25 times the peak power is a part of it.
 
 Decoupling
