@@ -161,6 +161,8 @@ POWER_TILE_RUN ?= $(FLAT_TILE_RUN)
 POWER_CLUSTER_RUN ?= $(FLAT_CLUSTER_RUN)
 POWER_LIMITS ?= $(NX_ROOT)/signoff/nx_cluster.limits.toml
 POWER_BEFORE ?=
+# the cluster's power target at the peak workload
+POWER_TARGET_MW ?= 84.0
 power_inputs = $(1)/power/instances.tsv $(1)/activity/activity.tcl $(1)/layout/final.v
 
 power-groups:
@@ -169,11 +171,11 @@ power-groups:
 	python3 $(NX_ROOT)/scripts/power_groups.py --tile $(call power_inputs,$(POWER_TILE_RUN)) \
 		--tile-figures $(POWER_TILE_RUN)/report.json --cluster $(call power_inputs,$(POWER_CLUSTER_RUN)) \
 		--cluster-figures $(POWER_CLUSTER_RUN)/report.json --limits $(POWER_LIMITS) --out $(POWER_GROUPS) \
-		$(if $(POWER_BEFORE),--before $(POWER_BEFORE))
+		--target-mw $(POWER_TARGET_MW) $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 # The report is run on a cut power table, one without its leakage column, a
-# tile whose figure disagrees with its instances, and a flop of no register
-# group, and must fail on each.
+# tile whose figure disagrees with its instances, a flop of no register
+# group, and a cluster over a target of 50 mW, and must fail on each.
 POWER_DEMO ?= $(NX_ROOT)/build/power_groups_demo
 power_tile = python3 $(NX_ROOT)/scripts/power_groups.py --tile $(1) $(POWER_TILE_RUN)/activity/activity.tcl $(2) \
 	--tile-figures $(3) --out $(POWER_DEMO)/$(4)
@@ -193,9 +195,14 @@ power-groups-demo:
 		$(call power_tile,$(POWER_TILE_RUN)/power/instances.tsv,$(POWER_TILE_RUN)/layout/final.v,$(POWER_DEMO)/figures.csv,total); \
 	  $(expect_fail) power_no_group $(POWER_DEMO)/no_group.log '^FAIL nx_tile: flop spare_q.* is in no register group' \
 		$(call power_tile,$(POWER_DEMO)/spare.tsv,$(POWER_DEMO)/spare.v,$(POWER_TILE_RUN)/report.json,no_group); \
+	  $(expect_fail) power_target $(POWER_DEMO)/target.log '^FAIL nx_cluster power target' \
+		python3 $(NX_ROOT)/scripts/power_groups.py --tile $(call power_inputs,$(POWER_TILE_RUN)) \
+		--tile-figures $(POWER_TILE_RUN)/report.json --cluster $(call power_inputs,$(POWER_CLUSTER_RUN)) \
+		--cluster-figures $(POWER_CLUSTER_RUN)/report.json --limits $(POWER_LIMITS) --target-mw 50 \
+		--out $(POWER_DEMO)/target; \
 	} | tee $(POWER_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(POWER_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(POWER_DEMO)/results); \
-	echo "$$passed passed, $$failed failed"; test $$passed -eq 4 && test $$failed -eq 0
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 5 && test $$failed -eq 0
 
 # Each check is run once on a damaged input, and passes here only if it
 # names the damage and exits non-zero. The netlist run has no reset at all,

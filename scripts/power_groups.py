@@ -897,9 +897,12 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the tables and the report")
     parser.add_argument("--note", help="first line of every file written, after a #")
     parser.add_argument("--before", help="earlier output folder to compare with")
+    parser.add_argument("--target-mw", type=float, help="the cluster's power target, judged on its total")
     arguments = parser.parse_args()
     if arguments.cluster and not (arguments.cluster_figures and arguments.limits):
         parser.error("--cluster needs --cluster-figures and --limits")
+    if arguments.target_mw is not None and not arguments.cluster:
+        parser.error("--target-mw needs --cluster")
 
     levels = [("nx_tile", arguments.tile, arguments.tile_figures)]
     if arguments.cluster:
@@ -947,6 +950,11 @@ def main():
         print(line)
         passed += verdict == "PASS"
         failed += verdict == "FAIL"
+        if name == "nx_cluster" and arguments.target_mw is not None:
+            verdict = "PASS" if total <= arguments.target_mw else "FAIL"
+            print(f"{verdict} nx_cluster power target: {total:.4f} mW against at most {arguments.target_mw:.4f} mW")
+            passed += verdict == "PASS"
+            failed += verdict == "FAIL"
 
         report += [f"{name}: {len(instances)} instances, clk at {clock_hz / 1e9:.4f} GHz from its activity, "
                    f"{total:.3f} mW ({line.split(':')[0]})"]
