@@ -210,6 +210,7 @@ include $(NX_ROOT)/scripts/checks.mk
 include $(NX_ROOT)/scripts/ci.mk
 include $(NX_ROOT)/scripts/handoff.mk
 include $(NX_ROOT)/scripts/power_integrity.mk
+include $(NX_ROOT)/scripts/layer_usage.mk
 include $(NX_ROOT)/scripts/exceptions.mk
 
 # SRAM view for power
