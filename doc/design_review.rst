@@ -14,7 +14,9 @@ of the sign-off's power report at the workload (release 1.1 layouts, run
 R18), and none of them changes what a register holds in any cycle. Row P5 is
 a power finding of release 1.3, from the power report over the cluster
 workload's run window (release 1.2 layouts, run R29). Its fix was tried on
-the layout and not taken (run R30).
+the layout and not taken (run R30). Rows G1 to G4 are cases from a reading of
+release 1.4's supply grid (run R34) against the floorplan, the broadcast pins
+and the technology rules.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +265,51 @@ the layout and not taken (run R30).
        SRAM in column 0 to 0.69 and 0.70 mW in column 3 with the distance to the
        controller.
      - power
-     - None in release 1.3. Read data gated by a ring-read flag in each fetch unit saved
-       0.66 mW where synthesis merged the gate into the multiplexer, and 2.51 mW where
-       the gated word was kept beside each SRAM. The second put 1,024 AND cells into the
-       fetch strips, and the router's crosstalk reading then still failed six net classes
-       after the eight rounds of the cure stage. The cluster meets its power target at
-       the run window without it.
-     - runs R29 and R30
+     - None in releases 1.3 and 1.4. Read data gated by a ring-read flag in each fetch
+       unit saved 0.66 mW where synthesis merged the gate into the multiplexer, and
+       2.51 mW where the gated word was kept beside each SRAM. The second put 1,024 AND
+       cells into the fetch strips, and the router's crosstalk reading then still failed
+       six net classes after the eight rounds of the cure stage. With the tiles taken
+       over their stepping cycles (release 1.4) the cluster misses its power target,
+       which ``signoff/pending`` lists.
+     - runs R29, R30 and R35
+   * - G1
+     - The cluster's abstract blocks M1 to M9 over the outline and opens M8 and M9 only
+       0.5 um around each broadcast pin (for ``clk`` at x = 199.4 um, y = 100.0 um a
+       hole of 1.03 x 1.58 um). Clusters abut on every side and M9 is the top layer, so
+       a chip route cannot reach the hole on M8 or M9 in the abstract, although the
+       layout keeps the M8 row (y = 96.7 to 103.3 um) and the M9 column (x = 182.9 to
+       217.1 um) free of straps from edge to edge.
+     - high
+     - None in release 1.4: the abstract should open that row and column, blocked only
+       over the straps, and the hand-off check should require those openings. The
+       integration notes state the limit.
+     - ``make handoff`` (abstract check)
+   * - G2
+     - The drop figures of the grid study are the worst VDD drop plus the worst VSS
+       bounce. At the SRAM pins the grid as built leaves 31.5 to 48.3 mV against 49 mV,
+       0.7 mV of margin, while the drop inside the SRAM is not modelled.
+     - medium
+     - The specification says the figures add both rails. The SRAM pins are judged in
+       ``make dynamic-drop``; a second M7 pair over the SRAMs would give 16 to 32 mV but
+       was not taken (run R34).
+     - ``make dynamic-drop``
+   * - G3
+     - The grid script takes each strap's offset as its low edge, while the router
+       centres the strap on it. The M9 gap is 182.9 to 217.1 um, not 183.8 to 218.0 um,
+       and the third broadcast window ends 0.1 um from the VDD strap at 217.1 um, not
+       1.0 um. The pins themselves stand 2.6 um clear of it.
+     - low
+     - None in release 1.4, since a change moves the windows and the pins and routes the
+       top anew. The documents give the gaps as drawn.
+     - ``make handoff`` (pins inside the M8 and M9 openings)
+   * - G4
+     - The floorplan claimed room for a 75 um tile with a 6 um fetch strip. The floorplan
+       script keeps the west and east strips at 5 um at least, which allows 74.2 um with
+       a 6 um strip and 68.2 um with the 12 um strip as built.
+     - low
+     - The specification states 68.2 um (74.2 um with a 6 um strip).
+     - the floorplan script's own check
 
 Mutants
 -------

@@ -70,8 +70,12 @@ and 103.3 um, and clear of the cluster's M7 straps. The chip reaches them
 from above without a channel, in any abutted array. A chip route runs on M8
 along the row of clusters (y = 96.7 to 103.3 um is free of straps in every
 cluster) or on M9 along the column (x = 182.9 to 217.1 um), and drops by a V7
-via onto each pin. The cluster's abstract blocks M8 and M9 only around its
-bump straps, so those gaps stay open from edge to edge. Scan data and the ring
+via onto each pin. The layout keeps that row and column free of straps from
+edge to edge, but the cluster's abstract opens M8 and M9 only 0.5 um around
+each pin (below), so a chip router that reads the abstract as it is cannot
+reach the pins; the chip must open the row and the column in its copy of the
+abstract, blocked only over the straps (design review row G1). Scan data and the
+ring
 chain by abutment instead, each output facing the matching input of the east
 neighbour.
 

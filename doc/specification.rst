@@ -199,7 +199,7 @@ Sizing
 ``RF_DEPTH`` is planned at 32 entries and may be set from 24 to 48, since
 depth is emulation state that the compiler allocates. After the first
 synthesis it is set to come nearest to 24,000 placed instances per tile, as
-long as the tile side stays at 75 um or less. The core side is
+long as the tile side stays at 68.2 um or less. The core side is
 
 .. math::
 
@@ -287,8 +287,9 @@ of the 50 um bump pitch, so bump sites repeat from one cluster to the next.
 The tiles snap to the 0.048 um grid of their pins, so the upper row is
 rounded down and the row channel is 11.98 um as placed. The height is
 2T + 12 + 2 x 33.79 = 200 um. The width holds four
-tiles and four SRAM columns, which leaves room for strips and halos up to
-T = 75 um with a 6 um fetch strip. The fetch strip was planned at about 6 um
+tiles and four SRAM columns, and the floorplan script keeps the west and
+east strips at 5 um at least, which allows T = 74.2 um with a 6 um fetch strip
+and T = 68.2 um with the 12 um strip as built. The fetch strip was planned at about 6 um
 and is 12 um wide, because at 6 um global routing overflowed beside tile
 (0, 0), where the read-back and write-data buses of the column meet the
 schedule bus. The smaller tile leaves room for it. Each SRAM is 84 um tall and is aligned to the row channel, so it
