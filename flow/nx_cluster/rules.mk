@@ -156,7 +156,7 @@ $(CLUSTER_RESULTS)/5_2_route_closed.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb 
 # cells against the router's coupling-aware reading (recipe in the tools'
 # make include)
 $(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
-		$(addprefix $(CLUSTER_SCRIPTS)/,drive_eco.tcl drive_extract.tcl) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEWS) \
+		$(addprefix $(CLUSTER_SCRIPTS)/,drive_eco.tcl drive_extract.tcl slew_pins.tcl) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEWS) \
 		$(addprefix $(NX_ROOT)/scripts/,chip_links.tcl chip_wrapper.py crosstalk_summary.py) \
 		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
 	$(cluster_cures)
