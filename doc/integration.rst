@@ -74,10 +74,9 @@ via onto each pin. The layout keeps that row and column free of straps from
 edge to edge, but the cluster's abstract opens M8 and M9 only 0.5 um around
 each pin (below), so a chip router that reads the abstract as it is cannot
 reach the pins; the chip must open the row and the column in its copy of the
-abstract, blocked only over the straps (design review row G1). Scan data and the
-ring
-chain by abutment instead, each output facing the matching input of the east
-neighbour.
+abstract, blocked only over the straps (design review row G1). Scan data and
+the ring chain by abutment instead, each output facing the matching input of
+the east neighbour.
 
 The budgets count from the mean clock arrival at the cluster's registers, as
 the cluster SDC sets them with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``.
