@@ -9,6 +9,10 @@
 # Hold endpoints within the hold margin get a delay cell in front. The
 # rounds stop when nothing is listed or after CLUSTER_CURES_ROUNDS; what
 # then still misses is for make crosstalk to report on the final layout.
+# A last step reads the slew of the final round at SS and gives the drivers
+# of nets over 90% of the cells' limit the next size, since the rounds judge
+# only slack and once left a buffer driving two registers 90 um apart at
+# 385 ps against 320 ps.
 # The setup margin covers the difference between the router's extraction
 # and the sign-off's: with a margin of 10 ps the final reading on the
 # sign-off's parasitics kept 0.7 ps on a scan input, with 20 ps it kept
@@ -64,5 +68,18 @@ DRIVE_IN=cures_round0.odb DRIVE_OUT=cures_round0 $(call cluster_cures_flow,drive
 	grep "^drive_eco:" $(CLUSTER_CURES)/round$$next.log | sed "s/^/round $$next /" | tee -a $(CLUSTER_CURES)/rounds.txt; \
 	round=$$next; \
 done; \
-cp $(CLUSTER_RESULTS)/cures_round$$round.odb $@
+stem=$(CLUSTER_RESULTS)/cures_round$$round; \
+SLEW_DB=$$stem.odb SLEW_SPEF=$$stem.spef SLEW_SDC=$(NX_ROOT)/constraints/nx_cluster_func.sdc \
+	SLEW_LIBERTY='$(VIEW_LIBERTY_slow)' SLEW_SRAM_LIBERTY=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	SLEW_TILE_LIBERTY=$(CROSSTALK_TILE_VIEWS)/nx_tile_slow.lib SLEW_REPORT=$(CLUSTER_CURES)/slew.rpt \
+	SLEW_PINS=$(CLUSTER_CURES)/slew_pins.txt $(call router,$(CLUSTER_SCRIPTS)/slew_pins.tcl,$(CLUSTER_CURES)/slew.log); \
+grep "^slew_pins:" $(CLUSTER_CURES)/slew.log | tee -a $(CLUSTER_CURES)/rounds.txt; \
+if [ -s $(CLUSTER_CURES)/slew_pins.txt ]; then \
+	DRIVE_IN=cures_round$$round.odb DRIVE_OUT=cures_slew DRIVE_PINS=$(CLUSTER_CURES)/slew_pins.txt \
+		$(call cluster_cures_flow,drive_eco.tcl,$(CLUSTER_CURES)/slew_eco.log); \
+	grep "^drive_eco:" $(CLUSTER_CURES)/slew_eco.log | sed "s/^/slew /" | tee -a $(CLUSTER_CURES)/rounds.txt; \
+	cp $(CLUSTER_RESULTS)/cures_slew.odb $@; \
+else \
+	cp $$stem.odb $@; \
+fi
 endef
