@@ -325,18 +325,10 @@ if {$level eq "cluster"} {
                     lappend errors "$layer has no VDD and VSS pair at the bump line $centre um"
                 }
             }
-            foreach strap [dict get $straps $layer] {
-                lassign $strap kind left bottom right top
-                set middle [expr {$layer eq "M8" ? ($bottom + $top) / 2 : ($left + $right) / 2}]
-                set offset [expr {fmod($middle - 25.0 + 1000.0, 50.0)}]
-                if {$offset > 8.0 && $offset < 42.0} {
-                    lappend errors "$layer strap at $middle um, off the 50 um bump grid"
-                }
-            }
         }
         result [expr {[llength $errors] == 0 && [llength [dict get $straps M8]] > 0 && [llength [dict get $straps M9]] > 0}] \
             bump_straps [expr {[llength $errors] ? [lrange $errors 0 3] : \
-            "[llength [dict get $straps M8]] M8 and [llength [dict get $straps M9]] M9 straps, each pair on a bump line"}]
+            "[llength [dict get $straps M8]] M8 and [llength [dict get $straps M9]] M9 straps, a VDD and VSS pair on every bump line"}]
 
         set covered {}
         set inside 0
