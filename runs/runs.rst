@@ -405,3 +405,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,377.4
+   * - R34
+     - d19f52a
+     - top, tile
+     - grids G1 to G4 and the release's rebuilt in release 1.3's routed top (power, static drop, estimate), the new tile's sign-off subset, and five tops routed through the crosstalk cures
+     - +40.8 (tile)
+     - 0
+     - +11.0 (tile)
+     - n/a
+     - n/a
+     - 2,015.2 (tile)
+   * - R35
+     - b43b837
+     - tile, top
+     - release 1.4 sign-off, SIGNOFF PASS at both levels, recorded; own checks pass but the power target, the drop budget and one chip-level hop, which signoff/pending lists
+     - +113.6
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 2,341.9
