@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 384641a, which holds the figures that run R35
+recorded into ``runs/signoff.csv`` from the layouts of commit b43b837; run
+R36 builds it with ``make signoff`` from a clean checkout with an empty
+build folder under ``--release`` (``runs/r36_release_1_4.rst``). The RTL,
+testbenches, models, limits, budgets, uncertainty, derates and corners are
+those of release 1.3 (RTL frozen at commit af78a1a). ``runs/r34_upper_grid.rst``
+gives the split of the top's drop, the grids and the studies that decided
+the release, and ``runs/r35_release_1_4.rst`` the before and after table.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The top's M8 and M9 carry five more VDD and VSS pairs of 1.8 um straps
+  between the three under each bump row and column, except over the
+  broadcast pins, because M7, M8 and the tile's M6 pins to the single M7
+  pair held most of the top's 45 mV at the tile pins in the peak cycle. M7
+  keeps one pair: a second one took another 5 mV off at the tile pins, but
+  its top's crosstalk cures did not close.
+* The tile's clock buffers and clock gates stand on rail segments of their
+  own and stay there through the repairs, which took its own worst drop in
+  the cycle from 36.9 to 29.9 mV.
+* The tile's power is taken over its stepping cycles 354 to 20,357, checked
+  against the sign-off's own workload run by ``make activity-tile-window``.
+* ``make dynamic-drop`` judges the SRAM pins against the budget;
+  ``make drop-split`` splits the top's drop by layer; ``make power-groups``
+  judges the power target; ``make layer-usage`` maps the top's M7.
+* The crosstalk cure stage runs up to twelve rounds, sizes scan flops like
+  other drivers, and ends with a slew step that sizes the drivers of nets
+  near the cells' 320 ps limit.
+
+Figures
+~~~~~~~
+
+From R35: SIGNOFF PASS at both levels; dynamic drop 63.7 mV at a tile cell
+(81.9 mV in release 1.3), 37.9 mV at a top cell (49.4 mV), 31.8 to 46.0 mV at
+the SRAM pins; static drop at 1.25 times 0.778% VDD and 0.689% VSS (1.254% and
+1.149%); cluster 84.56 mW against 84.0 mW; 20,785 repair and hold buffers
+(21,970); setup +113.6 ps and hold +10.0 ps at the cluster, +40.8 ps and
++11.0 ps at the tile; clock insertion 477.6 ps and skew 79.8 ps; crosstalk
+60 of 60 classes and 63 of 64 hops.
+
+Open items
+~~~~~~~~~~
+
+* The drop budget: 63.7 mV at a tile cell. What is left lies in M8 and M9
+  over the 30 to 40 um from each tile's pins to the nearest bump of its net
+  at 0.4 ohm a square, and in the tile's rails and via stacks beside its
+  clock leaf buffers. Spreading the tiles' clock arrivals by 50 ps took at
+  most 1.3 mV off (R34), and decap at the tile cannot close it.
+* The power target: 84.56 mW against 84.0 mW with the tiles over their
+  stepping cycles. The SRAM read-back nets (3.5 mW, review row P5) remain
+  the largest cause; no attempt was made in this release.
+* One chip-level hop misses the crosstalk reading by 38.3 ps: its output
+  path ends in two HB1xp67 delay cells, which the cure stage cannot size.
+* The cluster's abstract opens M8 and M9 only 0.5 um around each broadcast
+  pin, so a chip route cannot reach them in an abutted array from the
+  abstract as written (review row G1).
+* The grid script takes strap offsets as edges where the router centres the
+  straps (review row G3); the documents give the gaps as drawn.
+
 Release 1.3
 -----------
 

@@ -144,6 +144,34 @@ M8 (14.9 mV along 30 um), M9 (11.4 mV), the tile's M6 pins (4.7 mV) and M7
 (1.3 mV), with each via level at 1 to 2%. Its split for every copy and SRAM
 is in the file.
 
+Studies on the release's layouts
+--------------------------------
+
+The same estimate with the model varied, each on R35's sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Top at the tile pins, mV
+     - SRAM pins, mV
+   * - as judged (tile capacitance at the top, SRAM read in 100 ps)
+     - 27.1 - 33.8
+     - 31.8 - 46.0
+   * - no tile capacitance at the top
+     - 35.2 - 44.9
+     -
+   * - tile capacitance doubled
+     - 23.1 - 27.9
+     -
+   * - SRAM read in 300 ps
+     -
+     - 14.3 - 28.1
+
+The mean currents alone give 5.3 to 6.8 mV at the tile pins, which no
+capacitance lowers. Doubling the tile's capacitance takes 4 to 6 mV off the
+top's share, not the 16 to 22 mV that the tile cells miss by.
+
 Not met, and why
 ----------------
 

@@ -11,36 +11,36 @@ and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
 itself on every side.
 
-![Routed cluster: eight tiles, four SRAM columns, strips (release 1.2, run R28, commit 7515294)](doc/images/nx_cluster_routed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips (release 1.4, run R35, commit b43b837)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.3 is the layouts of release 1.2, judged at the peak
-workload, and the supply drop in the cycle misses its budget.** Run R33
-built commit 216730b with `make signoff` from a clean checkout with an
-empty build folder: SIGNOFF PASS at both levels, every own check passing
-except the dynamic drop estimate, which `signoff/pending` lists, and CI
-passes on the commit. Release 1.3 takes the cluster's power and static drop over the workload's run
-window, where every tile steps in every cycle, and adds the project's own
-supply integrity estimate. Its RTL and layouts are those of release 1.2
-(RTL frozen at commit af78a1a), which gives SIGNOFF PASS at both levels
-under `--release` with the installed `signoff` command against the locked
-limits, outline goals included. At the run window the cluster draws
-83.99 mW against its target of 84.0 mW (73.19 mW over the whole workload
-run), met with no margin: taken over their stepping cycles alone the tiles
-would bring it to 84.72 mW. A gate on the SRAM read-back nets saved
-2.51 mW but failed the router's crosstalk reading of six net classes and
-was not taken (review row P5, run R30). The static drop at 1.25 times the
-peak power is 1.254% (limit 3%). `make dynamic-drop`, the project's
-estimate and not a sign-off check, reads 81.9 mV at a tile clock leaf
-buffer against the budget of 49 mV (7% of VDD, static and dynamic drop and
-both levels together). Three attempts on the tile's clock cells and grid
-and on the top's tree and grid brought it to about 65 mV at best (run
-R31), since the top drops 45 mV at every tile's pins whatever the tile
-does, so it stands in `signoff/pending` and none of them was taken. The current
-density on every supply layer is reported in the hand-off and not judged,
-because the kit gives no limit. The figures in the tables below are those
-of R27 (release 1.2's recorded run, whose layouts R28 repeats byte for
-byte) or of R29 (the same layouts at the peak workload), as each row
-names.
+**Status: release 1.4 gives SIGNOFF PASS at both levels, but the design is
+not signed off: three of the project's own checks fail and stand in
+`signoff/pending`, the supply drop in the cycle, the power target and one
+chip-level hop of the crosstalk reading.** Run R35 built the
+layouts of commit b43b837 and recorded their figures with `make signoff`
+(commit 384641a holds the record): SIGNOFF PASS at both levels with the
+installed `signoff` command against the locked limits, outline goals
+included. Run R36 builds commit 384641a from a clean checkout with an empty
+build folder under `--release` (`runs/r36_release_1_4.rst`). Release 1.4
+spreads the tile's clock cells onto rail segments of their own, fills the
+top's M8 and M9 with supply straps between the bump groups, takes the tile's
+power over its stepping cycles, and judges the SRAMs at their pins.
+`make dynamic-drop`, the project's estimate and not a sign-off check, reads
+63.7 mV at a tile cell against the budget of 49 mV (7% of VDD, static and
+dynamic drop and both levels together): the tile's own 29.9 mV and the
+top's 33.8 mV at the copy's pins, which lies in M8 and M9 between the tile
+and the nearest bump of each net. It was 81.9 mV in release 1.3; the top's
+own cells read 37.9 mV and the SRAM pins 31.8 to 46.0 mV, within the budget.
+The cluster draws 84.56 mW at the peak workload against its target of
+84.0 mW, the SRAM read-back nets being the largest cause (review row P5).
+One of the 64 chip-level hops misses the router's crosstalk reading by
+38.3 ps (the 60 classes of both levels pass). The static drop at 1.25 times
+the peak power is 0.778% (limit 3%). The figures in the tables below are
+R35's unless a row names another run.
+
+Release 1.3 (commit 216730b, run R33) judged release 1.2's layouts at the
+peak workload and added the supply integrity estimate; no `--release` run
+of it was made.
 
 Release 1.2 (commit 7515294, runs R27 and R28) gates the registers that
 hold far more often than they load and isolates the register file's write
@@ -65,6 +65,7 @@ known and left as it is.
 | 1.2, first (superseded) | 56f5bf2 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 4d98341, the cluster's sign-off again with `--record` at c80fe76 (R23), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R23 recorded, R24 release |
 | 1.2 | 7515294 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 1e023cd (R27), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R27 recorded, R28 release |
 | 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
+| 1.4 | 384641a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R35), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R35 recorded, R36 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
@@ -73,38 +74,38 @@ make default is 8, the count that every release uses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +25.2 ps / +532.9 ps | R23, R24, R27 (equal) |
-| Hold, tile | met at SS and FF | +8.3 ps (FF) | R23, R24, R27 (equal) |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +102.1 ps / +284.0 ps (+17.9 ps / +190.6 ps in R23) | R27 |
-| Hold, cluster | met at SS and FF | +9.9 ps (FF) | R27 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +101.9 ps, hold +9.9 ps (func); +283.5 ps, +9.9 ps (shift) | R27, `make flat-timing` |
-| Repair and hold buffers, whole cluster | at most 22,000 | 21,970 (15,352 repair, 6,618 hold; 21,941 in R23, 19,818 in release 1.1, 34,872 in release 1.0) | R27, `make buffer-classes` |
-| Power at the peak workload (the cluster workload's run window) | at most 84.0 mW | 83.99 mW (tiles 8 x 5.94 mW, SRAMs 27.50 mW with their output nets, top 8.95 mW), met with no margin; 84.72 mW with the tiles taken over their stepping cycles alone; 73.19 mW over the whole workload run (release 1.2's figure) | R29, `make power-groups` |
-| Static drop at 1.25 x peak power | 3% per rail | 1.254% VDD, 1.149% VSS (both levels' shares added) | R29, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.232% VDD, 0.216% VSS at 5.94 mW | R27, R29 |
-| Static drop, top share at the peak workload | 2.0% | 0.771% VDD, 0.704% VSS | R29 |
-| Static and dynamic drop in the peak cycle at every cell, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 81.9 mV at a tile clock leaf buffer (tile 36.9 mV, top at its pins 45.0 mV), 49.4 mV at a top clock leaf buffer; about 65 mV at best in three attempts; not met, listed in `signoff/pending` | R29, R31, `make dynamic-drop` |
-| Decap capacitance | no limit | 19.1 pF a tile, 579.2 pF at the top, 731.9 pF in the whole cluster | R29, `make decap-table` |
-| Current density at 1.25 x peak power | none in the kit, not judged | worst 2.10 mA/um (tile M2), 5.77 mA/um (top M6), 0.126 mA a via cut (top V8) | R29, `make current-density` |
-| Clock insertion delay to every flop | 595 ps | 427.1 ps (SS, flat) | R27, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 81.4 ps (SS, flat, SRAMs included) | R27, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east at FF | R27, `make chip-links` |
-| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 pass: tile worst +6.3 ps (ring hold at FF); top worst +1.7 ps (SRAM write data hold at FF) and +3.1 ps (SRAM read-back setup at SS), after the cure stage (R23: seven top classes missed, worst -361.5 ps); chip-level hops 64 of 64, worst +13.8 ps (scan hop west to east, setup at SS; -222.5 ps in R23) | R27, `make crosstalk crosstalk-links` |
-| SLVT share | 25% at each level | 2.9% tile, 6.1% top | R27, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +40.8 ps / +532.8 ps | R35 |
+| Hold, tile | met at SS and FF | +11.0 ps (FF) | R35 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +113.6 ps / +351.8 ps | R35 |
+| Hold, cluster | met at SS and FF | +10.0 ps (FF) | R35 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +126.7 ps, hold +10.0 ps (func); +351.9 ps, +10.0 ps (shift) | R35, `make flat-timing` |
+| Repair and hold buffers, whole cluster | at most 22,000 | 20,785 (14,976 repair, 5,809 hold; 21,970 in release 1.3) | R35, `make buffer-classes` |
+| Power at the peak workload (the cluster workload's run window, the tiles over their stepping cycles) | at most 84.0 mW | 84.56 mW (tiles 8 x 6.06 mW, SRAMs 27.16 mW with their output nets, top 8.94 mW); not met, listed in `signoff/pending` | R35, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 0.778% VDD, 0.689% VSS (both levels' shares added) | R35, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.148% VDD, 0.125% VSS at 6.06 mW | R35 |
+| Static drop, top share at the peak workload | 2.0% | 0.474% VDD, 0.426% VSS | R35 |
+| Static and dynamic drop in the peak cycle at every cell and SRAM pin, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 63.7 mV at a tile cell (tile 29.9 mV, top at its pins 33.8 mV; 52.5 mV at the same instant), 37.9 mV at a top cell, 31.8 to 46.0 mV at the SRAM pins; not met after three attempts, listed in `signoff/pending` | R35, R31, R34, `make dynamic-drop` |
+| Decap capacitance | no limit | 19.1 pF a tile, 579.8 pF at the top, 732.8 pF in the whole cluster | R35, `make decap-table` |
+| Current density at 1.25 x peak power | none in the kit, not judged | worst 1.15 mA/um (tile M2), 4.13 mA/um (top M6), 0.121 mA a via cut (top V8) | R35, `make current-density` |
+| Clock insertion delay to every flop | 595 ps | 477.6 ps (SS, flat) | R35, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 79.8 ps (SS, flat, SRAMs included) | R35, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -50.1 to +38.7 ps north-south and -38.8 to +83.0 ps west-east at FF | R35, `make chip-links` |
+| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 classes pass: tile worst +4.2 ps (scan and enables hold at FF), top worst +1.5 ps (SRAM write data hold at FF), after the cure stage; chip-level hops 63 of 64, -38.3 ps on bit 7 of the south link 0 (setup at SS), listed in `signoff/pending` | R35, `make crosstalk crosstalk-links` |
+| SLVT share | 25% at each level | 2.8% tile, 3.5% top | R35, `make slvt-tile slvt-cluster` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R27, cluster workload |
+| Lane evaluations per cycle | at least 256 | 256 | R35, cluster workload |
 | Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R27, floorplan check |
 | Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R27 |
 
-The power at the workload is the eight tiles' 5.94 mW each, the SRAMs'
-3.0 mW each from the locked limits and the top's own 1.65 mW. The power
-groups of `make power-groups` (run records R21 and R23) put release 1.1's
-largest tile share in the register file's write data (1.40 mW with its
-buffers, 0.68 mW in release 1.2) and the top's in fetch registers clocked in
-every cycle while the sequencer ran in 0.3% of the cluster workload's
-cycles (2.5 mW, 0.03 mW in release 1.2). Release 1.2 changes both at their
-cause (review rows P1 to P4).
+The power at the peak workload is the eight tiles' 6.06 mW each over their
+stepping cycles, the SRAMs' 3.0 mW each from the locked limits with 3.16 mW
+on their output nets, and the top's own 8.94 mW over the cluster workload's
+run window. The power groups of `make power-groups` (run records R21, R23
+and R29) led the earlier releases' fixes (review rows P1 to P4); the largest
+cause left is the SRAM read data, which also drive the ring controller's
+read-back multiplexer up to 350 um away in every step (review row P5, run
+R30).
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -115,28 +116,28 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R27 (`make handoff-reports`,
-`scripts/cell_counts.py` of commit 810e5b1, which counts the crosstalk cure
-stage's delay cells and repeaters as buffers). Placed cells are every instance but taps and
+The counts come from the final DEFs of R35 (`make handoff-reports`,
+`scripts/cell_counts.py`, which counts the crosstalk cure stage's delay cells
+and repeaters as buffers). Placed cells are every instance but taps and
 fillers, which is what the sign-off command reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
-| logic (synthesized) | 10,152 | 9,084 | 90,300 |
-| repair buffers | 1,478 | 3,528 | 15,352 |
-| hold buffers | 348 | 3,834 | 6,618 |
-| clock tree | 59 | 446 | 918 |
-| placed cells | 12,037 | 16,892 | 113,188 |
+| logic (synthesized) | 10,153 | 9,125 | 90,349 |
+| repair buffers | 1,480 | 3,136 | 14,976 |
+| hold buffers | 266 | 3,681 | 5,809 |
+| clock tree | 59 | 437 | 909 |
+| placed cells | 11,958 | 16,379 | 112,043 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,233 | 130,531 | 228,395 |
+| fillers | 12,135 | 129,984 | 227,064 |
 
-![Routed tile (release 1.2, run R28, commit 7515294; the same picture as R24's)](doc/images/nx_tile_routed.png)
+![Routed tile (release 1.4, run R35, commit b43b837)](doc/images/nx_tile_routed.png)
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 127,524 instances (127,495 in R23, 126,096 in release 1.1 and 141,231 in
+the cluster holds 126,379 instances (127,524 in release 1.2, 126,096 in release 1.1 and 141,231 in
 release 1.0, whose buffers are counted by class in run record R16).
 
 ## Layout of the repository
@@ -173,6 +174,9 @@ runs each step.
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
 | `make dynamic-drop` | the project's estimate of static and dynamic drop in the peak cycle at every cell of both levels, against 49 mV (not a sign-off check), from `make switch-times`, `make activity`, `make decap-table` and `make supply-mesh` |
+| `make drop-split` | the top's drop at every tile copy's and SRAM's pins, split by layer and via level along the path of most current from the bumps |
+| `make layer-usage` | the top's M7 track use by supply and signal and the global route's demand, as maps and by area class |
+| `make activity-tile-window` | the check that the tile's power window holds exactly its stepping cycles, from the sign-off's own workload run |
 | `make current-density` | worst supply current per micrometre of width and per via cut on every layer at 1.25 times the peak workload, for the hand-off |
 | `make crosstalk`, `make crosstalk-links` | worst slack by net class and of the chip-level hops, with and without coupling, by the router's estimate (not a sign-off check) |
 | `make cluster-final` (its cure stage) | between the cluster's closing route pass and fill, rounds of stronger sizes, wider spacing, repeaters on long hop nets and delay cells in front of hold endpoints on the paths that the router's crosstalk reading puts inside its margins (run records R26, R27) |
