@@ -6,8 +6,10 @@ Release 1.4
 
 Release 1.4 is commit 384641a, which holds the figures that run R35
 recorded into ``runs/signoff.csv`` from the layouts of commit b43b837; run
-R36 builds it with ``make signoff`` from a clean checkout with an empty
-build folder under ``--release`` (``runs/r36_release_1_4.rst``). The RTL,
+R36 built it with ``make signoff`` from a clean checkout with an empty
+build folder under ``--release``, with SIGNOFF PASS at both levels and the
+final DEFs and netlists equal to R35's (``runs/r36_release_1_4.rst``). CI
+passes on the commit. The RTL,
 testbenches, models, limits, budgets, uncertainty, derates and corners are
 those of release 1.3 (RTL frozen at commit af78a1a). ``runs/r34_upper_grid.rst``
 gives the split of the top's drop, the grids and the studies that decided

@@ -425,3 +425,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,341.9
+   * - R36
+     - 384641a
+     - tile, top
+     - release 1.4 from a clean checkout under --release, SIGNOFF PASS at both levels, layouts equal to R35's; own checks as in R35
+     - +113.6
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 2,341.9

@@ -20,8 +20,10 @@ chip-level hop of the crosstalk reading.** Run R35 built the
 layouts of commit b43b837 and recorded their figures with `make signoff`
 (commit 384641a holds the record): SIGNOFF PASS at both levels with the
 installed `signoff` command against the locked limits, outline goals
-included. Run R36 builds commit 384641a from a clean checkout with an empty
-build folder under `--release` (`runs/r36_release_1_4.rst`). Release 1.4
+included. Run R36 built commit 384641a from a clean checkout with an empty
+build folder under `--release`: SIGNOFF PASS at both levels again, the final
+DEFs and netlists equal to R35's byte for byte, and CI passes on the commit
+(`runs/r36_release_1_4.rst`). Release 1.4
 spreads the tile's clock cells onto rail segments of their own, fills the
 top's M8 and M9 with supply straps between the bump groups, takes the tile's
 power over its stepping cycles, and judges the SRAMs at their pins.
