@@ -274,17 +274,22 @@ and the technology rules.
        which ``signoff/pending`` lists.
      - runs R29, R30 and R35
    * - G1
-     - The cluster's abstract blocks M1 to M9 over the outline and opens M8 and M9 only
-       0.5 um around each broadcast pin (for ``clk`` at x = 199.4 um, y = 100.0 um a
-       hole of 1.03 x 1.58 um). Clusters abut on every side and M9 is the top layer, so
-       a chip route cannot reach the hole on M8 or M9 in the abstract, although the
+     - An abstract that opens M8 and M9 only 0.5 um around each broadcast pin (for
+       ``clk`` at x = 199.4 um, y = 100.0 um a hole of 1.03 x 1.58 um) leaves a chip
+       route no way in, since clusters abut on every side and M9 is the top layer. The
        layout keeps the M8 row (y = 96.7 to 103.3 um) and the M9 column (x = 182.9 to
-       217.1 um) free of straps from edge to edge.
+       217.1 um) free of straps from edge to edge. The hand-off check asked only that no
+       blockage lie over a pin, so such an abstract passed it.
      - high
-     - None in release 1.4: the abstract should open that row and column, blocked only
-       over the straps, and the hand-off check should require those openings. The
-       integration notes state the limit.
-     - ``make handoff`` (abstract check)
+     - Since before release 1.4 the abstract blocks M8 and M9 only over the straps,
+       grown by 0.5 um, so release 1.4's LEF opens the row (y = 97.2 to 102.8 um) and
+       the column (x = 183.4 to 216.6 um) across the outline. The fault lay in the
+       documents, which still described the 0.5 um windows, and in the check. The check
+       now requires, for each pin inside the outline, an M8 row and an M9 column across
+       the outline at least one route wide, and fails an abstract with 0.5 um windows.
+       The six broadcast nets route onto the pins of a 2x2 array of release 1.4's
+       abstract with no violation.
+     - ``make handoff`` (abstract check), ``make handoff-demo`` and ``make array-route``
    * - G2
      - The drop figures of the grid study are the worst VDD drop plus the worst VSS
        bounce. At the SRAM pins the grid as built leaves 31.5 to 48.3 mV against 49 mV,

@@ -68,15 +68,12 @@ its own net under the pin shape. The pins stand under the gap between the M9
 strap groups at x = 182.9 and 217.1 um and between the M8 straps at y = 96.7
 and 103.3 um, and clear of the cluster's M7 straps. The chip reaches them
 from above without a channel, in any abutted array. A chip route runs on M8
-along the row of clusters (y = 96.7 to 103.3 um is free of straps in every
-cluster) or on M9 along the column (x = 182.9 to 217.1 um), and drops by a V7
-via onto each pin. The layout keeps that row and column free of straps from
-edge to edge, but the cluster's abstract opens M8 and M9 only 0.5 um around
-each pin (below), so a chip router that reads the abstract as it is cannot
-reach the pins; the chip must open the row and the column in its copy of the
-abstract, blocked only over the straps (design review row G1). Scan data and
-the ring chain by abutment instead, each output facing the matching input of
-the east neighbour.
+along the row of clusters or on M9 along the column, and drops by V8 and V7
+vias onto each pin. The layout keeps that row and column free of straps from
+edge to edge, and the cluster's abstract leaves both open across the whole
+outline (below), so a chip router can use the abstract as it is. Scan data
+and the ring chain by abutment instead, each output facing the matching input
+of the east neighbour.
 
 The budgets count from the mean clock arrival at the cluster's registers, as
 the cluster SDC sets them with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``.
@@ -338,24 +335,55 @@ its whole outline, so the top sees pins and no inner geometry.
      - M1 to M9
      - openings on M8 and M9 only
 
-A cluster pin that lies inside the outline (the broadcast ports ``clk``,
-``ring_clk``, ``rst_n``, ``ring_rst_n``, ``seq_run`` and ``scan_en``, once
-they move to M7 between the bump straps) gets an opening on M8 and M9 so that
-a chip route can drop onto it from above. The opening reaches 0.5 um beyond
-the pin on every side, about six M9 pitches, so that a V8 and a V7 cut with
-their wires fit clear of the blockage. Where an opening crosses a strap, the
-strap stays blocked. Pins inside the outline are found by their shapes, so no
-list of names is kept.
+When the cluster has pins inside the outline (the broadcast ports ``clk``,
+``ring_clk``, ``rst_n``, ``ring_rst_n``, ``seq_run`` and ``scan_en`` on M7),
+its abstract blocks M8 and M9 only over the supply straps, each grown by
+0.5 um, and leaves every gap between them open from edge to edge. The margin
+keeps a V8 or V7 cut and its wire at their spacing from a strap. Pins inside
+the outline are found by their shapes, so no list of names is kept. Release
+1.4's abstract has the openings below. Clusters abut, so the bands at the
+outline's edges join those of the neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Open across the outline, with the broadcast pins
+     - Other open bands
+   * - M8 (rows, west to east)
+     - y = 97.2 to 102.8 um
+     - eight gaps of 2.6 um, and 2.8 um at the south and north edges
+   * - M9 (columns, south to north)
+     - x = 183.4 to 216.6 um
+     - fourteen gaps of 2.6 um, and 2.8 um at the west and east edges
 
 ``make handoff`` checks both abstracts against the GDS of their level. Every
 signal pin shape of the LEF must equal, in layer and position, the GDS pin
 shape that carries the pin's label, and the supply shapes of the LEF must
 equal the remaining GDS pin shapes. Every row of the pin order file must sit
 at the centre of a LEF shape of its pin, layer and edge. The blocked layers
-must be covered over the outline, the free ones must carry no blockage, no
-blockage may lie over a pin inside the outline on M8 or M9, no strap may be
-left open, and nothing else may be open. At the R08 layout the cluster has no
-pin inside the outline, so its LEF is blocked on all of M8 and M9.
+must be covered over the outline and the free ones must carry no blockage.
+On M8 and M9 no blockage may lie over a pin inside the outline and no strap
+may be left open. Each such pin must also lie in an M8 row that runs from the
+west edge to the east edge and holds the pin's y range, and in an M9 column
+that runs from the south edge to the north edge and holds its x range. Pin
+shapes on the layer count as blocked. A row or column must be at least the
+layer's minimum width plus twice its spacing wide, as the kit's technology
+LEF gives them (0.12 um on M8 and M9). The check prints the row and column
+that it finds for each pin. A cluster without pins inside the outline must be
+blocked on all of M8 and M9, as at the R08 layout.
+
+``make array-route`` reads the hand-off abstract as a chip would. It places
+four clusters abutted in a 2x2 array (800 x 400 um), joins each broadcast pin
+of the four to one chip pin on M9 at the north edge, and has the router route
+the six nets on M7 to M9. The touching edge pins of neighbouring clusters are
+given nets of their own, so that the router sees them as joined by abutment.
+The target fails if the route stops, if any violation is left, or if the
+wires of a net do not join all five of its pins in one piece. It writes
+``build/array_route/array_route.txt`` and a picture of the routed array. On
+release 1.4's abstract the six nets route with no violation, with 900 to
+912 um of wire each. Antennas and the timing of the chip nets are not
+checked there.
 
 Chip-level hops
 ---------------

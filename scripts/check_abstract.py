@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 import klayout.db as db
@@ -137,7 +138,8 @@ def check_layers(abstract, stream, blocked, open_layers, windows, report):
             uncovered = straps - obstruction - pins
             if not uncovered.is_empty():
                 faults.append(f"{layer} supply shapes open at {uncovered.bbox()}")
-            continue
+            if inside:
+                continue
         if not opening.is_empty():
             faults.append(f"{layer} is open at {opening.bbox()}, away from any pin inside the outline")
     names = sorted({name for name, box in inside})
@@ -145,6 +147,90 @@ def check_layers(abstract, stream, blocked, open_layers, windows, report):
                + f"{len(names)} pins inside the outline" + (f" ({', '.join(names)})" if names else "")
                + (f", each open on {', '.join(windows)} above" if names and windows else ""))
     report.item("blockages", faults, summary)
+
+
+# width, spacing and direction of each routing layer of the kit
+def read_routing_rules(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise ViewError(f"{path}: {error.strerror}")
+    rules = {}
+    for layer in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        body = layer.group(2)
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        direction = re.search(r"^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;", body, re.M)
+        width = re.search(r"^\s*WIDTH\s+(\S+)\s*;", body, re.M)
+        spacing = re.search(r"^\s*SPACING\s+(\S+)\s*;", body, re.M)
+        if spacing is None:
+            # first entry of the table, for the narrowest wire at no parallel run
+            spacing = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*?WIDTH\s+\S+\s+(\S+)", body)
+        if direction and width and spacing:
+            rules[layer.group(1)] = (direction.group(1).lower(), float(width.group(1)), float(spacing.group(1)))
+    if not rules:
+        raise ViewError(f"{path}: no routing layer with direction, width and spacing")
+    return rules
+
+
+# stretches of the outline's span, along the layer's cross axis, that no
+# blocked shape crosses, as (low, high) in database units
+def free_bands(blocked, die, horizontal):
+    low, high = (die.bottom, die.top) if horizontal else (die.left, die.right)
+    spans = sorted((box.bottom, box.top) if horizontal else (box.left, box.right)
+                   for box in (polygon.bbox() for polygon in
+                               blocked.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each()))
+    bands = []
+    start = low
+    for bottom, top in spans:
+        if bottom > start:
+            bands.append((start, min(bottom, high)))
+        start = max(start, top)
+    if start < high:
+        bands.append((start, high))
+    return bands
+
+
+# Every pin inside the outline needs, on each window layer, an opening that
+# holds its footprint and crosses the outline from edge to edge, so that a
+# chip route along the row or the column of abutted clusters can reach it.
+def check_openings(abstract, stream, windows, rules, report):
+    die = outline(abstract, stream)
+    inside = interior(abstract, stream)
+    faults = []
+    found = []
+    for layer in windows:
+        if layer not in rules:
+            faults.append(f"{layer} has no width, spacing or direction in the technology LEF")
+            continue
+        direction, width, spacing = rules[layer]
+        horizontal = direction == "horizontal"
+        need = round((width + 2 * spacing) / stream.dbu)
+        blocked = (region_of(stream, abstract.obstructions, layer)
+                   + region_of(stream, [rect for pin in abstract.pins.values() for rect in pin["rects"]], layer))
+        blocked = (blocked & db.Region(die)).merged()
+        bands = free_bands(blocked, die, horizontal)
+        kind, axis, ends = (("row", "y", "west edge to the east edge") if horizontal
+                            else ("column", "x", "south edge to the north edge"))
+        for name, box in inside:
+            low, high = (box.bottom, box.top) if horizontal else (box.left, box.right)
+            band = next(((start, end) for start, end in bands if start <= low and high <= end), None)
+            span = f"{axis} = {low * stream.dbu:g} to {high * stream.dbu:g} um"
+            if band is None:
+                faults.append(f"{layer} has no open {kind} from the {ends} through {name} ({span})")
+            elif band[1] - band[0] < need:
+                faults.append(f"{layer} {kind} through {name} is {(band[1] - band[0]) * stream.dbu:g} um wide, "
+                              f"under the {need * stream.dbu:g} um of a route")
+            else:
+                found.append((name, layer, kind, axis, band))
+    for name in sorted({name for name, *rest in found}):
+        print(f"band {name}: " + ", ".join(f"{layer} {kind} {axis} = {start * stream.dbu:g} to {end * stream.dbu:g} um"
+                                           for pin, layer, kind, axis, (start, end) in found if pin == name))
+    names = sorted({name for name, box in inside})
+    kinds = " and ".join(f"{layer} {'row' if rules.get(layer, ('',))[0] == 'horizontal' else 'column'}"
+                         for layer in windows)
+    report.item("openings", faults, f"{len(names)} pins inside the outline, each in an open {kinds} "
+                "from edge to edge, at least one route wide")
 
 
 def main():
@@ -157,6 +243,7 @@ def main():
     parser.add_argument("--blocked", default="")
     parser.add_argument("--open", default="")
     parser.add_argument("--windows", default="")
+    parser.add_argument("--tech-lef")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
@@ -167,8 +254,12 @@ def main():
         if arguments.pin_order:
             check_pin_order(abstract, stream, arguments.pin_order, report)
         split = lambda text: [name for name in text.split(",") if name]
-        check_layers(abstract, stream, split(arguments.blocked), split(arguments.open), split(arguments.windows),
-                     report)
+        windows = split(arguments.windows)
+        check_layers(abstract, stream, split(arguments.blocked), split(arguments.open), windows, report)
+        if windows and interior(abstract, stream):
+            if not arguments.tech_lef:
+                raise ViewError("--windows with pins inside the outline needs --tech-lef")
+            check_openings(abstract, stream, windows, read_routing_rules(arguments.tech_lef), report)
     except ViewError as error:
         report.item("abstract", [str(error)], "")
     print(f"{report.passed} passed, {report.failed} failed")

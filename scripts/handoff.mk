@@ -1,4 +1,5 @@
-.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links signoff-all
+.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links array-route \
+	signoff-all
 
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(NX_ROOT)/build/signoff
@@ -135,7 +136,8 @@ handoff-reports:
 
 # The abstracts are checked against the GDS of their level, pin by pin, and
 # the tile leaves M7 to M9 free for the top.
-check_abstract = python3 $(NX_ROOT)/scripts/check_abstract.py --layer-map $(LAYER_MAP)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+check_abstract = python3 $(NX_ROOT)/scripts/check_abstract.py --layer-map $(LAYER_MAP) --tech-lef $(TECH_LEF)
 TILE_BLOCKED := M1,M2,M3,M4,M5,M6
 TILE_FREE := M7,M8,M9
 CLUSTER_BLOCKED := M1,M2,M3,M4,M5,M6,M7,M8,M9
@@ -204,14 +206,30 @@ chip-links: handoff-cluster-views
 	$(links_summary) $(foreach session,$(LINKS_SESSIONS),$(LINKS)/$(session).tsv) > $(LINKS)/summary.txt || status=1; \
 	cat $(LINKS)/summary.txt; exit $$status
 
+# chip route onto the broadcast pins of four abutted clusters
+# The router reads the hand-off abstract as a chip would, and the target fails
+# on a net left open, a violation left, or a route that stops.
+ARRAY_ROUTE ?= $(NX_ROOT)/build/array_route
+ARRAY_LEF ?= $(HANDOFF_CLUSTER)/nx_cluster.lef
+
+array-route:
+	test -s $(ARRAY_LEF)
+	rm -rf $(ARRAY_ROUTE) && mkdir -p $(ARRAY_ROUTE)
+	PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_LEF=$(ARRAY_LEF) ARRAY_OUT=$(ARRAY_ROUTE) \
+		$(call router,$(NX_ROOT)/scripts/array_route.tcl,$(ARRAY_ROUTE)/array_route.log)
+	python3 $(NX_ROOT)/scripts/array_picture.py --def $(ARRAY_ROUTE)/array_route.def --lef $(TECH_LEF) \
+		--lef $(ARRAY_LEF) --title "array route on M7 to M9 of four nx_cluster from $(patsubst $(NX_ROOT)/%,%,$(ARRAY_LEF))" \
+		--out $(ARRAY_ROUTE)/array_route.png
+
 # Each check of the hand-off is run once on a damaged input, and passes here
 # only if it names the damage and exits non-zero. An inner pin clear of the
-# straps must pass once its windows are opened.
+# straps must pass once its windows are opened. Windows only 0.5 um around
+# each pin must fail the abstract check, and the array route on them too.
 HANDOFF_DEMO := $(NX_ROOT)/build/handoff_demo
 CASES := $(NX_ROOT)/tests/cases
 
 handoff-demo: handoff-cluster-views
-	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/links $(HANDOFF_DEMO)/manifest/nx_tile
+	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/links $(HANDOFF_DEMO)/manifest/nx_tile $(HANDOFF_DEMO)/array_route
 	python3 $(CASES)/chip_links/long_wire.py $(LINKS_SPEF_slow) $(HANDOFF_DEMO)/long_wire.spef 'link_e0_out[5]' 4000
 	-$(call links_session,func,slow,$(HANDOFF_DEMO)/long_wire.spef,$(HANDOFF_DEMO)/links)
 	python3 $(CASES)/abstract/shift_pin.py $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_DEMO)/shifted.lef 'link_n2_out[7]'
@@ -222,6 +240,8 @@ handoff-demo: handoff-cluster-views
 	$(foreach case,free strap,python3 $(NX_ROOT)/scripts/open_windows.py --lef-in $(HANDOFF_DEMO)/$(case)_blocked.lef \
 		--lef-out $(HANDOFF_DEMO)/$(case).lef --gds $(HANDOFF_DEMO)/$(case).gds --layer-map $(LAYER_MAP) \
 		--layers $(ABSTRACT_WINDOW_LAYERS) --margin $(ABSTRACT_WINDOW_MARGIN) &&) true
+	python3 $(CASES)/abstract/pin_windows.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \
+		$(LAYER_MAP) $(HANDOFF_DEMO)/pin_windows.lef $(ABSTRACT_WINDOW_MARGIN)
 	printf 'tile\n' > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.lef
 	: > $(HANDOFF_DEMO)/manifest/nx_tile/nx_tile.v
 	{ $(expect_fail) chip_links_long_wire $(HANDOFF_DEMO)/links.log '^FAIL func slow setup u_west.link_e0_out' \
@@ -237,6 +257,14 @@ handoff-demo: handoff-cluster-views
 	  $(expect_fail) abstract_under_strap $(HANDOFF_DEMO)/under_strap.log '^FAIL nx_cluster blockages: M9 is blocked over scan_en' \
 		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/strap.lef --gds $(HANDOFF_DEMO)/strap.gds \
 		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS); \
+	  $(expect_fail) abstract_pin_windows $(HANDOFF_DEMO)/pin_windows.log \
+		'^FAIL nx_cluster openings: M8 has no open row from the west edge to the east edge through clk' \
+		$(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/pin_windows.lef --gds $(CLUSTER_FINAL)/nx_cluster.gds \
+		--blocked $(CLUSTER_BLOCKED) --windows $(ABSTRACT_WINDOW_LAYERS); \
+	  $(expect_fail) array_route_pin_windows $(HANDOFF_DEMO)/array_route.log '^FAIL array global_route' \
+		sh -c 'PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_LEF=$(HANDOFF_DEMO)/pin_windows.lef ARRAY_OUT=$(HANDOFF_DEMO)/array_route \
+		$(call router,$(NX_ROOT)/scripts/array_route.tcl,$(HANDOFF_DEMO)/array_route/router.log); status=$$?; \
+		cat $(HANDOFF_DEMO)/array_route/array_route.txt; exit $$status'; \
 	  $(expect_fail) manifest_empty $(HANDOFF_DEMO)/manifest.log '^FAIL manifest: nx_tile/nx_tile.v is empty' \
 		python3 $(NX_ROOT)/scripts/handoff_manifest.py $(HANDOFF_DEMO)/manifest nx_tile/nx_tile.lef nx_tile/nx_tile.v; \
 	  if $(check_abstract) --level nx_cluster --lef $(HANDOFF_DEMO)/free.lef --gds $(HANDOFF_DEMO)/free.gds \
@@ -245,7 +273,7 @@ handoff-demo: handoff-cluster-views
 		else echo "FAIL demo abstract_window: see $(HANDOFF_DEMO)/window.log"; fi; \
 	} | tee $(HANDOFF_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(HANDOFF_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(HANDOFF_DEMO)/results); \
-	echo "$$passed passed, $$failed failed"; test $$passed -eq 7 && test $$failed -eq 0
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 9 && test $$failed -eq 0
 
 # every level from a clean checkout to GDS, both sign-off runs, then the own
 # checks
@@ -256,7 +284,7 @@ SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
 	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo drop-split activity-demo \
-	activity-tile-window handoff
+	activity-tile-window handoff array-route
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
