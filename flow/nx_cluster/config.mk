@@ -44,6 +44,10 @@ export SETUP_SLACK_MARGIN = 0
 # sign-off's extraction (15.1 against 12.6 ps), and a tile reads up to 6 ps
 # worse in flat timing than in its views.
 export HOLD_SLACK_MARGIN = 10
+# The link outputs are padded ahead of their fixed drivers to 10 ps over the
+# hold margin, for the change from the tree's estimate to the routed and
+# coupled reading.
+export BOUNDARY_HOLD_MARGIN = 20
 
 # clock tree
 # Port delays are set again from the built tree before the repair, so the
@@ -55,8 +59,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_s
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing
-# hold repair after global routing with the delay cells
-export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/hold_cells.tcl
+# hold repair after global routing with the delay cells, link outputs first
+export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/nx_cluster/boundary_outputs.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
 # final

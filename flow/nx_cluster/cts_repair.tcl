@@ -96,7 +96,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-source [file join $::env(NX_ROOT) flow hold_cells.tcl]
+source [file join $::env(NX_ROOT) flow nx_cluster boundary_outputs.tcl]
 repair_timing_helper
 # Spare setup slack goes to smaller and slower cells, which lower the
 # workload's power; hold is then repaired again.

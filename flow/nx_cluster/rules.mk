@@ -95,7 +95,7 @@ $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb: $(CLUSTER_RESULTS)/2_4_floorplan_pd
 	$(CLUSTER_FLOW) $@
 
 $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb \
-		$(addprefix $(CLUSTER_SCRIPTS)/,place.tcl chains.tcl)
+		$(addprefix $(CLUSTER_SCRIPTS)/,place.tcl chains.tcl boundary_outputs.tcl)
 	rm -f $(CLUSTER_RESULTS)/3_5_place_dp.odb
 	$(CLUSTER_FLOW) place
 	touch $@
@@ -127,14 +127,15 @@ $(CLUSTER_BUILD)/placed.def: $(CLUSTER_RESULTS)/3_place.odb
 cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb \
-		$(addprefix $(CLUSTER_SCRIPTS)/,cts_prepare.tcl cts_repair.tcl) $(NX_ROOT)/flow/hold_cells.tcl
+		$(addprefix $(CLUSTER_SCRIPTS)/,cts_prepare.tcl cts_repair.tcl boundary_outputs.tcl) $(NX_ROOT)/flow/hold_cells.tcl
 	rm -f $(CLUSTER_RESULTS)/4_1_cts.odb $@
 	$(CLUSTER_FLOW) $@
 
 # global and detailed routing, antenna repair and fill
 cluster-route: $(CLUSTER_RESULTS)/5_route.odb
 
-$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(NX_ROOT)/flow/hold_cells.tcl
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(NX_ROOT)/flow/hold_cells.tcl \
+		$(CLUSTER_SCRIPTS)/boundary_outputs.tcl
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
