@@ -13,10 +13,13 @@ both levels. Rows P1 to P4 are power findings of release 1.2, each from a line
 of the sign-off's power report at the workload (release 1.1 layouts, run
 R18), and none of them changes what a register holds in any cycle. Row P5 is
 a power finding of release 1.3, from the power report over the cluster
-workload's run window (release 1.2 layouts, run R29). Its fix was tried on
-the layout and not taken (run R30). Rows G1 to G4 are cases from a reading of
+workload's run window (release 1.2 layouts, run R29). Two fixes were tried
+on the layout and not taken (run R30), and release 1.5 takes a third. Rows G1 to G4 are cases from a reading of
 release 1.4's supply grid (run R34) against the floorplan, the broadcast pins
-and the technology rules.
+and the technology rules. Rows V1 to V5 are cases from a reading of release
+1.5's read-back change (row P5) by a reviewer with no part in it, made before
+each version of the change was laid out. V1 to V4 held for the version
+taken, V5 changed the RTL twice.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +268,15 @@ and the technology rules.
        SRAM in column 0 to 0.69 and 0.70 mW in column 3 with the distance to the
        controller.
      - power
-     - None in releases 1.3 and 1.4. Read data gated by a ring-read flag in each fetch
-       unit saved 0.66 mW where synthesis merged the gate into the multiplexer, and
-       2.51 mW where the gated word was kept beside each SRAM. The second put 1,024 AND
-       cells into the fetch strips, and the router's crosstalk reading then still failed
-       six net classes after the eight rounds of the cure stage. With the tiles taken
-       over their stepping cycles (release 1.4) the cluster misses its power target,
-       which ``signoff/pending`` lists.
-     - runs R29, R30 and R35
+     - Release 1.5 narrows the read-back to 32 bits a fetch unit. Each unit selects one
+       quarter a cycle by a part select of its own, zero while the sequencer steps, and
+       registers it beside the SRAM, and the controller takes the word over four cycles
+       (rows V1 to V5). In a trial layout of the change the SRAMs' group fell from 27.16
+       to 24.52 mW and the ring's from 0.28 to 0.02 mW. Two earlier gates by a ring-read
+       flag (run R30) saved 0.66 and 2.51 mW, the second with 1,024 AND cells that
+       crowded the fetch strips.
+     - cluster benches, coverage and mutants; equivalence of the routed netlist; cluster
+       power and timing at sign-off (runs R29, R30, R35 and R37)
    * - G1
      - An abstract that opens M8 and M9 only 0.5 um around each broadcast pin (for
        ``clk`` at x = 199.4 um, y = 100.0 um a hole of 1.03 x 1.58 um) leaves a chip
@@ -315,6 +319,50 @@ and the technology rules.
      - low
      - The specification states 68.2 um (74.2 um with a 6 um strip).
      - the floorplan script's own check
+   * - V1
+     - The fetch unit's part sequence and the controller's fall out of step, through a
+       core reset in one of the read's cycles, a refused read or a ring write that pulses
+       the select, so that a word mixes quarters or quarters of two reads.
+     - high
+     - None needed. Both sequences load from the same select and write flag at the same
+       edges and take the same synchronous core reset, so they start, run and clear
+       together. A core reset up to the read's sixth cycle leaves it refused with the
+       holding register unchanged, and from the seventh it completes whole.
+     - cluster ``reset`` and ``sweep`` (a reset in each cycle of a crossing), ``review``;
+       mutants
+   * - V2
+     - A quarter left in another fetch unit's read-back register by an earlier read, or
+       from power-up, reaches the holding register.
+     - high
+     - None needed. The controller selects by the request's SRAM index, which is held
+       until the acknowledge falls, and rewrites its collection register in every read
+       before the word is taken.
+     - cluster ``review`` and ``workload`` (reads of all eight SRAMs against the model)
+   * - V3
+     - The SRAM output changes during the four cycles of the read-back.
+     - high
+     - None needed. A ring read is refused while the sequencer runs or run enable is 1,
+       and run enable changes only through the crossing that the read holds.
+     - cluster ``review`` (refused read), ``reset``
+   * - V4
+     - A ring reset of the minimum length meets a read open at the node, and the read
+       now takes four core cycles more.
+     - medium
+     - None needed at the function-mode periods: the node was free at least three ring
+       cycles before the reset ended. With the ring cycle at twice the core cycle, the
+       lower limit of the crossing's rules, it was free within the last three cycles.
+     - cluster ``sweep``, ``reset`` with ``ring_ns`` 10.3 and 12.1
+   * - V5
+     - In the first version the controller drove one part select to all eight fetch
+       units, so a read-back path ran from the controller out to the farthest unit and
+       back in one cycle (ring class -159 ps with coupling in a trial layout). In the
+       second, with a part select in each unit, the path ran from the SRAM output
+       through the selection and across the die (-155 ps).
+     - high
+     - Each fetch unit has its own part select and registers the selected quarter beside
+       the SRAM, and the controller runs its sequence one cycle behind, so every long
+       read-back path starts from a register.
+     - the router's crosstalk reading and the sign-off's slack (run R37)
 
 Mutants
 -------

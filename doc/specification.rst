@@ -183,7 +183,9 @@ write it through port 1, and so is its copy in the write-port-1 pipeline.
 The response data of each ``nx_cross_recv`` is clocked only on finish. At the
 top, each fetch unit gates its SRAM address register by a read or ring
 access, its write data staging by a ring write, and its fetch register by
-``step_fetched``. Every gate takes ``scan_en`` on its test enable, so shift
+``step_fetched``. Each fetch unit gates its read-back register, and the ring
+controller its read word collection, by their part selects (release 1.5).
+Every gate takes ``scan_en`` on its test enable, so shift
 clocks every register. None of these gates changes what a register holds in
 any cycle, so the ports see the same values as before.
 
@@ -229,12 +231,13 @@ Top
    * - ``nx_sequencer``
      - run request register, step counter, last step, run-enable bit, run control
    * - ``nx_fetch`` (x8)
-     - SRAM address and control, write data staging, fetch register, schedule bus
+     - SRAM address and control, write data staging, fetch register, schedule bus,
+       read-back selection
    * - ``nx_sched_ram`` (x8)
      - wrapper around ``fakeram_256x128``
    * - ``nx_ring_ctrl``
      - ring node 0, status and command registers, holding register, crossing to the
-       sequencer and the fetch units
+       sequencer and the fetch units, read word collection
    * - ``nx_link_retime`` (x12)
      - one register each way on each boundary link
    * - ``nx_reset_sync`` (x2)
@@ -248,6 +251,16 @@ only, so words in flight across the cluster edge hold during a stop and
 arrive at their planned step after the restart. Run enable can change only
 while ``seq_run`` is low and the sequencer is stopped, so all clusters of the
 accelerator start and stop on the common ``seq_run``.
+
+A ring SRAM read returns its word over a read-back of 32 bits from each fetch
+unit. The SRAM output holds after the read, because the sequencer and the
+ring leave the port idle until the next request. The fetch unit selects one
+quarter a cycle by a one-hot part select of its own and registers it beside
+the SRAM. The controller runs the same part sequence one cycle behind, takes
+the word from the selected unit over four cycles, and answers the crossing
+eight cycles after it starts, four more than a 128-bit read-back needs.
+While the sequencer steps, every part select is zero and the read-back wires
+do not switch, and every long read-back path starts from a register.
 
 The kit's simulation model of ``fakeram_256x128`` ORs each write into the old
 word. Simulation uses the project's own model, in which a write replaces the

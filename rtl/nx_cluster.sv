@@ -80,7 +80,7 @@ module nx_cluster (
   logic              sram_write;
   logic [7:0]        sram_address;
   logic [127:0]      sram_data;
-  logic [7:0][127:0] read_words;
+  logic [7:0][31:0]  read_words;
 
   logic              schedule_valid;
   logic              execute;

@@ -10,7 +10,7 @@ module nx_fetch (
   input  logic         ring_write,
   input  logic [7:0]   ring_address,
   input  logic [127:0] ring_data,
-  output logic [127:0] read_word,
+  output logic [31:0]  read_word,
 
   output logic         ram_enable,
   output logic         ram_write,
@@ -22,8 +22,10 @@ module nx_fetch (
   output logic [127:0] sched_instr
 );
 
-  logic step_read;
-  logic step_fetched;
+  logic       step_read;
+  logic       step_fetched;
+  logic       ring_read;
+  logic [3:0] read_part;
 
   // sram port
   always_ff @(posedge clk) begin
@@ -93,8 +95,41 @@ module nx_fetch (
     sched_instr <= ram_read_data;
   end
 
+  // ring read-back
   // The SRAM output holds after a ring read, because the port stays idle
-  // until the next request.
-  assign read_word = ram_read_data;
+  // until the next request, so the word leaves a quarter a cycle, in step
+  // with the controller's own part select. The quarter is selected and
+  // registered beside the SRAM, so the long wires to the controller stay
+  // quiet while the sequencer steps, and start from a register.
+  logic        read_back_clk;
+  logic [31:0] read_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_read <= 1'b0;
+      read_part <= 4'd0;
+    end else begin
+      ring_read <= ring_select && !ring_write;
+      read_part <= {read_part[2:0], ring_read};
+    end
+  end
+
+  always_comb begin
+    read_back = 32'd0;
+    for (int part = 0; part < 4; part++) begin
+      read_back |= ram_read_data[32 * part +: 32] & {32{read_part[part]}};
+    end
+  end
+
+  nx_clock_gate u_read_back_gate (
+    .clk         (clk),
+    .enable      (|read_part),
+    .test_enable (scan_en),
+    .gated_clk   (read_back_clk)
+  );
+
+  always_ff @(posedge read_back_clk) begin
+    read_word <= read_back;
+  end
 
 endmodule

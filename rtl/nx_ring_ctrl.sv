@@ -21,7 +21,7 @@ module nx_ring_ctrl (
   output logic              sram_write,
   output logic [7:0]        sram_address,
   output logic [127:0]      sram_data,
-  input  logic [7:0][127:0] read_words
+  input  logic [7:0][31:0]  read_words
 );
 
   localparam logic [2:0] OP_REGISTER_WRITE = 3'd1;
@@ -89,7 +89,10 @@ module nx_ring_ctrl (
   logic [127:0]             finish_data;
   logic                     finish_done;
   logic                     finish_refusal;
-  logic [1:0]               sram_stage;
+  logic [1:0]               read_stage;
+  logic [3:0]               read_part;
+  logic                     collect_clk;
+  logic [95:0]              read_collected;
 
   // ring node 0
   nx_ring_frame #(
@@ -240,24 +243,40 @@ module nx_ring_ctrl (
   assign sram_access = core_start && core_sram;
 
   // A write is acknowledged as the fetch unit loads it, because from then on a
-  // core reset can no longer stop it. A read returns its word three cycles
-  // after start, past the select, fetch address and SRAM registers.
+  // core reset can no longer stop it. A read reaches the SRAM output three
+  // cycles after start, past the select, fetch address and SRAM registers.
+  // The fetch unit registers one quarter a cycle from then on, and the word
+  // is taken 32 bits a cycle a cycle later, so it returns four cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish_done <= 1'b0;
       finish_refusal <= 1'b0;
       sram_select <= 8'd0;
-      sram_stage <= 2'd0;
+      read_stage <= 2'd0;
+      read_part <= 4'd0;
     end else begin
       finish_done <= core_start && !core_sram && !refused;
       finish_refusal <= core_start && refused;
       sram_select <= (core_start && core_sram && !refused) ? 8'd1 << core_index : 8'd0;
-      sram_stage <= {sram_stage[0], |sram_select && !sram_write};
+      read_stage <= {read_stage[0], |sram_select && !sram_write};
+      read_part <= {read_part[2:0], read_stage[1]};
     end
   end
 
-  assign finish = finish_done || finish_refusal || (|sram_select && sram_write) || sram_stage[1];
+  // read word collection
+  nx_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (|read_part[2:0]),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    read_collected <= {read_words[core_index], read_collected[95:32]};
+  end
+
+  assign finish = finish_done || finish_refusal || (|sram_select && sram_write) || read_part[3];
   assign finish_refused = finish_refusal;
-  assign finish_data = sram_stage[1] ? read_words[core_index] : {110'd0, sequencer_snapshot};
+  assign finish_data = read_part[3] ? {read_words[core_index], read_collected} : {110'd0, sequencer_snapshot};
 
 endmodule

@@ -43,6 +43,7 @@ CLUSTER_FLOPS = [
     ("fetch ram_write_data staging", r"u_fetch_r\d_c\d\.ram_write_data\b"),
     ("fetch sched_instr register", r"u_fetch_r\d_c\d\.sched_instr\b"),
     ("fetch address and control", r"u_fetch_r\d_c\d\.(ram_address|ram_enable|ram_write|sched_valid|step_fetched|step_read)\b"),
+    ("fetch read-back", r"u_fetch_r\d_c\d\.(ring_read|read_part|read_word)\b"),
     ("sequencer and run enables", r"(u_sequencer\.|execute\$|schedule_valid\$)"),
     ("ring controller", r"u_ring_ctrl\."),
     ("link retiming registers", r"u_retime_[nsew]\d\.(link_out|tile_link_in)\b"),
@@ -654,7 +655,7 @@ def cluster_logic_group(sources, sink):
         return "schedule bus"
     if category == "sram input" or group in ("fetch ram_write_data staging", "fetch address and control"):
         return "SRAM write data and address"
-    if category == "ring" or group == "ring controller" or "ring controller" in data:
+    if category == "ring" or group in ("ring controller", "fetch read-back") or "ring controller" in data:
         return "ring"
     if group == "sequencer and run enables" or "run" in data:
         return "scan and enables"
