@@ -59,8 +59,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_s
 	-sink_clustering_size 32 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # routing
-# hold repair after global routing with the delay cells, link outputs first
-export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/nx_cluster/boundary_outputs.tcl
+# double spacing for long nets between the shared units, and hold repair
+# after global routing with the delay cells, link outputs first
+export PRE_GLOBAL_ROUTE_TCL = $(NX_ROOT)/flow/nx_cluster/route_rules.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 
 # final

@@ -135,7 +135,7 @@ $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb \
 cluster-route: $(CLUSTER_RESULTS)/5_route.odb
 
 $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb $(NX_ROOT)/flow/hold_cells.tcl \
-		$(CLUSTER_SCRIPTS)/boundary_outputs.tcl
+		$(addprefix $(CLUSTER_SCRIPTS)/,boundary_outputs.tcl route_rules.tcl)
 	rm -f $@
 	$(CLUSTER_FLOW) $@
 
@@ -162,9 +162,11 @@ $(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
 		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
 	$(cluster_cures)
 
+# The stock flow would route again from scratch, over the cures, once a
+# routing hook is newer than its database, so its route stage is held here.
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb
 	rm -f $(CLUSTER_RESULTS)/5_3_fillcell.odb $@
-	$(CLUSTER_FLOW) $@ $(CLUSTER_RESULTS)/5_route.sdc
+	$(CLUSTER_FLOW) -o $(CLUSTER_RESULTS)/5_2_route.odb $@ $(CLUSTER_RESULTS)/5_route.sdc
 
 # final database, DEF, netlist and merged GDS for the sign-off
 CLUSTER_FINAL := $(CLUSTER_BUILD)/final
