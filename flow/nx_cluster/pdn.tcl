@@ -11,8 +11,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $plan::m7_width -spacing $plan::m7_spacing -pitch $plan::m7_pitch \
-  -offset $plan::m7_offset
+
+# M7 pairs, two side by side
+namespace eval plan {
+  for {set pair 0} {$pair < $m7_pairs} {incr pair} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+      -offset [expr {$m7_offset + $pair * 2 * ($m7_width + $m7_spacing)}]
+  }
+}
 
 # bump straps
 # VDD and VSS pairs of 1.8 um straps, 1.0 um apart, so that a 16 um pad covers

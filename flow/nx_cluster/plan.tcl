@@ -37,11 +37,15 @@ namespace eval plan {
   # M7 pairs repeat seven times a column and start 2 um east of each SRAM, so
   # none lies over the edge of a tile or SRAM. At a 10.8 um pitch one pair lay
   # over the 0.6 um gap between a tile and an SRAM, where the V6 arrays of the
-  # two block grids met 4 nm apart.
+  # two block grids met 4 nm apart. Each place holds two pairs side by side,
+  # because one pair took 45% of the top's drop on the way to the worst tile
+  # copy at the peak current.
   variable m7_pitch [expr {round($column_pitch / 7 * 1000) / 1000.0}]
   variable m7_offset [expr {fmod($west_strip + $ram_gap + $ram_width + 2.0, $m7_pitch)}]
   variable m7_width 0.544
   variable m7_spacing 0.512
+  variable m7_pairs 2
+  variable m7_group [expr {$m7_pairs * (2 * $m7_width + $m7_spacing) + ($m7_pairs - 1) * $m7_spacing}]
   variable bump_pitch 50.0
   variable bump_strap_offset 18.0
   variable bump_strap_width 1.8
@@ -58,9 +62,9 @@ namespace eval plan {
     floor(($die_width / 2 - $bump_strap_offset - $bump_strap_span) / $bump_pitch) * $bump_pitch}]
   set gap_east [expr {$gap_west + $bump_pitch - $bump_strap_span}]
   variable broadcast_windows {}
-  for {set strap_end [expr {$m7_offset + 2 * $m7_width + $m7_spacing}]} {$strap_end < $gap_east} {set strap_end [expr {$strap_end + $m7_pitch}]} {
+  for {set strap_end [expr {$m7_offset + $m7_group}]} {$strap_end < $gap_east} {set strap_end [expr {$strap_end + $m7_pitch}]} {
     set west [expr {max($strap_end, $gap_west) + 1.0}]
-    set east [expr {min($strap_end + $m7_pitch - 2 * $m7_width - $m7_spacing, $gap_east) - 1.0}]
+    set east [expr {min($strap_end + $m7_pitch - $m7_group, $gap_east) - 1.0}]
     if {$east - $west >= 4.0} {
       lappend broadcast_windows [list $west $east]
     }
