@@ -51,15 +51,15 @@ rising edge of its clock.
      - ``clk`` (``scan_ring_out``: ``ring_clk``)
      - 40% of the clock period
    * - ``ring_clk``, ``ring_rst_n``
-     - M7 at x = 187.3 and 190.3 um, y = 100.0 um
+     - M7 at x = 187.7 and 190.7 um, y = 100.0 um
      - none
      - reset bounded to one core period of wire, hold not checked
    * - ``clk``, ``rst_n``
-     - M7 at x = 199.4 and 202.4 um, y = 100.0 um
+     - M7 at x = 200.5 and 203.5 um, y = 100.0 um
      - none
      - as above
    * - ``seq_run``, ``scan_en``
-     - M7 at x = 211.5 and 214.5 um, y = 100.0 um
+     - M7 at x = 212.6 and 215.6 um, y = 100.0 um
      - ``clk``
      - 40% of the core period
 

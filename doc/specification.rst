@@ -322,7 +322,12 @@ ends.
 Boundary links sit on the edge facing each neighbour cluster, the ring enters
 on the west edge and leaves on the east edge in the row channel, and the scan
 chains enter on the west edge and leave on the east edge at the same heights,
-so that all of them join by abutment. The broadcast ports (``clk``,
+so that all of them join by abutment. Each link output leaves its retiming register
+through a fixed BUFx6f beside the port, and the register and its inverter
+sit beside the port in the link's fence. The hold delay that the output
+budget needs lies ahead of that driver, so no delay cell drives the port
+net, which runs beside the link's other bits and across the edge into the
+neighbour. Each link input enters through a fixed BUFx6f at its port too. The broadcast ports (``clk``,
 ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``seq_run`` and ``scan_en``) are M7
 pins inside the outline, in the row channel at the centre, under the gap
 between the M8 and M9 strap groups, where a chip route reaches them from
@@ -332,7 +337,10 @@ Inside the tile the link registers are kept within a few microns of their
 edges, the schedule register along the west edge, and the register file and
 switch selection in the centre. The tile routes on M1 to M6. The top routes on
 M1 to M7, and over a tile only M7 is free, so horizontal top-level wires run in
-the strips and the row channel.
+the strips and the row channel. Long nets between the shared units are
+routed at double spacing on M4 to M7: the ring controller's response path
+from 50 um of placed length, the sequencer's broadcast to the fetch units
+from 200 um, SRAM read data from 250 um and SRAM write data from 400 um.
 
 Power
 -----
@@ -365,7 +373,9 @@ The tile grid has M1 and M2 rails and M5 and M6 straps, with the M6 straps
 as the tile's supply pins. The plan had the straps denser over the register
 file and switch. At 5.4 um between straps outside the centre the drop at the
 tile edges reached 0.77%, because the link registers and their clock gates sit
-there, so the straps are 2.7 um apart over the whole tile.
+there, so the straps are 2.7 um apart over the whole tile. Since release 1.5
+the M5 straps stand 1.35 um apart, which doubles the via stacks down to the
+rails.
 
 The top's grid carries the supply from the bumps to the tile pins, the SRAM
 pins and its own rails. Bumps sit at (25 + 50i, 25 + 50j) um, VDD where
@@ -391,10 +401,10 @@ under a 16 um pad. M8 and M9 carry only the supply.
      - as M9
      - 28.8% (25.2% between y = 68 and 118 um)
    * - M7, vertical
-     - one VDD and VSS pair, repeated seven times a column (12.79 um),
-       starting 1.73 um east of each SRAM
+     - two VDD and VSS pairs side by side, repeated seven times a column
+       (12.79 um), starting 1.73 um east of each SRAM
      - 0.544 um, 0.512 um apart
-     - 4.3%
+     - 8.5%
    * - M6 and M5
      - core straps in the strips and channels, and a macro grid over each
        SRAM down to its M4 pins
@@ -418,8 +428,11 @@ the 50 um bump pitch and columns 2 and 3 lie between the groups. Filling M8
 and M9 took the top's drop at the tile pins from 35.8 - 45.0 mV to
 26.5 - 33.4 mV and at the SRAM pins from 44.5 - 81.2 mV to 31.5 - 48.3 mV. A
 second M7 pair beside each took them to 20.0 - 28.9 and 16.0 - 31.8 mV, but
-changed the top's routing so far that the crosstalk cures no longer closed,
-so M7 keeps one pair. What remains lies in M8 and M9 along the 30 to 40 um
+in release 1.4 it changed the top's routing so far that the crosstalk cures
+no longer closed. Release 1.5 takes it, since with the narrowed read-back,
+the fixed link drivers and the spaced long nets the cures close with it
+(run R37). The tile's denser M5 took about 10 mV off its own drop at the
+clock leaf buffers in trial T4c (run R31) for 2% of its power. What remains lies in M8 and M9 along the 30 to 40 um
 from a tile's pins to the nearest bump of each net, at the upper layers'
 0.4 ohm a square, and the via arrays take about 1% each.
 
