@@ -230,7 +230,7 @@ CASES := $(NX_ROOT)/tests/cases
 
 handoff-demo: handoff-cluster-views
 	rm -rf $(HANDOFF_DEMO) && mkdir -p $(HANDOFF_DEMO)/links $(HANDOFF_DEMO)/manifest/nx_tile $(HANDOFF_DEMO)/array_route
-	python3 $(CASES)/chip_links/long_wire.py $(LINKS_SPEF_slow) $(HANDOFF_DEMO)/long_wire.spef 'link_e0_out[5]' 4000
+	python3 $(CASES)/chip_links/long_wire.py $(LINKS_SPEF_slow) $(HANDOFF_DEMO)/long_wire.spef 'link_e0_out[5]' 400000
 	-$(call links_session,func,slow,$(HANDOFF_DEMO)/long_wire.spef,$(HANDOFF_DEMO)/links)
 	python3 $(CASES)/abstract/shift_pin.py $(HANDOFF_VIEWS)/nx_cluster.lef $(HANDOFF_DEMO)/shifted.lef 'link_n2_out[7]'
 	python3 $(CASES)/abstract/inner_pin.py $(HANDOFF_VIEWS)/nx_cluster_blocked.lef $(CLUSTER_FINAL)/nx_cluster.gds \

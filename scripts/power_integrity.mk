@@ -73,9 +73,9 @@ drop-split: supply-mesh
 	$(drop_python) $(NX_ROOT)/scripts/drop_split.py $(DROP_RUNS) --label "$(DROP_LABEL)"
 
 # The tile alone passes at half its charge. The same run with the charge of
-# the tile's hottest region (a clock leaf buffer and the decode registers at
-# its west edge) taken back up four times must fail there, so the estimate is
-# seen to judge in both directions.
+# the tile's hottest region (four clock leaf buffers around (14.5, 28.9) um)
+# at four times its own must fail there, so the estimate is seen to judge in
+# both directions.
 DROP_DEMO ?= $(POWER_INTEGRITY)/drop_demo
 drop_demo_run = $(drop_python) $(NX_ROOT)/scripts/dynamic_drop.py --level nx_tile $(DROP_RUNS) \
 	--scale-charge 0,0,61,61,0.5
@@ -85,9 +85,9 @@ dynamic-drop-demo: supply-mesh
 	{ if $(drop_demo_run) --out $(DROP_DEMO)/half --label "$(DROP_LABEL), every tile charge halved" \
 		> $(DROP_DEMO)/half.log 2>&1; then echo "PASS demo drop_half_charge: the tile alone passes at half its charge"; \
 		else echo "FAIL demo drop_half_charge: see $(DROP_DEMO)/half.log"; fi; \
-	  $(expect_fail) drop_hot_region $(DROP_DEMO)/hot.log '^FAIL: nx_tile .* at \([0-9]\.[0-9]+, 5[0-9]\.[0-9]+\) um' \
-		$(drop_demo_run) --scale-charge 0,50,10,61,4 --out $(DROP_DEMO)/hot \
-		--label "$(DROP_LABEL), every tile charge halved, and doubled in (0, 50) to (10, 61) um"; \
+	  $(expect_fail) drop_hot_region $(DROP_DEMO)/hot.log '^FAIL: nx_tile .* at \(1[0-9]\.[0-9]+, 2[0-9]\.[0-9]+\) um' \
+		$(drop_demo_run) --scale-charge 10,24,20,34,8 --out $(DROP_DEMO)/hot \
+		--label "$(DROP_LABEL), every tile charge halved, and taken up to four times in (10, 24) to (20, 34) um"; \
 	} | tee $(DROP_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(DROP_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(DROP_DEMO)/results); \
 	echo "$$passed passed, $$failed failed"; test $$passed -eq 2 && test $$failed -eq 0
