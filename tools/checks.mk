@@ -59,7 +59,7 @@ crosstalk:
 # as unparsed.
 CROSSTALK_DEMO ?= $(CROSSTALK)/demo
 CROSSTALK_DEMO_LOAD ?= u_tile_r1_c0/link_e_in[6]
-CROSSTALK_DEMO_FACTOR ?= 32
+CROSSTALK_DEMO_FACTOR ?= 128
 
 crosstalk-demo:
 	rm -rf $(CROSSTALK_DEMO) && mkdir -p $(CROSSTALK_DEMO)/coupled $(CROSSTALK_DEMO)/cut
