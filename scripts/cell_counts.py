@@ -13,9 +13,13 @@ def kind_of(name, master):
     if "TAP" in master:
         return "taps"
     # the router's hold repair names its buffers hold*, the crosstalk cure
-    # stage its delay cells nx_xt_hold* and its repeaters nx_xt_repeater*
-    if name.startswith("hold") or re.match(r"nx_xt_hold\d", name):
+    # stage its delay cells nx_xt_hold* and its repeaters nx_xt_repeater*,
+    # and the link step its delay cells nx_link_hold*, its port drivers
+    # nx_link_*_driver and its scan branch buffers nx_link_*_branch*
+    if name.startswith("hold") or re.match(r"(nx_xt_hold|nx_link_hold)\d", name):
         return "hold buffers"
+    if re.match(r"nx_link_[nsew]\d_(in|out)_\d+_(driver$|branch\d)", name):
+        return "repair buffers"
     if re.match(r"(clkbuf|clkload|ram_clock_buffer|tile_clock_delay)", name):
         return "clock tree"
     if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater)\d", name):
