@@ -292,7 +292,7 @@ taken, V5 changed the RTL twice.
        now requires, for each pin inside the outline, an M8 row and an M9 column across
        the outline at least one route wide, and fails an abstract with 0.5 um windows.
        The six broadcast nets route onto the pins of a 2x2 array of release 1.4's
-       abstract with no violation.
+       abstract, and of release 1.5's (run R37), with no violation.
      - ``make handoff`` (abstract check), ``make handoff-demo`` and ``make array-route``
    * - G2
      - The drop figures of the grid study are the worst VDD drop plus the worst VSS

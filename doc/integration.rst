@@ -281,12 +281,15 @@ Supply drop in the cycle
 
 ``make dynamic-drop`` estimates the worst drop within the peak cycle at every
 cell, static drop included, with ideal bumps (the specification, Power).
-It fails the budget of 49 mV on the release layouts: 81.9 mV at a tile
-clock leaf buffer when the tile's own worst (36.9 mV) and the top's worst at
-the tile's pins (45.0 mV) are added, 58.8 mV when they are added at the same
-instant, and 49.4 mV at a clock leaf buffer of the top (run R29). Three
-attempts brought it to about 65 mV at best (run R31), because the top drops
-45 mV at every tile's pins, and the item stands in ``signoff/pending``. A package with inductance would add to these
+On release 1.5's layouts (run R37) it misses the budget of 49 mV at one tile
+cell by 0.2 mV: 49.2 mV at a clock leaf buffer of ``u_tile_r1_c2`` when the
+tile's own worst (19.4 mV) and the top's worst at the copy's pins (29.8 mV)
+are added, 40.9 mV when they are added at the same instant. The top's own
+cells read 35.9 mV and the SRAM pins 21.1 to 32.1 mV. The copies of columns
+2 and 3 take 28.7 to 29.8 mV from the top, against 21.9 to 24.4 mV in
+columns 0 and 1, because their pins lie further from the bumps. Release 1.2
+read 81.9 mV (run R29) and release 1.4 63.7 mV (run R35). The item stands in
+``signoff/pending``. A package with inductance would add to these
 figures, and the on-die decap (732 pF in the whole cluster) would then
 matter more than it does here.
 
@@ -341,7 +344,7 @@ its abstract blocks M8 and M9 only over the supply straps, each grown by
 0.5 um, and leaves every gap between them open from edge to edge. The margin
 keeps a V8 or V7 cut and its wire at their spacing from a strap. Pins inside
 the outline are found by their shapes, so no list of names is kept. Release
-1.4's abstract has the openings below. Clusters abut, so the bands at the
+1.5's abstract has the openings below (run R37), as release 1.4's had. Clusters abut, so the bands at the
 outline's edges join those of the neighbour.
 
 .. list-table::
@@ -381,8 +384,8 @@ given nets of their own, so that the router sees them as joined by abutment.
 The target fails if the route stops, if any violation is left, or if the
 wires of a net do not join all five of its pins in one piece. It writes
 ``build/array_route/array_route.txt`` and a picture of the routed array. On
-release 1.4's abstract the six nets route with no violation, with 900 to
-912 um of wire each. Antennas and the timing of the chip nets are not
+release 1.5's abstract the six nets route with no violation, with 900 to
+913 um of wire each (run R37). Antennas and the timing of the chip nets are not
 checked there.
 
 Chip-level hops
@@ -498,12 +501,19 @@ the tighter bound.
 The hops were not timed at TT, nor with a channel or repeaters between
 clusters. The resistance and capacitance of the crossing nets are those of
 the two clusters' own wires up to their pins. On the R27 layout the windows
-at FF are -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east.
-``make crosstalk-links`` reads the same hops with the router's estimate of
-coupling from switching neighbours (not a sign-off check): on the R27
-layout all 64 pass, the tightest being the scan hop west to east in
-function mode at SS (+13.8 ps with coupling, +216.5 ps without), whose
-long nets inside the cluster carry repeaters of the crosstalk cure stage.
+at FF are -54.5 to +58.1 ps north-south and -97.2 to +47.0 ps west-east, and
+on release 1.5's (run R37) -37.8 to +36.6 ps north-south and -55.9 to
++50.5 ps west-east, so the chip must deliver ``clk`` to abutted clusters
+within 36.6 ps of each other at FF. ``make crosstalk-links`` reads the same
+hops with the router's estimate of coupling from switching neighbours (not
+a sign-off check), setup at SS and hold at FF in both modes. In release 1.5
+all 64 pass. The tightest is the scan hop west to east in function mode at
+SS (+18.7 ps with coupling, +230.0 ps without, after the move), and the
+link hops keep at least 214.6 ps at SS and 26.4 ps at FF with coupling,
+their coupling costing 82 to 129 ps at SS. Each link port has a fixed
+BUFx6f beside it, and the hold delay of a link output lies ahead of that
+driver, so the port nets that meet at the cluster edge are driven
+strongly on both sides.
 
 Flat timing
 -----------

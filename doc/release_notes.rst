@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit that holds the figures which run R37 recorded
+into ``runs/signoff.csv`` from the layouts of commit 16eeec8, built in an
+empty build folder; run R38 builds that commit with ``make signoff`` from a
+clean checkout with an empty build folder under ``--release``. The RTL is
+frozen at commit 3fad53d, which changes the top's read-back path only. The
+testbenches, models, limits, budgets, uncertainty, derates and corners are
+those of release 1.4. ``runs/r37_release_1_5.rst`` gives the before and
+after table.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAM read-back carries 32 bits from each fetch unit instead of 128.
+  Each unit selects a quarter of its word a cycle by a part select of its
+  own and registers it beside the SRAM, and the ring controller takes the
+  word over four cycles, so a ring SRAM read answers four core cycles later
+  and nothing else at the ring interface changes. The SRAM output nets had
+  driven the controller's multiplexer in every step (3.5 mW, review row P5);
+  the SRAMs' group fell by 2.63 mW. A reviewer with no part in the change
+  read each of its three versions before it was laid out (rows V1 to V5).
+* Every link port has a fixed BUFx6f beside it, the link outputs' hold delay
+  lies ahead of that driver, and the retiming register of each output sits
+  beside its port, because hold repair had put HB1xp67 delay cells on the
+  port nets and one chip-level hop lost 283 ps to coupling there.
+* Long nets between the ring controller, the sequencer and the fetch units
+  are routed at double spacing on M4 to M7, chosen by their ends and their
+  placed length. With it the crosstalk cure stage closes on tops where it
+  had stayed one class short.
+* The tile's M5 straps stand 1.35 um apart and the top's M7 grid holds two
+  VDD and VSS pairs at each place, the two changes that release 1.4 turned
+  down for power and crosstalk.
+* The hand-off check requires an open M8 row and M9 column from edge to
+  edge through every pin inside the cluster's outline, and ``make
+  array-route`` routes the six broadcast nets onto the pins of a 2x2 array
+  of the abstract. The abstract has opened them since release 1.3; release
+  1.4's notes and review row G1 said it did not, which was wrong.
+* The buffer counts include the link step's port drivers and delay cells,
+  and the supply mesh check passes an error within 0.1 mV.
+
+Figures
+~~~~~~~
+
+From R37: SIGNOFF PASS at both levels; cluster 83.35 mW against 84.0 mW
+(84.56 mW in release 1.4); dynamic drop 49.2 mV at one tile cell (63.7 mV),
+35.9 mV at a top cell (37.9 mV), 21.1 to 32.1 mV at the SRAM pins (31.8 to
+46.0 mV); static drop at 1.25 times 0.632% VDD and 0.647% VSS (0.778% and
+0.689%); 22,839 repair and hold buffers (20,785); setup +142.7 ps and hold
++10.4 ps at the cluster, +32.0 ps and +12.3 ps at the tile; clock insertion
+438.0 ps and skew 89.2 ps; crosstalk 60 of 60 classes and 64 of 64 hops.
+
+Open items
+~~~~~~~~~~
+
+* The drop budget: 49.2 mV at one tile clock leaf buffer of
+  ``u_tile_r1_c2``, 0.2 mV over. The copies of columns 2 and 3 take 28.7 to
+  29.8 mV from the top in M9 and M8, against 21.9 to 24.4 mV in columns 0 and
+  1, because the 89.53 um column pitch walks against the 50 um bump pitch.
+* The buffer target: 22,839 against 22,000. The link step's 1,188 port
+  drivers and scan branch buffers replace 792 port buffers, and the ring and
+  SRAM write data classes grew with the registered read-back and the spaced
+  nets.
+* The cure stage reads the chip-level hops for setup at SS only; hold at FF
+  is read after it, by ``make crosstalk-links``.
+
 Release 1.4
 -----------
 

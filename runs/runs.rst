@@ -435,3 +435,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,341.9
+   * - R37
+     - 16eeec8
+     - tile, top
+     - release 1.5 sign-off, SIGNOFF PASS at both levels, recorded; own checks pass but the drop budget (49.2 mV against 49 mV), which signoff/pending lists, and three demos whose damage the new layouts met, mended in 3ff5191 and 833eed1
+     - +142.7
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 2,709.6

@@ -11,34 +11,37 @@ and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
 itself on every side.
 
-![Routed cluster: eight tiles, four SRAM columns, strips (release 1.4, run R35, commit b43b837)](doc/images/nx_cluster_routed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips (release 1.5, run R37, commit 16eeec8)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.4 gives SIGNOFF PASS at both levels, but the design is
-not signed off: three of the project's own checks fail and stand in
-`signoff/pending`, the supply drop in the cycle, the power target and one
-chip-level hop of the crosstalk reading.** Run R35 built the
-layouts of commit b43b837 and recorded their figures with `make signoff`
-(commit 384641a holds the record): SIGNOFF PASS at both levels with the
-installed `signoff` command against the locked limits, outline goals
-included. Run R36 built commit 384641a from a clean checkout with an empty
-build folder under `--release`: SIGNOFF PASS at both levels again, the final
-DEFs and netlists equal to R35's byte for byte, and CI passes on the commit
-(`runs/r36_release_1_4.rst`). Release 1.4
-spreads the tile's clock cells onto rail segments of their own, fills the
-top's M8 and M9 with supply straps between the bump groups, takes the tile's
-power over its stepping cycles, and judges the SRAMs at their pins.
-`make dynamic-drop`, the project's estimate and not a sign-off check, reads
-63.7 mV at a tile cell against the budget of 49 mV (7% of VDD, static and
-dynamic drop and both levels together): the tile's own 29.9 mV and the
-top's 33.8 mV at the copy's pins, which lies in M8 and M9 between the tile
-and the nearest bump of each net. It was 81.9 mV in release 1.3; the top's
-own cells read 37.9 mV and the SRAM pins 31.8 to 46.0 mV, within the budget.
-The cluster draws 84.56 mW at the peak workload against its target of
-84.0 mW, the SRAM read-back nets being the largest cause (review row P5).
-One of the 64 chip-level hops misses the router's crosstalk reading by
-38.3 ps (the 60 classes of both levels pass). The static drop at 1.25 times
-the peak power is 0.778% (limit 3%). The figures in the tables below are
-R35's unless a row names another run.
+**Status: release 1.5 gives SIGNOFF PASS at both levels, but the design is
+not signed off: two of the project's own targets are missed and stand in
+`signoff/pending`, the supply drop in the cycle (by 0.2 mV at one tile
+cell) and the buffer count.** Run R37 built the layouts of commit 16eeec8
+in an empty build folder and recorded their figures with `make signoff`:
+SIGNOFF PASS at both levels with the installed `signoff` command against
+the locked limits, outline goals included. A `--release` run from a clean
+checkout of the commit that holds the record, with an empty build folder,
+follows as R38. Release 1.5 narrows the SRAM
+read-back to 32 bits a fetch unit, each selected and registered beside its
+SRAM, drives every link port from a fixed buffer beside it, routes the long
+nets between the top's shared units at double spacing, doubles the tile's
+M5 straps and takes a second M7 pair at the top. The cluster draws
+83.35 mW at the peak workload against its target of 84.0 mW (84.56 mW in
+release 1.4). All 64 chip-level hops and all 60 classes of the router's
+crosstalk reading pass with coupling. `make dynamic-drop`, the project's
+estimate and not a sign-off check, reads 49.2 mV at one tile clock leaf
+buffer against the budget of 49 mV (7% of VDD, static and dynamic drop and
+both levels together): the tile's own 19.4 mV and the top's 29.8 mV at the
+copy's pins. It was 63.7 mV in release 1.4; every other cell and the SRAM
+pins are within it. The whole cluster holds 22,839 repair and hold buffers
+against the target of 22,000 (20,785 in release 1.4), the link step's 1,188
+port drivers and scan branch buffers included. The static drop at 1.25
+times the peak power is 0.647% (limit 3%). The figures in the tables below
+are R37's unless a row names another run.
+
+Release 1.4 (commit 384641a, runs R35 and R36) gives SIGNOFF PASS at both
+levels from a clean checkout under `--release`, with the power target, the
+drop budget and one chip-level hop missed.
 
 Release 1.3 (commit 216730b, run R33) judged release 1.2's layouts at the
 peak workload and added the supply integrity estimate; no `--release` run
@@ -68,6 +71,7 @@ known and left as it is.
 | 1.2 | 7515294 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 1e023cd (R27), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R27 recorded, R28 release |
 | 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
 | 1.4 | 384641a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R35), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R35 recorded, R36 release |
+| 1.5 | 16eeec8 built, record in a later commit | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder (R37), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R37 recorded, R38 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
@@ -76,38 +80,40 @@ make default is 8, the count that every release uses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +40.8 ps / +532.8 ps | R35 |
-| Hold, tile | met at SS and FF | +11.0 ps (FF) | R35 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +113.6 ps / +351.8 ps | R35 |
-| Hold, cluster | met at SS and FF | +10.0 ps (FF) | R35 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +126.7 ps, hold +10.0 ps (func); +351.9 ps, +10.0 ps (shift) | R35, `make flat-timing` |
-| Repair and hold buffers, whole cluster | at most 22,000 | 20,785 (14,976 repair, 5,809 hold; 21,970 in release 1.3) | R35, `make buffer-classes` |
-| Power at the peak workload (the cluster workload's run window, the tiles over their stepping cycles) | at most 84.0 mW | 84.56 mW (tiles 8 x 6.06 mW, SRAMs 27.16 mW with their output nets, top 8.94 mW); not met, listed in `signoff/pending` | R35, `make power-groups` |
-| Static drop at 1.25 x peak power | 3% per rail | 0.778% VDD, 0.689% VSS (both levels' shares added) | R35, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.148% VDD, 0.125% VSS at 6.06 mW | R35 |
-| Static drop, top share at the peak workload | 2.0% | 0.474% VDD, 0.426% VSS | R35 |
-| Static and dynamic drop in the peak cycle at every cell and SRAM pin, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 63.7 mV at a tile cell (tile 29.9 mV, top at its pins 33.8 mV; 52.5 mV at the same instant), 37.9 mV at a top cell, 31.8 to 46.0 mV at the SRAM pins; not met after three attempts, listed in `signoff/pending` | R35, R31, R34, `make dynamic-drop` |
-| Decap capacitance | no limit | 19.1 pF a tile, 579.8 pF at the top, 732.8 pF in the whole cluster | R35, `make decap-table` |
-| Current density at 1.25 x peak power | none in the kit, not judged | worst 1.15 mA/um (tile M2), 4.13 mA/um (top M6), 0.121 mA a via cut (top V8) | R35, `make current-density` |
-| Clock insertion delay to every flop | 595 ps | 477.6 ps (SS, flat) | R35, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 79.8 ps (SS, flat, SRAMs included) | R35, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -50.1 to +38.7 ps north-south and -38.8 to +83.0 ps west-east at FF | R35, `make chip-links` |
-| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 classes pass: tile worst +4.2 ps (scan and enables hold at FF), top worst +1.5 ps (SRAM write data hold at FF), after the cure stage; chip-level hops 63 of 64, -38.3 ps on bit 7 of the south link 0 (setup at SS), listed in `signoff/pending` | R35, `make crosstalk crosstalk-links` |
-| SLVT share | 25% at each level | 2.8% tile, 3.5% top | R35, `make slvt-tile slvt-cluster` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +32.0 ps / +562.4 ps | R37 |
+| Hold, tile | met at SS and FF | +12.3 ps (FF) | R37 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +142.7 ps / +361.3 ps | R37 |
+| Hold, cluster | met at SS and FF | +10.4 ps (FF) | R37 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +119.6 ps, hold +10.4 ps (func); +350.7 ps, +10.4 ps (shift) | R37, `make flat-timing` |
+| Repair and hold buffers, whole cluster | at most 22,000 | 22,839 (16,658 repair, 6,181 hold, the link step's 1,188 port drivers and scan branch buffers and 116 delay cells included; 20,785 in release 1.4); not met, listed in `signoff/pending` | R37, `make buffer-classes` |
+| Power at the peak workload (the cluster workload's run window, the tiles over their stepping cycles) | at most 84.0 mW | 83.35 mW (tiles 8 x 6.15 mW, SRAMs 24.53 mW with their output nets, top 9.58 mW) | R37, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 0.632% VDD, 0.647% VSS (both levels' shares added) | R37, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.134% VDD, 0.123% VSS at 6.15 mW | R37 |
+| Static drop, top share at the peak workload | 2.0% | 0.372% VDD, 0.395% VSS | R37 |
+| Static and dynamic drop in the peak cycle at every cell and SRAM pin, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 49.2 mV at one tile cell (tile 19.4 mV, top at its pins 29.8 mV; 40.9 mV at the same instant), 35.9 mV at a top cell, 21.1 to 32.1 mV at the SRAM pins; not met after four attempts, listed in `signoff/pending` | R37, R31, R34, `make dynamic-drop` |
+| Decap capacitance | no limit | 19.1 pF a tile, 571.9 pF at the top, 724.6 pF in the whole cluster | R37, `make decap-table` |
+| Current density at 1.25 x peak power | none in the kit, not judged | worst 1.19 mA/um (tile M2), 3.74 mA/um (top M6), 0.179 mA a via cut (top V8) | R37, `make current-density` |
+| Clock insertion delay to every flop | 595 ps | 438.0 ps (SS, flat) | R37, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 89.2 ps (SS, flat, SRAMs included) | R37, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -37.8 to +36.6 ps north-south and -55.9 to +50.5 ps west-east at FF | R37, `make chip-links` |
+| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 classes pass: tile worst +6.5 ps (ring hold at FF), top worst +2.8 ps (SRAM write data hold at FF), after the cure stage; chip-level hops 64 of 64 at SS and FF in both modes, the tightest the scan hop at SS (+18.7 ps after the move) | R37, `make crosstalk crosstalk-links` |
+| SLVT share | 25% at each level | 3.6% tile, 2.5% top | R37, `make slvt-tile slvt-cluster` |
+| Broadcast pins reachable from above in an abutted array | a chip route onto each pin | the abstract opens the M8 row y = 97.2 to 102.8 um and the M9 column x = 183.4 to 216.6 um across the outline; six nets routed onto the pins of a 2x2 array with no violation | R37, `make handoff`, `make array-route` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R35, cluster workload |
+| Lane evaluations per cycle | at least 256 | 256 | R37, cluster workload |
 | Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R27, floorplan check |
-| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R27 |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R37 |
 
-The power at the peak workload is the eight tiles' 6.06 mW each over their
-stepping cycles, the SRAMs' 3.0 mW each from the locked limits with 3.16 mW
-on their output nets, and the top's own 8.94 mW over the cluster workload's
-run window. The power groups of `make power-groups` (run records R21, R23
-and R29) led the earlier releases' fixes (review rows P1 to P4); the largest
-cause left is the SRAM read data, which also drive the ring controller's
-read-back multiplexer up to 350 um away in every step (review row P5, run
-R30).
+The power at the peak workload is the eight tiles' 6.15 mW each over their
+stepping cycles, the SRAMs' 3.0 mW each from the locked limits with 0.53 mW
+on their output nets, and the top's own 9.58 mW over the cluster workload's
+run window. The power groups of `make power-groups` (run records R21, R23,
+R29 and R37) led the fixes of each release (review rows P1 to P5). In
+release 1.5 the SRAM output nets no longer drive the ring controller's
+read-back multiplexer while the sequencer steps: each fetch unit selects
+and registers 32 bits of its word only for a ring read (review row P5),
+which took 2.63 mW off the SRAMs' group.
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -118,28 +124,29 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R35 (`make handoff-reports`,
-`scripts/cell_counts.py`, which counts the crosstalk cure stage's delay cells
-and repeaters as buffers). Placed cells are every instance but taps and
-fillers, which is what the sign-off command reports as placed cells.
+The counts come from the final DEFs of R37 (`scripts/cell_counts.py`,
+which counts the crosstalk cure stage's delay cells and repeaters and the
+link step's port drivers, scan branch buffers and delay cells as buffers).
+Placed cells are every instance but taps and fillers, which is what the
+sign-off command reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
-| logic (synthesized) | 10,153 | 9,125 | 90,349 |
-| repair buffers | 1,480 | 3,136 | 14,976 |
-| hold buffers | 266 | 3,681 | 5,809 |
-| clock tree | 59 | 437 | 909 |
-| placed cells | 11,958 | 16,379 | 112,043 |
+| logic (synthesized) | 10,166 | 9,969 | 91,297 |
+| repair buffers | 1,517 | 4,522 | 16,658 |
+| hold buffers | 277 | 3,965 | 6,181 |
+| clock tree | 54 | 346 | 778 |
+| placed cells | 12,014 | 18,802 | 114,914 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,135 | 129,984 | 227,064 |
+| fillers | 12,241 | 133,022 | 230,950 |
 
-![Routed tile (release 1.4, run R35, commit b43b837)](doc/images/nx_tile_routed.png)
+![Routed tile (release 1.5, run R37, commit 16eeec8)](doc/images/nx_tile_routed.png)
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 126,379 instances (127,524 in release 1.2, 126,096 in release 1.1 and 141,231 in
+the cluster holds 129,250 instances (126,379 in release 1.4, 127,524 in release 1.2, 126,096 in release 1.1 and 141,231 in
 release 1.0, whose buffers are counted by class in run record R16).
 
 ## Layout of the repository
@@ -172,6 +179,7 @@ runs each step.
 | `make tile-final tile-views` | routed tile, GDS, DEF, LEF, Liberty views |
 | `make cluster-final cluster-clock` | routed cluster, GDS with the tiles merged, flat clock report |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and self-contained SDC of both levels, timing and drop reports, manifest, in `build/handoff/` |
+| `make array-route` | the six broadcast nets routed from M9 onto their pins in an abutted 2x2 array of the hand-off abstract, with a report and a picture |
 | `make signoff` | both levels from a clean checkout, both sign-off runs, every own check, the demos and the hand-off |
 | `make buffer-classes` | repair and hold buffers of both levels by inserting step and net class, reconciled with the final DEFs |
 | `make power-groups` | the workload's power of both levels by group of cause, with toggle rates, from the sign-off runs |
