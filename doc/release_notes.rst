@@ -4,10 +4,12 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 is the commit that holds the figures which run R37 recorded
-into ``runs/signoff.csv`` from the layouts of commit 16eeec8, built in an
-empty build folder; run R38 builds that commit with ``make signoff`` from a
-clean checkout with an empty build folder under ``--release``. The RTL is
+Release 1.5 is commit d25f36a, which holds the figures that run R37
+recorded into ``runs/signoff.csv`` from the layouts of commit 16eeec8,
+built in an empty build folder; run R38 built it with ``make signoff`` from
+a clean checkout with an empty build folder under ``--release``, with
+SIGNOFF PASS at both levels and the final DEFs and netlists equal to R37's
+(``runs/r38_release_1_5.rst``). CI passes on the commit. The RTL is
 frozen at commit 3fad53d, which changes the top's read-back path only. The
 testbenches, models, limits, budgets, uncertainty, derates and corners are
 those of release 1.4. ``runs/r37_release_1_5.rst`` gives the before and

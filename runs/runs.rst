@@ -445,3 +445,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,709.6
+   * - R38
+     - d25f36a
+     - tile, top
+     - release 1.5 from a clean checkout under --release, SIGNOFF PASS at both levels, layouts equal to R37's; own checks pass but the drop budget, which signoff/pending lists
+     - +142.7
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 2,709.6

@@ -19,9 +19,11 @@ not signed off: two of the project's own targets are missed and stand in
 cell) and the buffer count.** Run R37 built the layouts of commit 16eeec8
 in an empty build folder and recorded their figures with `make signoff`:
 SIGNOFF PASS at both levels with the installed `signoff` command against
-the locked limits, outline goals included. A `--release` run from a clean
-checkout of the commit that holds the record, with an empty build folder,
-follows as R38. Release 1.5 narrows the SRAM
+the locked limits, outline goals included. Run R38 built commit d25f36a, which
+holds the record, from a clean checkout with an empty build folder under
+`--release`: SIGNOFF PASS at both levels again, the final DEFs and
+netlists equal to R37's byte for byte, and CI passes on the commit
+(`runs/r38_release_1_5.rst`). Release 1.5 narrows the SRAM
 read-back to 32 bits a fetch unit, each selected and registered beside its
 SRAM, drives every link port from a fixed buffer beside it, routes the long
 nets between the top's shared units at double spacing, doubles the tile's
@@ -71,7 +73,7 @@ known and left as it is.
 | 1.2 | 7515294 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in a clean clone of 1e023cd (R27), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R27 recorded, R28 release |
 | 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
 | 1.4 | 384641a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R35), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R35 recorded, R36 release |
-| 1.5 | 16eeec8 built, record in a later commit | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder (R37), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R37 recorded, R38 release |
+| 1.5 | d25f36a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder (R37), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R37 recorded, R38 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
