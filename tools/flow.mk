@@ -23,6 +23,12 @@ synthesize = SYNTH_TOP="$(1)" SYNTH_RTL="$(2)" SYNTH_PARAMETERS="$(3)" SYNTH_SDC
 	SYNTH_OUT="$(5)" SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) $(NX_ROOT)/tools/synth.tcl > $(5).log 2>&1 || (tail -20 $(5).log; false)
 
+# Hold repair pads only the ends that miss the margin. By default laypnr also
+# pads ends that meet it narrowly: in release 1.5 that put 1,778 delay cells
+# into the top at global route for 13 ends under the margin, and the link
+# outputs' paths read 15 ps or more of hold slack at sign-off without theirs.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # coupling-aware repair on global routes, and its end
 export TILE_ROUTE_COUPLING := $(NX_ROOT)/tools/coupling_aim.tcl
 export ROUTE_COUPLING_OFF := $(NX_ROOT)/tools/coupling_aim_off.tcl

@@ -6,4 +6,5 @@
 set ::clock_tree_built 1
 source $::env(CLUSTER_FLOW_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 30 -hold_margin 10
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 30 -hold_margin 10 \
+  -hold_args $::env(HOLD_REPAIR_ARGS)
