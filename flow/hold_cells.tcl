@@ -8,9 +8,11 @@ if {![llength $::hold_delay_cells]} {
   utl::error FLW 951 "no HB delay cells in the libraries"
 }
 
+# HOLD_REPAIR_ARGS gives the router's own options of hold repair.
 proc repair_hold_with_delay_cells {} {
+  set options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
   unset_dont_use $::hold_delay_cells
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$options
   set_dont_use $::hold_delay_cells
 }
 
