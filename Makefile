@@ -207,6 +207,7 @@ $(TILE_PLACED_PROOF)/passed: $(TILE_RESULTS)/3_place.odb $(TILE_RTL) $(NX_ROOT)/
 
 # own checks and continuous integration
 include $(NX_ROOT)/scripts/checks.mk
+include $(NX_ROOT)/scripts/write_hold.mk
 include $(NX_ROOT)/scripts/ci.mk
 include $(NX_ROOT)/scripts/handoff.mk
 include $(NX_ROOT)/scripts/power_integrity.mk

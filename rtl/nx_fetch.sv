@@ -26,19 +26,25 @@ module nx_fetch (
   logic       step_fetched;
   logic       ring_read;
   logic [3:0] read_part;
+  logic       ram_write_q;
+  logic       staging_load;
 
   // sram port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
-      ram_write <= 1'b0;
+      ram_write_q <= 1'b0;
       step_read <= 1'b0;
     end else begin
       ram_enable <= issue_next || ring_select;
-      ram_write <= ring_select && ring_write;
+      ram_write_q <= ring_select && ring_write;
       step_read <= issue_next;
     end
   end
+
+  // Shift never writes the SRAM. The gate follows the register so that the
+  // timer sees the write enable held low under scan_en.
+  assign ram_write = ram_write_q && !scan_en;
 
   // The address, staging and fetch registers hold far more often than they
   // load, so each has a clock gate rather than a hold multiplexer.
@@ -62,9 +68,11 @@ module nx_fetch (
   end
 
   // write data staging
+  assign staging_load = ring_select && ring_write;
+
   nx_clock_gate u_staging_gate (
     .clk         (clk),
-    .enable      (ring_select && ring_write),
+    .enable      (staging_load),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
@@ -72,6 +80,12 @@ module nx_fetch (
   always_ff @(posedge staging_clk) begin
     ram_write_data <= ring_data;
   end
+
+  // The layout holds the SRAM's write data only to the edge before a write,
+  // so the staged word must not change at a write edge, reset edges included.
+  write_data_held: assert property (
+    @(posedge clk) $past(rst_n) === 1'b1 && ram_enable === 1'b1 && ram_write === 1'b1
+      |=> $stable(ram_write_data));
 
   // fetch register
   always_ff @(posedge clk) begin

@@ -42,7 +42,7 @@ TILE_FLOPS = [
 CLUSTER_FLOPS = [
     ("fetch ram_write_data staging", r"u_fetch_r\d_c\d\.ram_write_data\b"),
     ("fetch sched_instr register", r"u_fetch_r\d_c\d\.sched_instr\b"),
-    ("fetch address and control", r"u_fetch_r\d_c\d\.(ram_address|ram_enable|ram_write|sched_valid|step_fetched|step_read)\b"),
+    ("fetch address and control", r"u_fetch_r\d_c\d\.(ram_address|ram_enable|ram_write_q|ram_write|sched_valid|step_fetched|step_read)\b"),
     ("fetch read-back", r"u_fetch_r\d_c\d\.(ring_read|read_part|read_word)\b"),
     ("sequencer and run enables", r"(u_sequencer\.|execute\$|schedule_valid\$)"),
     ("ring controller", r"u_ring_ctrl\."),
