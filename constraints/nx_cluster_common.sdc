@@ -49,6 +49,13 @@ set_input_delay {*}$ring_clock -min 0 [get_ports scan_ring_in]
 set_output_delay {*}$ring_clock -max [expr {0.40 * $ring_period}] [get_ports scan_ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports scan_ring_out]
 
+# schedule SRAM write data
+# The fetch unit stages the word at the edge before the SRAM writes it, and
+# the staged word never changes at a write edge (assertion write_data_held).
+# scan_en holds the write enable low in shift, so the data pins hold to the
+# edge before.
+set_multicycle_path -hold 1 -to [get_pins {u_sched_*.u_ram/wd_in*}]
+
 # clock domain crossings
 # Only the wire delay of a crossing is bounded, to one function-mode core
 # period in both modes, because hold has no meaning between the two clocks.

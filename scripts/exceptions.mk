@@ -25,7 +25,7 @@ exception_session = EXC_LEVEL=$(1) EXC_MODE=$(2) EXC_CORNER=$(3) EXC_SDC=$(4) \
 	EXC_LIBERTY='$(VIEW_LIBERTY_$(3)) $(call exception_macros_$(1),$(3))' \
 	EXC_NETLIST=$(exception_run_$(1))/layout/final.v \
 	EXC_SPEF=$(exception_run_$(1))/parasitics/$(exception_spef_$(3)).spef \
-	EXC_REPORT=$(5).tsv EXC_ENDPOINTS=$(5).endpoints $(exception_links_$(1)) \
+	EXC_REPORT=$(5).tsv EXC_ENDPOINTS=$(5).endpoints EXC_RTL=$(NX_ROOT)/rtl/nx_fetch.sv $(exception_links_$(1)) \
 	$(call router,$(NX_ROOT)/scripts/exceptions.tcl,$(5).log)
 
 EXCEPTION_SESSIONS := $(foreach level,$(EXCEPTION_LEVELS),$(foreach mode,$(EXCEPTION_MODES),\
@@ -48,18 +48,19 @@ exceptions:
 	done; \
 	{ head -1 $(EXCEPTIONS)/nx_tile_func_slow.tsv; for session in $(EXCEPTION_SESSIONS); do tail -n +2 $(EXCEPTIONS)/$$session.tsv; done; } \
 		> $(EXCEPTIONS)/summary.tsv 2> /dev/null || status=1; \
-	cut -f 1-11 $(EXCEPTIONS)/summary.tsv | column -t -s "$$(printf '\t')"; \
+	cut -f 1-12 $(EXCEPTIONS)/summary.tsv | column -t -s "$$(printf '\t')"; \
 	grep -h '^PASS link_minimum' $(EXCEPTIONS)/*.log | sort -u; \
 	if [ $$status -ne 0 ]; then echo "FAIL exceptions"; else echo "PASS exceptions"; fi; \
 	exit $$status
 
-# the exception check must fail on a wide bound, a missing reason and a link
-# minimum past the fastest link output
+# the exception check must fail on a wide bound, a missing reason, a link
+# minimum past the fastest link output and a hold exception on the SRAM
+# address, which every read uses
 EXCEPTION_DEMO := $(EXCEPTIONS)/demo
 EXCEPTION_CASES := $(NX_ROOT)/tests/cases/exceptions
 
-# $(call exception_planted,name,pattern)
-exception_planted = ( $(call exception_session,nx_tile,func,fast,$(EXCEPTION_CASES)/$(1).sdc,$(EXCEPTION_DEMO)/$(1)_session) ) \
+# $(call exception_planted,name,pattern[,level])
+exception_planted = ( $(call exception_session,$(or $(3),nx_tile),func,fast,$(EXCEPTION_CASES)/$(1).sdc,$(EXCEPTION_DEMO)/$(1)_session) ) \
 	> /dev/null; status=$$?; $(NX_ROOT)/tests/cases/expect_fail.sh $(1) $(EXCEPTION_DEMO)/$(1).log '$(2)' \
 	sh -c "cat $(EXCEPTION_DEMO)/$(1)_session.log; exit $$status"
 
@@ -69,6 +70,7 @@ exceptions-demo:
 	{ $(call exception_planted,wide_bound,^FAIL kinds); \
 	  $(call exception_planted,no_reason,^FAIL reason); \
 	  $(call exception_planted,link_minimum,^FAIL link_minimum); \
+	  $(call exception_planted,address_hold,^FAIL kinds,nx_cluster); \
 	} | tee $(EXCEPTION_DEMO)/results
 	@passed=$$(grep -c '^PASS demo' $(EXCEPTION_DEMO)/results); failed=$$(grep -c '^FAIL demo' $(EXCEPTION_DEMO)/results); \
-	echo "$$passed passed, $$failed failed"; test $$passed -eq 3 && test $$failed -eq 0
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 4 && test $$failed -eq 0

@@ -198,6 +198,59 @@ proc kind_of {pin crossing starts} {
   return held
 }
 
+# SRAM write data held through the write
+# A hold exception on an SRAM's write-data pin stands only where every start
+# is its fetch unit's staging register and the mode shows why the staged word
+# cannot change at a write edge: in function mode the fetch unit's RTL holds
+# the assertion that the testbenches run, and in shift mode scan_en holds
+# the SRAM's write enable at 0 under the mode's own case analysis.
+set staged_assertion write_data_held
+proc staged_kind {pin sides} {
+  global mode staged_assertion
+  if {$sides ne "-hold"} {
+    return other
+  }
+  set cell [get_property $pin instance]
+  if {[get_property $cell ref_name] ne "fakeram_256x128" || ![string match wd_in* [get_property $pin lib_pin_name]]} {
+    return other
+  }
+  if {![regexp {^u_sched_(r\d_c\d)\.} [get_full_name $cell] -> place]} {
+    return other
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  if {![llength $starts]} {
+    return other
+  }
+  foreach start $starts {
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+      return other
+    }
+    if {![regexp "^u_fetch_${place}\\.ram_write_data" [get_full_name [get_property $start instance]]]} {
+      return other
+    }
+  }
+  if {$mode eq "shift"} {
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == we_in"]
+    return [expr {[sta::pin_sim_logic_value $enable] eq "0" ? "staged" : "other"}]
+  }
+  if {![info exists ::env(EXC_RTL)] || ![file readable $::env(EXC_RTL)]} {
+    error "no fetch unit RTL to find the assertion $staged_assertion in"
+  }
+  set channel [open $::env(EXC_RTL)]
+  set text [read $channel]
+  close $channel
+  # the assertion must read the SRAM's write enables and the staged word itself
+  if {![regexp "(^|\n)\\s*${staged_assertion}\\s*:\\s*assert\\s+property\\s*\\((\[^;\]*)\\)\\s*;" $text -> start body]} {
+    return other
+  }
+  foreach name {ram_enable ram_write ram_write_data} {
+    if {![regexp "\\m${name}\\M" $body]} {
+      return other
+    }
+  }
+  return staged
+}
+
 # registers and ports that an exception's -from names, through its clocks too
 proc named_starts {selection} {
   global register_clocks port_clocks
@@ -272,7 +325,7 @@ foreach entry $recorded {
   set arguments [dict get $entry arguments]
   set where [dict get $entry where]
   set reason [dict get $entry reason]
-  set counts [dict create sync 0 held 0 scan 0 other 0]
+  set counts [dict create sync 0 held 0 scan 0 staged 0 other 0]
   set slack ""
 
   if {$command in {set_max_delay set_min_delay set_false_path set_multicycle_path}} {
@@ -334,6 +387,9 @@ foreach entry $recorded {
   foreach name $covered {
     set pin [get_pins -quiet $name]
     set kind [expr {[llength $pin] ? [kind_of $pin [expr {$command ne "set_case_analysis"}] $starts] : "other"}]
+    if {$kind eq "other" && [llength $pin] && $command eq "set_multicycle_path"} {
+      set kind [staged_kind $pin $sides]
+    }
     dict incr counts $kind
     puts $listing "$where\t$kind\t$name"
   }
@@ -349,7 +405,7 @@ foreach entry $recorded {
   if {$command ne "set_case_analysis"} {
     verdict [expr {[dict get $counts other] == 0}] "kinds $where" \
       "[dict get $counts sync] synchronizer first stages, [dict get $counts held] held-data registers,\
-      [dict get $counts other] others"
+      [dict get $counts staged] staged SRAM write-data pins, [dict get $counts other] others"
   }
 }
 close $listing
@@ -427,13 +483,13 @@ if {[info exists ::env(EXC_LINK_OUTPUTS)] && $corner eq "fast"} {
 
 # one row an exception
 set report [open $report_path w]
-puts $report [join {level mode corner where command endpoints sync held scan other slack_ps reason} \t]
+puts $report [join {level mode corner where command endpoints sync held scan staged other slack_ps reason} \t]
 foreach entry $rows {
   set counts [dict get $entry counts]
   set slack [dict get $entry slack]
   puts $report [join [list $level $mode $corner [dict get $entry where] [dict get $entry command] \
     [dict get $entry total] [dict get $counts sync] [dict get $counts held] [dict get $counts scan] \
-    [dict get $counts other] [expr {$slack eq "" ? "-" : [format %.1f $slack]}] [dict get $entry reason]] \t]
+    [dict get $counts staged] [dict get $counts other] [expr {$slack eq "" ? "-" : [format %.1f $slack]}] [dict get $entry reason]] \t]
 }
 close $report
 
