@@ -86,7 +86,9 @@ $(TILE_RESULTS)/3_1_place_gp_skip_io.odb: $(TILE_RESULTS)/2_4_floorplan_pdn.odb 
 	rm -f $@
 	$(TILE_FLOW) $@
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_1_place_gp_skip_io.odb
+# the resize stage, whose hook builds the scan enable tree, is redone when that changes
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_1_place_gp_skip_io.odb $(NX_ROOT)/flow/scan/enable_tree.tcl
+	$(if $(filter %/enable_tree.tcl,$?),rm -f $(TILE_RESULTS)/3_4_place_resized.odb)
 	$(TILE_FLOW) place
 	touch $@
 

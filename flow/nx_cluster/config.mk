@@ -36,6 +36,9 @@ export POST_DETAIL_PLACE_TCL = $(NX_ROOT)/flow/nx_cluster/place.tcl
 export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement leaves the netlist to the repairs after it, as in
+# the tile.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0

@@ -29,7 +29,14 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NX_ROOT)/flow/nx_tile/stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement rates nets by their buffered timing but leaves the
+# netlist to the repairs after it. In release 1.5 it kept 1,008 buffers in
+# the tile, and a trial without them met setup with as much slack and 206
+# fewer buffers in the routed tile.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# scan_en gets a planned buffer tree ahead of the stock repair
+export PRE_RESIZE_TCL = $(NX_ROOT)/flow/scan/enable_tree.tcl
 export TNS_END_PERCENT = 100
 # Hold is repaired to 12 ps at the fast corner: in release 1.0 the estimate
 # after global routing read the worst hold 4.2 ps better than the sign-off's
