@@ -4,10 +4,12 @@ source $::env(TILE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Clock buffers and clock gates draw their charge at the clock edges, all
-# at once. Each one is given rails of its own between two neighbouring via
-# stacks from the M5 straps: no other clock cell in its row or in the rows
-# above and below shares its rail segments. Padding alone only parts cells
-# within a row, and the leaf buffers were stacked in one column.
+# at once. Each one is given rails and via stacks of its own: no other clock
+# cell stands within two rows of it in the same or a neighbouring column
+# between M5 straps. With the straps 1.35 um apart, keeping off each other's
+# rail segments alone left leaf buffers side by side on the via stack between
+# them, where the tile's worst dynamic drop was. Padding alone only parts
+# cells within a row, and the leaf buffers were stacked in one column.
 proc spread_clock_cells {} {
     set block [ord::get_db_block]
 
@@ -73,7 +75,7 @@ proc spread_clock_cells {} {
 
         set candidates {}
         for {set dr -12} {$dr <= 12} {incr dr} {
-            foreach dc {0 -1 1 -2 2} {
+            foreach dc {0 -1 1 -2 2 -3 3} {
                 lappend candidates [list [expr {abs($dr) * $row_height + abs($dc) * $pitch}] $dr $dc]
             }
         }
@@ -93,8 +95,10 @@ proc spread_clock_cells {} {
                 lappend keys "$column,$r" "$column,[expr {$r + 1}]"
             }
             set clear 1
-            foreach key $keys {
-                if {[dict exists $taken $key]} { set clear 0; break }
+            for {set column [expr {$first - 1}]} {$clear && $column <= $last + 1} {incr column} {
+                for {set rail [expr {$r - 1}]} {$rail <= $r + 2} {incr rail} {
+                    if {[dict exists $taken "$column,$rail"]} { set clear 0; break }
+                }
             }
             if {$clear && [dict exists $fixed $r]} {
                 foreach span [dict get $fixed $r] {
