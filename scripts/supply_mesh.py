@@ -694,8 +694,10 @@ TERM_SIEMENS = 1e4
 
 
 def attach_instances(mesh, pins):
-    # a cell loads the rail node nearest its pin; a macro gets a node of its own, tied to the
-    # node nearest the centre of each of its pin shapes
+    # A cell loads the last rail node at or before its pin's centre, because that is the node
+    # the sign-off ties it to. The nearest node put a clock leaf buffer's whole current one
+    # node over and read the tile's worst static drop 8% low. A macro gets a node of its own,
+    # tied to the node nearest the centre of each of its pin shapes.
     m1 = np.flatnonzero(mesh.node_layer == LAYER_INDEX["M1"])
     order = np.lexsort((mesh.node_x[m1], mesh.node_y[m1]))
     m1 = m1[order]
@@ -734,10 +736,8 @@ def attach_instances(mesh, pins):
         if rail is None:
             missing.append(name)
             continue
-        rail_x = mesh.node_x[rail]
-        right = np.clip(np.searchsorted(rail_x, x), 1, len(rail) - 1) if len(rail) > 1 else 0
-        nearest = rail[right] if len(rail) == 1 or abs(rail_x[right] - x) < abs(x - rail_x[right - 1]) else rail[right - 1]
-        rows.append(index), nodes.append(nearest)
+        before = np.searchsorted(mesh.node_x[rail], x + 5e-5, side="right") - 1
+        rows.append(index), nodes.append(rail[max(before, 0)])
     missing += [name for name, _, _ in mesh.macro_shapes if name not in term_nodes and name in set(names)]
     mesh.macro_pin_nodes = {name: np.unique(np.concatenate([nodes_in_box(mesh, layer, box)
                                                             for instance, layer, box in mesh.macro_shapes
@@ -897,10 +897,6 @@ def main():
     parser = argparse.ArgumentParser(description="Build the supply mesh of a level and check it statically against the sign-off.")
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--bar-pct", type=float, default=5.0)
-    # A grid that drops under a millivolt statically (the tile with its doubled
-    # M5 reads 0.94 mV) misses a relative bar by hundredths of a millivolt, so
-    # an error within this many millivolts passes too.
-    parser.add_argument("--bar-mv", type=float, default=0.1)
     add_input_options(parser)
     args = parser.parse_args()
     configure(args)
@@ -913,16 +909,16 @@ def main():
         return 2
     write_validation(args.level, figures, out_dir / f"{args.level}_static_check.txt")
     (out_dir / f"{args.level}_static_check.json").write_text(json.dumps(figures, indent=1, default=float))
-    # the bar is on the worst drop and on the 99th percentile of the pin errors, because a few
-    # cells beside large clock buffers are tied by the sign-off to a neighbouring rail node
+    # the bar is on the worst drop and on the 99th percentile of the pin errors, so that a
+    # single stray pin does not decide the check
     worst = max(abs(figures[net]["worst_error_pct"]) for net in ("VDD", "VSS"))
     spread = max(figures[net]["p99_pin_error_pct_of_worst"] for net in ("VDD", "VSS"))
     worst_mv = max(abs(figures[net]["worst_mesh_mv"] - figures[net]["worst_signoff_mv"]) for net in ("VDD", "VSS"))
     spread_mv = max(figures[net]["p99_pin_error_pct_of_worst"] * figures[net]["worst_signoff_mv"] / 100
                     for net in ("VDD", "VSS"))
     text = (f"{args.level} worst drop off by {worst:.2f}% ({worst_mv:.3f} mV), 99th percentile pin error "
-            f"{spread:.2f}% of the worst drop ({spread_mv:.3f} mV), bar {args.bar_pct}% or {args.bar_mv} mV")
-    if (worst > args.bar_pct and worst_mv > args.bar_mv) or (spread > args.bar_pct and spread_mv > args.bar_mv):
+            f"{spread:.2f}% of the worst drop ({spread_mv:.3f} mV), bar {args.bar_pct}%")
+    if worst > args.bar_pct or spread > args.bar_pct:
         print(f"FAIL: {text}")
         return 1
     print(f"PASS: {text}")
