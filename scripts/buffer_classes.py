@@ -283,6 +283,15 @@ def text_table(header, rows):
     return lines
 
 
+def finish(report, out, passed, failed):
+    if report:
+        with open(os.path.join(out, "report.txt"), "w") as handle:
+            handle.write("\n".join(report) + "\n")
+        print("\n".join(report))
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", nargs=2, metavar=("RESULTS", "LISTS"), help="tile results and instance lists")
@@ -363,12 +372,7 @@ def main():
             report += text_table(header, rows)
             report.append(f"\nwhole cluster: {rows[0][-1]} repair and {rows[1][-1]} hold buffers, {rows[2][-1]} in all")
 
-    if report:
-        with open(os.path.join(arguments.out, "report.txt"), "w") as handle:
-            handle.write("\n".join(report) + "\n")
-        print("\n".join(report))
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return finish(report, arguments.out, passed, failed)
 
 
 if __name__ == "__main__":

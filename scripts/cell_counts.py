@@ -20,6 +20,9 @@ def kind_of(name, master):
         return "hold buffers"
     if re.match(r"nx_link_[nsew]\d_(in|out)_\d+_(driver$|branch\d)", name):
         return "repair buffers"
+    # planned buffers: the scan enable tree and the broadcast drivers
+    if re.match(r"scan_enable_(root|leaf_\d+|branch_\d+)$|nx_broadcast_driver\d", name):
+        return "repair buffers"
     if re.match(r"(clkbuf|clkload|ram_clock_buffer|tile_clock_delay)", name):
         return "clock tree"
     if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater)\d", name):

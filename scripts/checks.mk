@@ -153,6 +153,70 @@ buffer-classes: $(BUFFER_TILE_LISTS) $(BUFFER_CLUSTER_LISTS)
 	python3 $(NX_ROOT)/scripts/buffer_classes.py --tile $(BUFFER_TILE_RESULTS) $(BUFFER_CLASSES)/nx_tile \
 		--cluster $(BUFFER_CLUSTER_RESULTS) $(BUFFER_CLASSES)/nx_cluster --out $(BUFFER_CLASSES)
 
+# limits that the nets of the repair buffers broke before each stage buffered
+# them, by class and stage
+# The instance lists and traces of buffer-classes are read as they are, so
+# that target runs first on a new build. Each stage gets two sessions, one
+# on the database it started from and one on its own output.
+.PHONY: repair-limits
+REPAIR_LIMITS ?= $(NX_ROOT)/build/checks/repair_limits
+REPAIR_STAGES ?= 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route
+repair_logs = $(subst /results/,/logs/,$(1))
+
+# $(call limits_session,mode,results,stage,output folder)
+limits_session = LIMITS_MODE=$(1) LIMITS_RESULTS=$(2) LIMITS_LOG=$(call repair_logs,$(2))/$(3).log \
+	LIMITS_OUT=$(4)/$(3) $(call router,$(NX_ROOT)/scripts/repair_limits.tcl,$(4)/$(3).$(1).log)
+
+# $(call limits_level,name,results,flow settings)
+limits_level = --level $(1) $(2) $(call repair_logs,$(2)) $(BUFFER_CLASSES)/$(1) $(REPAIR_LIMITS)/$(1) $(3)
+
+repair-limits: check-databases
+	rm -rf $(REPAIR_LIMITS)/nx_tile $(REPAIR_LIMITS)/nx_cluster
+	mkdir -p $(REPAIR_LIMITS)/nx_tile $(REPAIR_LIMITS)/nx_cluster
+	-$(foreach stage,$(REPAIR_STAGES),\
+		$(call limits_session,start,$(BUFFER_TILE_RESULTS),$(stage),$(REPAIR_LIMITS)/nx_tile); \
+		$(call limits_session,end,$(BUFFER_TILE_RESULTS),$(stage),$(REPAIR_LIMITS)/nx_tile); \
+		$(call limits_session,start,$(BUFFER_CLUSTER_RESULTS),$(stage),$(REPAIR_LIMITS)/nx_cluster); \
+		$(call limits_session,end,$(BUFFER_CLUSTER_RESULTS),$(stage),$(REPAIR_LIMITS)/nx_cluster);)
+	python3 $(NX_ROOT)/scripts/repair_limits.py --stages '$(REPAIR_STAGES)' --out $(REPAIR_LIMITS) \
+		$(call limits_level,nx_tile,$(BUFFER_TILE_RESULTS),$(NX_ROOT)/flow/nx_tile/config.mk) \
+		$(call limits_level,nx_cluster,$(BUFFER_CLUSTER_RESULTS),$(NX_ROOT)/flow/nx_cluster/config.mk)
+
+# The tile's table is made again from a set of instance lists without one
+# stage, from session outputs with a cut line, and with a start database
+# missing, and must fail on each. It reads the outputs of repair-limits.
+.PHONY: repair-limits-demo
+REPAIR_DEMO = $(REPAIR_LIMITS)/demo
+REPAIR_TILE_LOGS = $(call repair_logs,$(BUFFER_TILE_RESULTS))
+
+# $(call limits_tile,instance lists,session outputs,report folder)
+limits_tile = python3 $(NX_ROOT)/scripts/repair_limits.py --stages '$(REPAIR_STAGES)' --out $(3) \
+	--level nx_tile $(BUFFER_TILE_RESULTS) $(REPAIR_TILE_LOGS) $(1) $(2) $(NX_ROOT)/flow/nx_tile/config.mk
+
+repair-limits-demo:
+	rm -rf $(REPAIR_DEMO)
+	mkdir -p $(REPAIR_DEMO)/lists $(REPAIR_DEMO)/results
+	cp $(BUFFER_CLASSES)/nx_tile/*.cells $(BUFFER_CLASSES)/nx_tile/6_final.trace $(REPAIR_DEMO)/lists
+	rm $(REPAIR_DEMO)/lists/3_4_place_resized.cells
+	cp -r $(REPAIR_LIMITS)/nx_tile $(REPAIR_DEMO)/cut
+	sed -i '20s/\t.*//' $(REPAIR_DEMO)/cut/3_3_place_gp.nets
+	cp -r $(REPAIR_LIMITS)/nx_tile $(REPAIR_DEMO)/no_database
+	rm $(REPAIR_DEMO)/no_database/3_3_place_gp.*
+	ln -s $(BUFFER_TILE_RESULTS)/* $(REPAIR_DEMO)/results
+	rm $(REPAIR_DEMO)/results/3_2_place_iop.odb
+	-LIMITS_MODE=start LIMITS_RESULTS=$(REPAIR_DEMO)/results LIMITS_LOG=$(REPAIR_TILE_LOGS)/3_3_place_gp.log \
+		LIMITS_OUT=$(REPAIR_DEMO)/no_database/3_3_place_gp \
+		$(call router,$(NX_ROOT)/scripts/repair_limits.tcl,$(REPAIR_DEMO)/no_database/3_3_place_gp.start.log)
+	{ $(expect_fail) limits_no_stage $(REPAIR_DEMO)/no_stage.log '^FAIL nx_tile: stage 3_4_place_resized: no instance list' \
+		$(call limits_tile,$(REPAIR_DEMO)/lists,$(REPAIR_LIMITS)/nx_tile,$(REPAIR_DEMO)/no_stage); \
+	  $(expect_fail) limits_cut $(REPAIR_DEMO)/cut.log '^FAIL nx_tile: stage 3_3_place_gp start: unparsed or repeated line 20' \
+		$(call limits_tile,$(BUFFER_CLASSES)/nx_tile,$(REPAIR_DEMO)/cut,$(REPAIR_DEMO)/cut); \
+	  $(expect_fail) limits_no_database $(REPAIR_DEMO)/no_database.log '^FAIL nx_tile: stage 3_3_place_gp start: no net list' \
+		$(call limits_tile,$(BUFFER_CLASSES)/nx_tile,$(REPAIR_DEMO)/no_database,$(REPAIR_DEMO)/no_database); \
+	} | tee $(REPAIR_DEMO)/results.txt
+	@passed=$$(grep -c '^PASS demo' $(REPAIR_DEMO)/results.txt); failed=$$(grep -c '^FAIL demo' $(REPAIR_DEMO)/results.txt); \
+	echo "$$passed passed, $$failed failed"; test $$passed -eq 3 && test $$failed -eq 0
+
 # power of the workload by group of cause, at both levels
 # The sign-off counts each tile copy at the power of the tile run and each
 # SRAM at its figure in the limits, so the cluster table does the same.

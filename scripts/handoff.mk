@@ -284,7 +284,7 @@ SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
 	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo drop-split activity-demo \
-	activity-tile-window handoff array-route
+	activity-tile-window handoff array-route buffer-classes repair-limits repair-limits-demo write-hold-demo
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
