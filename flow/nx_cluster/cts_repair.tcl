@@ -86,6 +86,42 @@ foreach name $::ram_clock_pins {
   utl::info FLW 943 "$name clock from [$parent getName] through $ram_clock_stages buffers beside [$beside getName]"
   incr index
 }
+# The sequencer's registers launch its step and issue broadcast, which
+# reaches the far fetch units and link fences in one cycle, and their leaves
+# lay ten buffers deep against six and a clock gate for the fetch registers
+# (70 ps later in a trial of release 1.6). They are clocked two levels above
+# their leaves, and a leaf left without loads is taken out.
+set sequencer_levels 2
+set sequencer_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_sequencer.* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend sequencer_registers $inst
+  }
+}
+set moved 0
+set emptied 0
+foreach inst $sequencer_registers {
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  for {set level 0} {$level < $sequencer_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 945 "[$inst getName]: no clock buffer $level levels above its leaf"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set leaf [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  incr moved
+  if {![llength [$leaf getITerms]] || [llength [$leaf getITerms]] == 1} {
+    set buffer [[$leaf getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr emptied
+  }
+}
+utl::info FLW 946 "$moved sequencer registers clocked $sequencer_levels levels above their leaves, $emptied leaves taken out"
 global_connect
 detailed_placement
 

@@ -56,10 +56,10 @@ if {[llength $plain]} {
 }
 
 # fences for the registers that belong next to a pin or an SRAM end
-proc fence {name pattern boxes} {
+proc fence {name pattern boxes {type EXCLUSIVE}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   foreach box $boxes {
     lassign [lmap value $box { expr {round($value * $::plan::dbu)} }] x0 y0 x1 y1
     odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -97,6 +97,53 @@ namespace eval plan {
     ::fence retime_e$row u_retime_e$row.* [list [list [expr {$die_width - $band}] $bottom $die_width $top]]
     ::fence retime_w$row u_retime_w$row.* [list [list 0 $bottom $band $top]]
   }
+
+  # The sequencer's registers keep to the row channel over the middle of the
+  # fetch units, since its step and issue broadcast reaches all eight in one
+  # cycle. Placed freely it went to the ring controller's corner, and the
+  # broadcast to the far columns lost up to 375 ps to coupling in trials.
+  set sequencer_x [expr {[tile_x 1] + $tile_side / 2}]
+  ::fence sequencer u_sequencer.* [list [list [expr {$sequencer_x - 20.0}] [expr {[tile_y 0] + $tile_side + 1.0}] \
+    [expr {$sequencer_x + 20.0}] [expr {[tile_y 1] - 1.0}]]] INCLUSIVE
+
+  # Logic fed by the sequencer's registers alone (step compare, increment and
+  # issue) joins them, or the placer took it to the south strip.
+  set group [[ord::get_db_block] findGroup sequencer]
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+  }
+  set added 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $members [$inst getName]] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      set inputs 0
+      set inside 1
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} {
+          set inside 0
+          break
+        }
+        incr inputs
+      }
+      if {$inside && $inputs} {
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        incr added
+        set grown 1
+      }
+    }
+  }
+  puts "fence sequencer: $added logic cells fed by its registers alone"
 
   # The ring controller takes the west end of the south strip, beside the ring input pins.
   ::fence ring_ctrl u_ring_ctrl.* [list \

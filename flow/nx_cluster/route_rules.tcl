@@ -9,6 +9,12 @@ namespace eval route_rules {
   # With M2 and M3 spaced too, the global router dropped the rule on 646 of
   # 1,132 nets to relieve congestion (GRT-0273), against 366 with M4 to M7.
   variable spacing {M4:M7 *2}
+  # The sequencer's broadcast crosses the die to all eight fetch units and
+  # the twelve link fences in one cycle, and takes three times the spacing
+  # and twice the width.
+  variable broadcast_rule nx_spaced_wide
+  variable broadcast_spacing {M4:M7 *3}
+  variable broadcast_width {M4:M7 *2}
   # Placed length is the sum of the half perimeters of the nets behind one
   # driver. In release 1.4 the nets into the response registers reached
   # 150 ps of coupling delta from 50 um on, the broadcast from 200 um and the
@@ -20,6 +26,10 @@ namespace eval route_rules {
   # Enables and resets fan out to hundreds of pins and are left to their
   # own buffer trees.
   variable max_leaves 32
+  # The broadcast roots are logic gates of two drive at most, and with their
+  # long trees they lost up to 375 ps to coupling in trials of release 1.6,
+  # where neither a cure nor a repair could make them stronger.
+  variable broadcast_driver BUFx16f_ASAP7_75t_L
   variable report ""
   if {[info exists ::env(REPORTS_DIR)]} {
     set report [file join $::env(REPORTS_DIR) route_rules.rpt]
@@ -192,7 +202,7 @@ namespace eval route_rules {
     if {"sram" in $starts} {
       return "SRAM read-back"
     }
-    if {"sequencer" in $starts && ("fetch" in $ends || "tile" in $ends || "sequencer" in $ends)} {
+    if {"sequencer" in $starts && ("fetch" in $ends || "tile" in $ends || "sequencer" in $ends || "link" in $ends)} {
       return "schedule broadcast"
     }
     if {("ring" in $starts || "response" in $starts) && ("fetch" in $ends || "sram" in $ends)} {
@@ -250,6 +260,9 @@ namespace eval route_rules {
   proc apply {} {
     variable rule
     variable spacing
+    variable broadcast_rule
+    variable broadcast_spacing
+    variable broadcast_width
     variable min_length
     variable max_leaves
     variable report
@@ -310,20 +323,60 @@ namespace eval route_rules {
     if {[$block findNonDefaultRule $rule] eq "NULL"} {
       create_ndr -name $rule -spacing $spacing
     }
+    if {[$block findNonDefaultRule $broadcast_rule] eq "NULL"} {
+      create_ndr -name $broadcast_rule -spacing $broadcast_spacing -width $broadcast_width
+    }
     set ruled 0
     set wire 0.0
     foreach entry $chosen {
       lassign $entry class root length nets
+      set own [expr {$class eq "schedule broadcast" ? $broadcast_rule : $rule}]
       foreach member $nets {
         if {[$member getNonDefaultRule] ne "NULL"} {
           continue
         }
-        assign_ndr -ndr $rule -net [$member getName]
+        assign_ndr -ndr $own -net [$member getName]
         incr ruled
       }
       set wire [expr {$wire + $length}]
     }
-    puts [format "route_rules: %d nets behind %d drivers get %s, %.0f um placed" $ruled [llength $chosen] $rule $wire]
+    puts [format "route_rules: %d nets behind %d drivers get %s or %s, %.0f um placed" $ruled [llength $chosen] \
+      $rule $broadcast_rule $wire]
+
+    # strong drivers at the broadcast roots
+    variable broadcast_driver
+    set driven 0
+    foreach entry $chosen {
+      lassign $entry class root
+      if {$class ne "schedule broadcast" || [string match "port:*" $root] || [repeater [$root getInst]]} {
+        continue
+      }
+      set inst [$root getInst]
+      set box [$inst getBBox]
+      set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+      insert_buffer -net [[$root getNet] getName] -buffer_cell $broadcast_driver -location $location \
+        -buffer_name nx_broadcast_driver -net_name nx_broadcast_net
+      set loads {}
+      foreach term [[$root getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1} {
+        utl::error FLW 992 "route_rules: [term_name $root] drives [llength $loads] pins after its broadcast driver was put in"
+      }
+      set driver [[lindex $loads 0] getInst]
+      $driver setDoNotTouch 1
+      set tree [[$driver findITerm Y] getNet]
+      if {[$tree getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr $broadcast_rule -net [$tree getName]
+      }
+      incr driven
+    }
+    if {$driven} {
+      detailed_placement
+    }
+    puts "route_rules: $driven broadcast roots get a $broadcast_driver"
 
     if {$report ne ""} {
       set file [open $report.part w]
