@@ -12,8 +12,9 @@ proc is_endpoint {inst} {
 
 proc is_counted {name} {
     expr {[regexp {^(hold|nx_xt_hold[0-9]|nx_link_hold[0-9])} $name]
-        || [regexp {^(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater)[0-9]} $name]
-        || [regexp {^nx_link_[nsew][0-9]_(in|out)_[0-9]+_(driver$|branch[0-9])} $name]}
+        || [regexp {^(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater|nx_xt_isolate)[0-9]} $name]
+        || [regexp {^nx_link_[nsew][0-9]_(in|out)_[0-9]+_(driver$|branch[0-9])} $name]
+        || [regexp {^(scan_enable_(root|leaf_[0-9]+|branch_[0-9]+)$|nx_broadcast_driver[0-9])} $name]}
 }
 
 proc signal_term {inst output} {

@@ -25,7 +25,7 @@ def kind_of(name, master):
         return "repair buffers"
     if re.match(r"(clkbuf|clkload|ram_clock_buffer|tile_clock_delay)", name):
         return "clock tree"
-    if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater)\d", name):
+    if re.match(r"(rebuffer|split|buffer|input|output|wire|max_cap|max_length|load_slew|nx_xt_repeater|nx_xt_isolate)\d", name):
         return "repair buffers"
     return "logic"
 

@@ -7,7 +7,9 @@
 # flops, clock gates, blocks and cells that may not be touched keep their size.
 # Each pin of DRIVE_WIDE (optional) drives a net that gets double width and
 # double spacing on M2 to M7, and is routed again; the wider wire has less
-# resistance and the wider gap less coupling to its neighbours.
+# resistance and the wider gap less coupling to its neighbours. A listed gate
+# of such a net that is already at its largest size and drives over 20 um of
+# net gets a BUFx12f after it, so that it drives one pin beside it.
 # Each pin of DRIVE_SPLIT (optional) drives a net of a chip-level hop; long
 # ones get repeaters (below).
 # Each pin of DRIVE_HOLD (optional) is a register or block input that misses
@@ -58,6 +60,7 @@ set cells_before [llength [$block getInsts]]
 set seen [dict create]
 set changed 0
 set kept 0
+set largest {}
 global_route -start_incremental
 foreach name [pin_list DRIVE_PINS] {
   set pin [get_pins -quiet $name]
@@ -78,12 +81,16 @@ foreach name [pin_list DRIVE_PINS] {
   }
   set stronger [drive_stronger $master]
   if {$stronger eq "" || [catch {replace_cell $cell [get_lib_cells */$stronger]}]} {
+    if {$stronger eq "" && ![regexp {^(BUF|INV|HB|SDF)} $master]} {
+      lappend largest $name
+    }
     incr kept
     continue
   }
   incr changed
 }
 puts "drive_eco: $changed cells made stronger, $kept listed pins kept"
+
 
 set wide_nets [dict create]
 foreach name [pin_list DRIVE_WIDE] {
@@ -109,6 +116,38 @@ if {[dict size $wide_nets]} {
   }
 }
 puts "drive_eco: [dict size $wide_nets] nets widened"
+
+# gates at their largest size on nets that are widened
+set isolate_um 20.0
+set isolated 0
+set wide_pins [pin_list DRIVE_WIDE]
+foreach name $largest {
+  if {$name ni $wide_pins} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= $isolate_um} {
+    continue
+  }
+  set place [[$iterm getInst] getLocation]
+  insert_buffer -net [$net getName] -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_R] \
+    -location [lmap value $place { ord::dbu_to_microns $value }] -buffer_name nx_xt_isolate -net_name nx_xt_isolate_net
+  # whichever net keeps the loads keeps the widened rule
+  set short [$iterm getNet]
+  if {$short eq $net} {
+    set buffer [[lindex [lsearch -all -inline -not [$net getITerms] $iterm] 0] getInst]
+    set tree [[$buffer findITerm Y] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      assign_ndr -ndr [[$net getNonDefaultRule] getName] -net [$tree getName]
+    }
+  }
+  incr isolated
+}
+puts "drive_eco: $isolated gates at their largest size get a buffer after them"
 
 # A listed net of a chip-level hop that runs further than DRIVE_SPLIT_UM from
 # its driver to its farthest load or port gets BUFx12f repeaters spread
