@@ -199,19 +199,19 @@ repair-limits-demo:
 	cp $(BUFFER_CLASSES)/nx_tile/*.cells $(BUFFER_CLASSES)/nx_tile/6_final.trace $(REPAIR_DEMO)/lists
 	rm $(REPAIR_DEMO)/lists/3_4_place_resized.cells
 	cp -r $(REPAIR_LIMITS)/nx_tile $(REPAIR_DEMO)/cut
-	sed -i '20s/\t.*//' $(REPAIR_DEMO)/cut/3_3_place_gp.nets
+	sed -i '20s/\t.*//' $(REPAIR_DEMO)/cut/3_4_place_resized.nets
 	cp -r $(REPAIR_LIMITS)/nx_tile $(REPAIR_DEMO)/no_database
-	rm $(REPAIR_DEMO)/no_database/3_3_place_gp.*
+	rm $(REPAIR_DEMO)/no_database/3_4_place_resized.*
 	ln -s $(BUFFER_TILE_RESULTS)/* $(REPAIR_DEMO)/results
-	rm $(REPAIR_DEMO)/results/3_2_place_iop.odb
-	-LIMITS_MODE=start LIMITS_RESULTS=$(REPAIR_DEMO)/results LIMITS_LOG=$(REPAIR_TILE_LOGS)/3_3_place_gp.log \
-		LIMITS_OUT=$(REPAIR_DEMO)/no_database/3_3_place_gp \
-		$(call router,$(NX_ROOT)/scripts/repair_limits.tcl,$(REPAIR_DEMO)/no_database/3_3_place_gp.start.log)
+	rm $(REPAIR_DEMO)/results/3_3_place_gp.odb
+	-LIMITS_MODE=start LIMITS_RESULTS=$(REPAIR_DEMO)/results LIMITS_LOG=$(REPAIR_TILE_LOGS)/3_4_place_resized.log \
+		LIMITS_OUT=$(REPAIR_DEMO)/no_database/3_4_place_resized \
+		$(call router,$(NX_ROOT)/scripts/repair_limits.tcl,$(REPAIR_DEMO)/no_database/3_4_place_resized.start.log)
 	{ $(expect_fail) limits_no_stage $(REPAIR_DEMO)/no_stage.log '^FAIL nx_tile: stage 3_4_place_resized: no instance list' \
 		$(call limits_tile,$(REPAIR_DEMO)/lists,$(REPAIR_LIMITS)/nx_tile,$(REPAIR_DEMO)/no_stage); \
-	  $(expect_fail) limits_cut $(REPAIR_DEMO)/cut.log '^FAIL nx_tile: stage 3_3_place_gp start: unparsed or repeated line 20' \
+	  $(expect_fail) limits_cut $(REPAIR_DEMO)/cut.log '^FAIL nx_tile: stage 3_4_place_resized start: unparsed or repeated line 20' \
 		$(call limits_tile,$(BUFFER_CLASSES)/nx_tile,$(REPAIR_DEMO)/cut,$(REPAIR_DEMO)/cut); \
-	  $(expect_fail) limits_no_database $(REPAIR_DEMO)/no_database.log '^FAIL nx_tile: stage 3_3_place_gp start: no net list' \
+	  $(expect_fail) limits_no_database $(REPAIR_DEMO)/no_database.log '^FAIL nx_tile: stage 3_4_place_resized start: no net list' \
 		$(call limits_tile,$(BUFFER_CLASSES)/nx_tile,$(REPAIR_DEMO)/no_database,$(REPAIR_DEMO)/no_database); \
 	} | tee $(REPAIR_DEMO)/results.txt
 	@passed=$$(grep -c '^PASS demo' $(REPAIR_DEMO)/results.txt); failed=$$(grep -c '^FAIL demo' $(REPAIR_DEMO)/results.txt); \

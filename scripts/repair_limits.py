@@ -12,8 +12,10 @@ from buffer_classes import (CLUSTER_CLASSES, STAGES, STEPS, TILE_CLASSES, TILE_S
                             classify_tile, folded, read_list, read_stage, read_trace, step_of)
 from cell_counts import count, kind_of
 
-LIMITS = ["port buffer", "link step", "slew", "capacitance", "fanout", "wire length", "setup", "none found"]
+LIMITS = ["port buffer", "link step", "planned", "slew", "capacitance", "fanout", "wire length", "setup", "none found"]
 LINK_STEP = re.compile(r"nx_link_[nsew]\d_(in|out)_\d+_(driver$|branch\d)")
+# the scan enable tree and the broadcast drivers are placed by plan, not by a repair
+PLANNED = re.compile(r"scan_enable_(root|leaf_\d+|branch_\d+)$|nx_broadcast_driver\d")
 NET_FIELDS = 9
 LEVELS = {"nx_tile": (TILE_STAGES, TILE_CLASSES, classify_tile),
           "nx_cluster": (STAGES, CLUSTER_CLASSES, classify_cluster)}
@@ -148,6 +150,8 @@ def level(name, results, logs, lists, work, config, sessions):
             row["limits"] = ["port buffer"]
         elif LINK_STEP.match(buffer):
             row["limits"] = ["link step"]
+        elif PLANNED.match(buffer):
+            row["limits"] = ["planned"]
         else:
             if stage not in sessions:
                 raise Fail(f"{name}: {buffer} first appears in stage {stage}, for which no session was run")

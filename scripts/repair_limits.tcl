@@ -224,6 +224,12 @@ proc write_nets {path estimate} {
 }
 
 if {$mode eq "start"} {
+    # the stage's own instances, before any hook adds to them
+    set instances [list "database $database"]
+    foreach inst [$block getInsts] { lappend instances [$inst getName] }
+    lappend instances "end [expr {[llength $instances] - 1}]"
+    write_file $out.cells $instances
+
     # A stage that routes before it repairs is read on its own global routes,
     # after the hooks it sourced ahead of them.
     if {$route ne ""} {
@@ -241,10 +247,6 @@ if {$mode eq "start"} {
         set estimate placement
     }
 
-    set instances [list "database $database"]
-    foreach inst [$block getInsts] { lappend instances [$inst getName] }
-    lappend instances "end [expr {[llength $instances] - 1}]"
-    write_file $out.cells $instances
     write_nets $out.nets $estimate
     exit 0
 }
