@@ -19,7 +19,11 @@ release 1.4's supply grid (run R34) against the floorplan, the broadcast pins
 and the technology rules. Rows V1 to V5 are cases from a reading of release
 1.5's read-back change (row P5) by a reviewer with no part in it, made before
 each version of the change was laid out. V1 to V4 held for the version
-taken, V5 changed the RTL twice.
+taken, V5 changed the RTL twice. Rows H1 to H4 are release 1.6's findings on
+the repair and hold buffers and the sequencer's broadcast, each from a report
+of release 1.5 (run R37) or of a trial layout, and rows W1 to W5 are cases
+from two readings of the fetch unit's change for row H2 by a reviewer with no
+part in it, made before it was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +367,100 @@ taken, V5 changed the RTL twice.
        the SRAM, and the controller runs its sequence one cycle behind, so every long
        read-back path starts from a register.
      - the router's crosstalk reading and the sign-off's slack (run R37)
+   * - H1
+     - The top held 1,781 hold buffers on its boundary links (R37). Read at FF on the
+       sign-off's extraction with the delay cells' own delay taken out, the paths
+       from the tile outputs to the link output registers kept 15.8 to 42.7 ps of hold
+       slack and those from the registers to the ports 40.8 to 67.7 ps, against margins
+       of 10 and 20 ps. Only the link inputs fell short, by 24.6 ps at worst. The hold
+       repair pads by default also ends that meet its margin narrowly: at global route
+       it found 13 ends under the margin and added 1,778 delay cells.
+     - medium
+     - Hold repair pads only the ends that miss the margin, at every stage. The link
+       input registers were not moved to an earlier point of the tree: the 24.6 ps at FF
+       is about 45 ps at SS, where the port registers must stay within 47 ps of the mean
+       arrival, and they already sit 14 ps early.
+     - ``make buffer-classes``, the sign-off's hold slack
+   * - H2
+     - The SRAM asks 50 ps of hold on each of its 128 write-data pins, and the layout
+       padded all 1,024 of them (1,780 delay cells, R37), although the fetch unit stages
+       the word at the edge before the write and a ring write's select pulses once a
+       request.
+     - medium
+     - The write-data pins are timed for hold against the edge before the write
+       (constraints, "schedule SRAM write data"). In function mode the assertion
+       ``write_data_held`` checks in every bench run that the staged word does not change
+       at any write edge. In shift mode the fetch unit holds the SRAM's write enable low,
+       and the exception check accepts the exception there only where the timer holds
+       ``we_in`` at 0. The address, chip enable and write enable stay single-cycle. After
+       a scan shift the SRAM's contents and ``rd_out`` are unknown to the scan test, as
+       before.
+     - cluster benches, ``make write-hold-demo``, ``make exceptions`` and
+       ``make exceptions-demo``; rows W1 to W5
+   * - H3
+     - Timing-driven global placement kept the buffers of its own repair passes (1,008 in
+       the tile and 2,584 at the top, R37), and scan_en's 171 buffers a tile came from
+       the stock repair of slew and capacitance (``make repair-limits``).
+     - low
+     - Placement leaves the netlist to the later repairs, and the tile's scan_en gets a
+       planned tree of leaves and branches before the stock repair. At the top the same
+       tree saved 55 cells on scan_en in a trial while the ring class took 228 more, so
+       the top keeps the stock repair.
+     - ``make buffer-classes``, ``make repair-limits``, the sign-off's electrical check
+   * - H4
+     - With the hold and placement changes the top's crosstalk cures no longer closed.
+       The sequencer stood in the ring controller's corner, its compare and increment
+       logic in the south strip, and its registers ten clock buffers deep against six and
+       a clock gate for the fetch registers, so its step and issue broadcast to the far
+       fetch units missed by up to 161 ps with coupling (214 ps without) in trials.
+     - high
+     - The sequencer's registers and the logic that only they feed are fenced into the
+       row channel above the middle of the fetch units, its registers are clocked two
+       levels above their leaves, the broadcast takes triple spacing and double width with
+       a BUFx16f at each root, and the cure stage puts a buffer after a gate on a missing
+       path that is already at its largest size.
+     - the router's crosstalk reading, ``make crosstalk``, the sign-off's slack and port
+       skew
+   * - W1
+     - With ``scan_en`` low, a register of the fetch unit or its ports behave otherwise
+       than in release 1.5.
+     - high
+     - None needed. The write enable reduces to the old register, the staging enable is
+       the same expression under a name, and the assertion adds no logic.
+     - cluster benches, coverage and mutants (29 of 30, the known survivor), equivalence
+       of the routed netlist
+   * - W2
+     - The first version of the assertion read the net that drives the staging gate's
+       enable, so a change at the gate's port passed it, and it was disabled at the first
+       edge of a reset, where the SRAM still writes.
+     - medium
+     - The assertion reads the staged register itself (``$stable`` across each write
+       edge) and is qualified by the reset of the cycle before, so reset edges are
+       checked.
+     - ``make write-hold-demo``
+   * - W3
+     - Two ring write selects reach a fetch unit in consecutive cycles, or a core reset
+       meets a write, so that the staging register loads at a write edge.
+     - high
+     - None needed. A select follows only a completed four-phase handshake through both
+       synchronizers (writes are at least 118 core cycles apart in the benches); a core
+       reset in the select cycle clears the write flag and the request is refused.
+     - cluster ``reset``, ``sweep`` and ``review``
+   * - W4
+     - From a random start the assertion acts before the synchronized reset reaches the
+       fetch unit.
+     - low
+     - Holds for the sign-off's simulator, which starts the history of ``$past`` at 0:
+       the seventh bench run passes from 40 seeds. A simulator that starts it at 1 could
+       see the first edge, which is left as it is.
+     - the sign-off's bench check
+   * - W5
+     - A gate that wrongly opens at a write edge while the ring still holds the same word
+       reloads the same value and passes the assertion.
+     - none
+     - None needed: a register that keeps its value starts no hold race. The demo's mutant
+       loads zero at the write edge for that reason.
+     - ``make write-hold-demo``
 
 Mutants
 -------

@@ -262,6 +262,16 @@ eight cycles after it starts, four more than a 128-bit read-back needs.
 While the sequencer steps, every part select is zero and the read-back wires
 do not switch, and every long read-back path starts from a register.
 
+A ring SRAM write is staged in the fetch unit: the staging register loads the
+word at the edge where the ring controller's one-cycle select is seen, and
+the SRAM writes it at the next edge. The select pulses once a request, and a
+request takes many cycles to cross, so the staged word never changes at an
+edge at which the SRAM writes. The layout relies on this: the SRAM's
+write-data pins are timed for hold against the edge before the write, not the
+write edge, and the assertion ``write_data_held`` in the fetch unit checks the
+condition in every testbench run. While ``scan_en`` is high the fetch unit
+holds the SRAM's write enable low, so shifting never writes an SRAM.
+
 The kit's simulation model of ``fakeram_256x128`` ORs each write into the old
 word. Simulation uses the project's own model, in which a write replaces the
 word and contents are undefined until written.
@@ -315,9 +325,11 @@ the two SRAMs of a column.
 East-west hops between tiles cross an SRAM column on M6 over the macro, and
 north-south hops cross the row channel. The schedule buses are straight
 horizontal wires of a few microns. The ring controller sits at the west end
-of the south strip, and the sequencer is placed freely near the broadcast pins
-in the row channel. The step address runs along both strips to the column
-ends.
+of the south strip. The sequencer's registers, and the logic that only they
+feed (step compare, increment and issue), are fenced into the row channel
+above the middle of the fetch units, so that its broadcast starts from the
+middle of the eight units. The step address runs along both strips to the
+column ends.
 
 Boundary links sit on the edge facing each neighbour cluster, the ring enters
 on the west edge and leaves on the east edge in the row channel, and the scan
@@ -339,8 +351,9 @@ switch selection in the centre. The tile routes on M1 to M6. The top routes on
 M1 to M7, and over a tile only M7 is free, so horizontal top-level wires run in
 the strips and the row channel. Long nets between the shared units are
 routed at double spacing on M4 to M7: the ring controller's response path
-from 50 um of placed length, the sequencer's broadcast to the fetch units
-from 200 um, SRAM read data from 250 um and SRAM write data from 400 um.
+from 50 um of placed length, SRAM read data from 250 um and SRAM write data
+from 400 um. The sequencer's broadcast to the fetch units takes triple
+spacing from 200 um, and each of its roots drives the tree through a BUFx16f.
 
 Power
 -----
@@ -624,6 +637,8 @@ Budgets
      - 50% inside the tile
    * - clock domain crossings
      - 0.943 ns of data path, hold not checked
+   * - SRAM write data, from the staging register
+     - one cycle, hold against the edge before the write
 
 Port budgets count from the mean clock arrival at the registers. A hop between
 tiles crosses at most one SRAM column (29.32 um) or the row channel (12 um), so
