@@ -115,7 +115,7 @@ proc scan_enable_centre {items} {
 }
 
 proc scan_enable_buffer {block cell name items blocks core} {
-    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
         utl::error FLW 1002 "scan_enable: $name exists already"
     }
     set pins {}
@@ -130,9 +130,10 @@ proc scan_enable_buffer {block cell name items blocks core} {
         utl::error FLW 1002 "scan_enable: $name was not inserted"
     }
 
-    # insert_buffer appends a number to both names
+    # insert_buffer appends a number to both names; a net may not share an
+    # instance's name, or the extracted parasitics lose it
     $inst rename $name
-    [[$inst findITerm Y] getNet] rename $name
+    [[$inst findITerm Y] getNet] rename ${name}_net
     return $inst
 }
 
@@ -235,7 +236,7 @@ proc scan_enable_tree {} {
             -location [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}]] \
             -buffer_name scan_enable_root -net_name scan_enable_root]]
         $root rename scan_enable_root
-        [[$root findITerm Y] getNet] rename scan_enable_root
+        [[$root findITerm Y] getNet] rename scan_enable_root_net
     }
     set root_net [[$root findITerm Y] getNet]
     lassign [[$root findITerm Y] getAvgXY] found x y
