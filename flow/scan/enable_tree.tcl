@@ -153,7 +153,7 @@ proc scan_enable_level {kind cell limits minimum items context} {
         set name scan_enable_${kind}_[dict get $index $kind]
         dict incr index $kind
         set inst [scan_enable_buffer $block $cell $name $group {*}$context]
-        lappend nets $name
+        lappend nets ${name}_net
         lappend rows [list $name $kind [dict get $cell name] [llength $group] \
             [format %.1f [scan_enable_slew $group $cell [dict get $limits wire]]]]
         lassign [$inst getLocation] x y
