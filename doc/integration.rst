@@ -80,6 +80,22 @@ the cluster SDC sets them with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``
 Each input has a minimum delay of 0, so a chip-level path must not be faster
 than the hold margin that the cluster's fast Liberty view gives.
 
+The boundary registers are clocked from the cluster's own tree like every
+other register of the top, within the 47 ps that the sign-off allows port
+registers around the mean arrival (32.4 ps at most in run R39); no register
+is clocked apart for pin timing. The sequencer's registers are clocked two
+levels above their leaves and arrive early within the cluster's spread, so
+the cluster's skew is 95.1 ps (R39). None of them drives a port.
+
+Inside the cluster one timing exception concerns the SRAMs: their write-data
+pins are held for hold against the edge before a write (the hand-off SDC
+holds it as ``set_multicycle_path -hold 1`` to ``u_sched_*.u_ram/wd_in*``).
+It rests on the fetch unit's staging, checked by the assertion
+``write_data_held``, and on the write enable being held low while
+``scan_en`` is high, so shifting the scan chains writes no SRAM. A capture
+cycle of a scan test can still write one, so SRAM contents and read data are
+unknown after a scan test and must be loaded again over the ring.
+
 Clocks
 ------
 
@@ -462,6 +478,10 @@ arrivals).
      - 114.4
 
 In shift mode hold is the same, and setup has more than 9.1 ns.
+
+Run R39 (release 1.6) reads every hop with margin after the move: link setup
+at least 422.0 ps at SS and the scan hop 235.3 ps, link hold at least
+43.4 ps at FF (``build/chip_links/summary.txt`` of ``make chip-links``).
 
 Let s be the arrival at the western (or southern) cluster's clock pin minus
 the arrival at its neighbour's. A later launch costs setup and gains hold,

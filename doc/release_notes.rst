@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is the commit that holds the figures that run R39 recorded into
+``runs/signoff.csv`` from the layouts of commit 75b44a1. The RTL is frozen
+at commit 093f31a, which changes the fetch unit's SRAM write port only. The
+testbenches, models, limits, budgets, uncertainty, derates and corners are
+those of release 1.5. ``runs/r39_release_1_6.rst`` gives the before and after
+table.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* Hold repair pads only the ends that miss their margin. The router's
+  repair had also padded ends that met it narrowly, which put most of the
+  top's 1,781 boundary link delay cells on paths that met hold without them
+  (review row H1).
+* The SRAM write-data pins are timed for hold against the edge before a
+  write, not the write edge. The fetch unit stages the word a cycle ahead
+  and never changes it at a write edge, which the new assertion
+  ``write_data_held`` checks in every bench run, and it holds the SRAM's
+  write enable low while ``scan_en`` is high, so shift never writes an SRAM
+  (rows H2, W1 to W5). This took the 1,780 delay cells off those pins. The
+  address and enables stay single-cycle.
+* Timing-driven placement keeps none of its own buffers, and the tile's
+  ``scan_en`` gets a planned tree of leaves and branches before the stock
+  repair (row H3). ``make repair-limits`` names the limit each repair buffer
+  met, by class and stage.
+* The sequencer's registers and the logic that only they feed stand in the
+  row channel above the middle of the fetch units and are clocked two levels
+  above their leaves; the broadcast takes triple spacing and double width
+  from BUFx16f roots; the crosstalk cures put a buffer after a listed gate
+  already at its largest size. Without them the cure stage no longer closed
+  on the new tops (row H4).
+* The supply mesh hangs each cell's current on the rail node that the
+  sign-off's drop analysis uses, and matches its static drop within 0.06% in
+  the tile (8% low before). The check holds both levels to 5% again.
+* The tile's clock cells stand a strap column and two rows apart, which took
+  the tile's own worst drop in the cycle from 20.2 mV (R37's tile on the
+  corrected mesh) to 15.3 mV.
+
+Figures
+~~~~~~~
+
+From R39: SIGNOFF PASS at both levels; 15,129 repair and hold buffers
+(22,839 in release 1.5), 989 hold buffers at the top (3,965); cluster
+83.60 mW against 84.0 mW (83.35 mW); dynamic drop 45.8 mV at one tile cell
+(49.2 mV, 50.0 mV on the corrected mesh), 33.9 mV at a top cell, 21.1 to
+31.9 mV at the SRAM pins; static drop at 1.25 times 0.591% VDD and 0.602% VSS;
+setup +118.9 ps and hold +9.9 ps at the cluster, +39.3 ps and +9.7 ps at the
+tile; clock insertion 420.3 ps and skew 95.1 ps; crosstalk 60 of 60 classes
+and 64 of 64 hops.
+
+Known and left as it is
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock skew across the cluster is 95.1 ps against 100 ps, since the
+  sequencer's registers are now clocked earlier than the rest.
+* The crosstalk cure stage ends at 0 classes failing, but its last rounds
+  alternate between 0 and 2, and any change to the top's inputs moves the
+  outcome.
+* The link input registers stay at their tree's arrival; clocking them
+  earlier would need about 45 ps at SS against the port registers' 47 ps
+  window around the mean arrival. The scan enable tree was tried at the top
+  and not taken.
+* After a scan shift the SRAM contents are unknown to a scan test, as
+  before, and from a random start the write-data assertion could act in the
+  cycles before the synchronized reset reaches the fetch unit in a
+  simulator that starts ``$past`` at 1 (the sign-off's starts it at 0).
+* The cluster's supply mesh reads 3.4 to 3.5% above the sign-off's static
+  drop, so the top's share of the estimate errs high by that much.
+
 Release 1.5
 -----------
 

@@ -455,3 +455,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,709.6
+   * - R39
+     - 75b44a1
+     - tile, top
+     - release 1.6 sign-off, SIGNOFF PASS at both levels, recorded, every own check passes (after a first run at 278b754 whose tile lost the scan enable tree's parasitics)
+     - +118.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,492.9

@@ -11,35 +11,37 @@ and is built at two levels: the tile `nx_tile`, hardened once and placed eight
 times, and the cluster `nx_cluster`, 400 x 200 um, which abuts copies of
 itself on every side.
 
-![Routed cluster: eight tiles, four SRAM columns, strips (release 1.5, run R37, commit 16eeec8)](doc/images/nx_cluster_routed.png)
+![Routed cluster: eight tiles, four SRAM columns, strips (release 1.6, run R39, commit 75b44a1)](doc/images/nx_cluster_routed.png)
 
-**Status: release 1.5 gives SIGNOFF PASS at both levels, but the design is
-not signed off: two of the project's own targets are missed and stand in
-`signoff/pending`, the supply drop in the cycle (by 0.2 mV at one tile
-cell) and the buffer count.** Run R37 built the layouts of commit 16eeec8
-in an empty build folder and recorded their figures with `make signoff`:
-SIGNOFF PASS at both levels with the installed `signoff` command against
-the locked limits, outline goals included. Run R38 built commit d25f36a, which
-holds the record, from a clean checkout with an empty build folder under
-`--release`: SIGNOFF PASS at both levels again, the final DEFs and
-netlists equal to R37's byte for byte, and CI passes on the commit
-(`runs/r38_release_1_5.rst`). Release 1.5 narrows the SRAM
-read-back to 32 bits a fetch unit, each selected and registered beside its
-SRAM, drives every link port from a fixed buffer beside it, routes the long
-nets between the top's shared units at double spacing, doubles the tile's
-M5 straps and takes a second M7 pair at the top. The cluster draws
-83.35 mW at the peak workload against its target of 84.0 mW (84.56 mW in
-release 1.4). All 64 chip-level hops and all 60 classes of the router's
-crosstalk reading pass with coupling. `make dynamic-drop`, the project's
-estimate and not a sign-off check, reads 49.2 mV at one tile clock leaf
-buffer against the budget of 49 mV (7% of VDD, static and dynamic drop and
-both levels together): the tile's own 19.4 mV and the top's 29.8 mV at the
-copy's pins. It was 63.7 mV in release 1.4; every other cell and the SRAM
-pins are within it. The whole cluster holds 22,839 repair and hold buffers
-against the target of 22,000 (20,785 in release 1.4), the link step's 1,188
-port drivers and scan branch buffers included. The static drop at 1.25
-times the peak power is 0.647% (limit 3%). The figures in the tables below
-are R37's unless a row names another run.
+**Status: release 1.6 gives SIGNOFF PASS at both levels and meets every
+target of the project; `signoff/pending` is empty.** Run R39 built the
+layouts of commit 75b44a1 and recorded their figures with `make signoff`:
+SIGNOFF PASS at both levels with the installed `signoff` command against the
+locked limits, outline goals included, and every own check passes
+(`runs/r39_release_1_6.rst`). Release 1.6 takes the repair and hold buffers
+back at their causes: hold repair pads only the ends that miss their margin,
+the SRAM write-data pins are held to the edge before a write, since the
+fetch unit never changes the staged word at a write edge (the assertion
+`write_data_held` checks it, and shift no longer writes an SRAM), placement
+keeps no buffers of its own, and the tile's `scan_en` gets a planned tree.
+The whole cluster holds 15,129 repair and hold buffers against the target of
+20,000 (22,839 in release 1.5), 989 of them hold buffers at the top against
+2,000 (3,965). The sequencer's registers and their own logic stand in the
+row channel above the middle of the fetch units and are clocked two levels
+above their leaves, so that its broadcast, at triple spacing from strong
+roots, passes the router's crosstalk reading. The supply mesh now matches the
+sign-off's static drop within 0.06% in the tile (8% low before), and with
+the tile's clock cells a strap column apart `make dynamic-drop`, the
+project's estimate and not a sign-off check, reads 45.8 mV at the worst cell
+against the budget of 49 mV (7% of VDD, static and dynamic drop and both
+levels together). The cluster draws 83.60 mW at the peak workload against
+84.0 mW. All 64 chip-level hops and all 60 classes of the crosstalk reading
+pass with coupling. The figures in the tables below are R39's unless a row
+names another run.
+
+Release 1.5 (commit d25f36a, runs R37 and R38) gives SIGNOFF PASS at both
+levels from a clean checkout under `--release`, with the drop budget (by
+0.2 mV) and the buffer target missed.
 
 Release 1.4 (commit 384641a, runs R35 and R36) gives SIGNOFF PASS at both
 levels from a clean checkout under `--release`, with the power target, the
@@ -74,6 +76,7 @@ known and left as it is.
 | 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
 | 1.4 | 384641a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R35), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R35 recorded, R36 release |
 | 1.5 | d25f36a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder (R37), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R37 recorded, R38 release |
+| 1.6 | the commit that holds R39's record | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder at 278b754, again at 75b44a1 in that folder (R39), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R39 recorded |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
@@ -82,40 +85,39 @@ make default is 8, the count that every release uses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 0.943 ns, tile, func / shift | met at SS | +32.0 ps / +562.4 ps | R37 |
-| Hold, tile | met at SS and FF | +12.3 ps (FF) | R37 |
-| Setup at 0.943 ns, cluster, func / shift | met at SS | +142.7 ps / +361.3 ps | R37 |
-| Hold, cluster | met at SS and FF | +10.4 ps (FF) | R37 |
-| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +119.6 ps, hold +10.4 ps (func); +350.7 ps, +10.4 ps (shift) | R37, `make flat-timing` |
-| Repair and hold buffers, whole cluster | at most 22,000 | 22,839 (16,658 repair, 6,181 hold, the link step's 1,188 port drivers and scan branch buffers and 116 delay cells included; 20,785 in release 1.4); not met, listed in `signoff/pending` | R37, `make buffer-classes` |
-| Power at the peak workload (the cluster workload's run window, the tiles over their stepping cycles) | at most 84.0 mW | 83.35 mW (tiles 8 x 6.15 mW, SRAMs 24.53 mW with their output nets, top 9.58 mW) | R37, `make power-groups` |
-| Static drop at 1.25 x peak power | 3% per rail | 0.632% VDD, 0.647% VSS (both levels' shares added) | R37, `make handoff-reports` |
-| Static drop, tile share at the workload | 0.4% | 0.134% VDD, 0.123% VSS at 6.15 mW | R37 |
-| Static drop, top share at the peak workload | 2.0% | 0.372% VDD, 0.395% VSS | R37 |
-| Static and dynamic drop in the peak cycle at every cell and SRAM pin, the project's estimate (not a sign-off check) | 49 mV (7% of VDD) | 49.2 mV at one tile cell (tile 19.4 mV, top at its pins 29.8 mV; 40.9 mV at the same instant), 35.9 mV at a top cell, 21.1 to 32.1 mV at the SRAM pins; not met after four attempts, listed in `signoff/pending` | R37, R31, R34, `make dynamic-drop` |
-| Decap capacitance | no limit | 19.1 pF a tile, 571.9 pF at the top, 724.6 pF in the whole cluster | R37, `make decap-table` |
-| Current density at 1.25 x peak power | none in the kit, not judged | worst 1.19 mA/um (tile M2), 3.74 mA/um (top M6), 0.179 mA a via cut (top V8) | R37, `make current-density` |
-| Clock insertion delay to every flop | 595 ps | 438.0 ps (SS, flat) | R37, `make cluster-clock` |
-| Clock skew across the cluster | 100 ps | 89.2 ps (SS, flat, SRAMs included) | R37, `make cluster-clock` |
-| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass; they allow `clk` skew between neighbours of -37.8 to +36.6 ps north-south and -55.9 to +50.5 ps west-east at FF | R37, `make chip-links` |
-| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 classes pass: tile worst +6.5 ps (ring hold at FF), top worst +2.8 ps (SRAM write data hold at FF), after the cure stage; chip-level hops 64 of 64 at SS and FF in both modes, the tightest the scan hop at SS (+18.7 ps after the move) | R37, `make crosstalk crosstalk-links` |
-| SLVT share | 25% at each level | 3.6% tile, 2.5% top | R37, `make slvt-tile slvt-cluster` |
-| Broadcast pins reachable from above in an abutted array | a chip route onto each pin | the abstract opens the M8 row y = 97.2 to 102.8 um and the M9 column x = 183.4 to 216.6 um across the outline; six nets routed onto the pins of a 2x2 array with no violation | R37, `make handoff`, `make array-route` |
+| Setup at 0.943 ns, tile, func / shift | met at SS | +39.3 ps / +519.3 ps | R39 |
+| Hold, tile | met at SS and FF | +9.7 ps (FF) | R39 |
+| Setup at 0.943 ns, cluster, func / shift | met at SS | +118.9 ps / +284.0 ps | R39 |
+| Hold, cluster | met at SS and FF | +9.9 ps (FF) | R39 |
+| Setup and hold flat across the hierarchy | met in both modes at SS and FF | setup +129.2 ps, hold +4.0 ps (func); +276.1 ps, +4.0 ps (shift) | R39, `make flat-timing` |
+| Repair and hold buffers, whole cluster | at most 20,000 | 15,129 (12,708 repair, 2,421 hold; 22,839 in release 1.5) | R39, `make buffer-classes` |
+| Hold buffers at the top | at most 2,000 | 989 (3,965 in release 1.5) | R39, `make buffer-classes` |
+| Power at the peak workload (the cluster workload's run window, the tiles over their stepping cycles) | at most 84.0 mW | 83.60 mW (tiles 8 x 6.22 mW, SRAMs 24.51 mW with their output nets, top 9.30 mW) | R39, `make power-groups` |
+| Static drop at 1.25 x peak power | 3% per rail | 0.591% VDD, 0.602% VSS (both levels' shares added) | R39, `make handoff-reports` |
+| Static drop, tile share at the workload | 0.4% | 0.107% VDD, 0.100% VSS at 6.22 mW | R39 |
+| Static drop, top share at the peak workload | 2.0% | 0.366% VDD, 0.381% VSS | R39 |
+| Static and dynamic drop in the peak cycle at every cell and SRAM pin, the project's estimate (not a sign-off check) | 49 mV (7% of VDD), the tile's mesh within 5% of the sign-off's static drop | 45.8 mV at one tile cell (tile 15.3 mV, top at its pins 30.5 mV; 40.9 mV at the same instant), 33.9 mV at a top cell, 21.1 to 31.9 mV at the SRAM pins; meshes -0.06% (tile) and +3.4% (top) against the sign-off | R39, `make dynamic-drop` |
+| Decap capacitance | no limit | 19.1 pF a tile, 576.4 pF at the top, 729.3 pF in the whole cluster | R39, `make decap-table` |
+| Current density at 1.25 x peak power | none in the kit, not judged | worst 1.09 mA/um (tile M2), 3.79 mA/um (top M6), 0.180 mA a via cut (top V8) | R39, `make current-density` |
+| Clock insertion delay to every flop | 595 ps | 420.3 ps (SS, flat) | R39, `make cluster-clock` |
+| Clock skew across the cluster | 100 ps | 95.1 ps (SS, flat, SRAMs included) | R39, `make cluster-clock` |
+| Links and ring between abutted clusters | met in both modes at SS and FF | 64 hops pass | R39, `make chip-links` |
+| Crosstalk reading, the router's estimate (not a sign-off check) | no negative slack by net class | 60 of 60 classes pass, the worst +1.2 ps (tile, scan hold at FF), after the cure stage; chip-level hops 64 of 64 at SS and FF in both modes, the tightest the ring data hold at FF (+27.1 ps) | R39, `make crosstalk crosstalk-links` |
+| SLVT share | 25% at each level | 4.3% tile, 1.7% top | R39, `make slvt-tile slvt-cluster` |
+| Broadcast pins reachable from above in an abutted array | a chip route onto each pin | six nets routed onto the pins of a 2x2 array of the hand-off abstract with no violation | R39, `make handoff`, `make array-route` |
 | Tile pass-through latency | constant, at most 3 cycles | 2 cycles, testbench assertion | tile testbench |
 | Register read to write-back | at most 4 cycles | 4 cycles, testbench assertion | tile testbench |
-| Lane evaluations per cycle | at least 256 | 256 | R37, cluster workload |
+| Lane evaluations per cycle | at least 256 | 256 | R39, cluster workload |
 | Tile utilization at the start | 54% of the core | 54.2% after the scan swap | R27, floorplan check |
-| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R37 |
+| Outline | tile at most 3,660 um2, cluster at most 80,000 um2 | 3,625.2 um2 (60.21 um square), 80,000 um2 | R39 |
 
-The power at the peak workload is the eight tiles' 6.15 mW each over their
-stepping cycles, the SRAMs' 3.0 mW each from the locked limits with 0.53 mW
-on their output nets, and the top's own 9.58 mW over the cluster workload's
+The power at the peak workload is the eight tiles' 6.22 mW each over their
+stepping cycles, the SRAMs' 3.0 mW each from the locked limits with 0.51 mW
+on their output nets, and the top's own 9.30 mW over the cluster workload's
 run window. The power groups of `make power-groups` (run records R21, R23,
-R29 and R37) led the fixes of each release (review rows P1 to P5). In
-release 1.5 the SRAM output nets no longer drive the ring controller's
-read-back multiplexer while the sequencer steps: each fetch unit selects
-and registers 32 bits of its word only for a ring read (review row P5),
-which took 2.63 mW off the SRAMs' group.
+R29, R37 and R39) led the fixes of each release (review rows P1 to P5). In
+release 1.6 the top's fewer delay cells took 0.29 mW off (9.58 mW in R37),
+and the tile's spread clock cells and scan enable tree added 0.07 mW a tile.
 
 Both levels reach 100% line and branch coverage. The mutant check catches
 30 of 30 at the tile and 29 of 30 at the cluster (20 of 20 in control logic
@@ -126,29 +128,30 @@ low, where the bus is free, so it is recorded as an equivalent mutant in
 
 ## Size
 
-The counts come from the final DEFs of R37 (`scripts/cell_counts.py`,
-which counts the crosstalk cure stage's delay cells and repeaters and the
-link step's port drivers, scan branch buffers and delay cells as buffers).
-Placed cells are every instance but taps and fillers, which is what the
-sign-off command reports as placed cells.
+The counts come from the final DEFs of R39 (`scripts/cell_counts.py`,
+which counts the crosstalk cure stage's delay cells, repeaters and isolating
+buffers, the link step's port drivers, scan branch buffers and delay cells,
+the scan enable tree and the broadcast drivers as buffers). Placed cells are
+every instance but taps and fillers, which is what the sign-off command
+reports as placed cells.
 
 | Cells | Tile | Cluster top | Cluster, all levels |
 |---|---|---|---|
-| logic (synthesized) | 10,166 | 9,969 | 91,297 |
-| repair buffers | 1,517 | 4,522 | 16,658 |
-| hold buffers | 277 | 3,965 | 6,181 |
-| clock tree | 54 | 346 | 778 |
-| placed cells | 12,014 | 18,802 | 114,914 |
+| logic (synthesized) | 10,173 | 10,043 | 91,427 |
+| repair buffers | 1,135 | 3,628 | 12,708 |
+| hold buffers | 179 | 989 | 2,421 |
+| clock tree | 56 | 364 | 812 |
+| placed cells | 11,543 | 15,024 | 107,368 |
 | taps | 647 | 9,160 | 14,336 |
-| fillers | 12,241 | 133,022 | 230,950 |
+| fillers | 12,231 | 131,208 | 229,056 |
 
-![Routed tile (release 1.5, run R37, commit 16eeec8)](doc/images/nx_tile_routed.png)
+![Routed tile (release 1.6, run R39, commit 75b44a1)](doc/images/nx_tile_routed.png)
 
 The plan estimated about 206,000 placed instances, from 24,000 a tile. The
 register-file depth `RF_DEPTH` is at 48, the top of its allowed range, and
 the tile still synthesizes to about 10,000 cells, so the estimate is corrected
 in the specification to about 12,000 placed cells a tile. Placed with taps,
-the cluster holds 129,250 instances (126,379 in release 1.4, 127,524 in release 1.2, 126,096 in release 1.1 and 141,231 in
+the cluster holds 121,704 instances (129,250 in release 1.5, 126,379 in release 1.4, 127,524 in release 1.2, 126,096 in release 1.1 and 141,231 in
 release 1.0, whose buffers are counted by class in run record R16).
 
 ## Layout of the repository
