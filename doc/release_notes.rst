@@ -4,8 +4,12 @@ Release notes
 Release 1.6
 -----------
 
-Release 1.6 is the commit that holds the figures that run R39 recorded into
-``runs/signoff.csv`` from the layouts of commit 75b44a1. The RTL is frozen
+Release 1.6 is commit 76b17e1, which holds the figures that run R39
+recorded into ``runs/signoff.csv`` from the layouts of commit 75b44a1; run
+R40 built it with ``make signoff`` from a clean checkout with an empty build
+folder under ``--release``, with SIGNOFF PASS at both levels, every own
+check passing and the final DEFs and netlists equal to R39's
+(``runs/r40_release_1_6.rst``). CI passes on the commit. The RTL is frozen
 at commit 093f31a, which changes the fetch unit's SRAM write port only. The
 testbenches, models, limits, budgets, uncertainty, derates and corners are
 those of release 1.5. ``runs/r39_release_1_6.rst`` gives the before and after

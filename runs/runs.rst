@@ -465,3 +465,13 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,492.9
+   * - R40
+     - 76b17e1
+     - tile, top
+     - release 1.6 from a clean checkout under --release, SIGNOFF PASS at both levels, every own check passes, layouts equal to R39's
+     - +118.9
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 2,492.9

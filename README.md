@@ -18,7 +18,11 @@ target of the project; `signoff/pending` is empty.** Run R39 built the
 layouts of commit 75b44a1 and recorded their figures with `make signoff`:
 SIGNOFF PASS at both levels with the installed `signoff` command against the
 locked limits, outline goals included, and every own check passes
-(`runs/r39_release_1_6.rst`). Release 1.6 takes the repair and hold buffers
+(`runs/r39_release_1_6.rst`). Run R40 built commit 76b17e1, which holds the
+record, from a clean checkout with an empty build folder under `--release`:
+SIGNOFF PASS at both levels again, every own check passes, the final DEFs
+and netlists equal R39's byte for byte, and CI passes on the commit
+(`runs/r40_release_1_6.rst`). Release 1.6 takes the repair and hold buffers
 back at their causes: hold repair pads only the ends that miss their margin,
 the SRAM write-data pins are held to the edge before a write, since the
 fetch unit never changes the staged word at a write edge (the assertion
@@ -76,7 +80,7 @@ known and left as it is.
 | 1.3 | 216730b (record in the commit after it) | `make signoff SIGNOFF_FLAGS="-j 6 --record"`; the sign-off command refuses `--release` with `--record`, and no `--release` run was made | 8 | R32 (hand-off manifest fault), R33 recorded |
 | 1.4 | 384641a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in the working build (R35), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R35 recorded, R36 release |
 | 1.5 | d25f36a | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder (R37), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R37 recorded, R38 release |
-| 1.6 | the commit that holds R39's record | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder at 278b754, again at 75b44a1 in that folder (R39), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R39 recorded |
+| 1.6 | 76b17e1 | `make signoff SIGNOFF_FLAGS="-j 6 --record"` in an empty build folder at 278b754, again at 75b44a1 in that folder (R39), then `make signoff SIGNOFF_FLAGS="-j 6 --release"` from a clean checkout of the commit that holds the record | 8 | R39 recorded, R40 release |
 
 The layout steps give the same layout only at the same thread count: the
 make default is 8, the count that every release uses.
