@@ -512,7 +512,8 @@ low.
      - set by the addressed node
    * - 18
      - ``busy``
-     - set by the addressed node when its crossing was busy as the header passed
+     - written by the addressed node: 1 if its crossing request or acknowledge is active as
+       the header passes, 0 otherwise
    * - 17:15
      - ``op``
      - operation
@@ -532,11 +533,12 @@ Routing. A header with ``done`` set passes every node unchanged. Otherwise:
   packet for its own cluster. With ``node_hop`` 0 the tile is addressed,
   otherwise it forwards ``node_hop`` less one. Other headers pass unchanged.
 
-The addressed node sets ``done``, and sets ``busy`` if its crossing request
-or acknowledge is active as the header passes, whatever the operation. The
-node keeps the ``busy`` bit that it sent for the rest of the packet. A crossing
-request whose header left with ``busy`` set is dropped, and one whose header
-left with it clear is taken, even if the node's state changes in between.
+The addressed node sets ``done`` and writes ``busy``, whatever the operation
+and whatever the host sent in bit 18: 1 if its crossing request or
+acknowledge is active as the header passes, 0 otherwise. The node keeps the
+``busy`` bit that it sent for the rest of the packet. A crossing request
+whose header left with ``busy`` set is dropped, and one whose header left
+with it clear is taken, even if the node's state changes in between.
 Payload words pass unchanged except in a read, where the addressed node
 replaces them. Writes and crossing requests act only when all four payload
 words have arrived.

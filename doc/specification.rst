@@ -92,8 +92,9 @@ The synchronizers are two stages, and each node also synchronizes the core
 reset. The ring side captures the response with an enable that follows from
 the synchronized acknowledge.
 
-A node decides whether to drop a request from the busy bit that its header
-left with, so the host's view and the node's action always agree.
+A node writes the busy bit of a header addressed to it from its own state,
+and decides whether to drop the request from the bit that the header left
+with, so the host's view and the node's action always agree.
 
 Only the wire delay of a crossing is timed. It is bounded to one
 function-mode core period (0.943 ns) in both modes, without clock latency,

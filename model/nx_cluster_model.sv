@@ -238,7 +238,7 @@ module nx_cluster_model (
                   addressed <= 1'b1;
                   packet_busy <= node_busy;
                   node_data[19] <= 1'b1;
-                  if (node_busy) node_data[18] <= 1'b1;
+                  node_data[18] <= node_busy;
                 end else begin
                   node_data[23:20] <= ring_in_data[23:20] - 4'd1;
                 end

@@ -58,9 +58,7 @@ module nx_ring_frame #(
       if (own_cluster) begin
         if (node_hop == 4'd0) begin
           header_out[19] = 1'b1;
-          if (busy) begin
-            header_out[18] = 1'b1;
-          end
+          header_out[18] = busy;
         end else begin
           header_out[23:20] = node_hop - 4'd1;
         end

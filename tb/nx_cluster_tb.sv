@@ -1122,6 +1122,7 @@ module nx_cluster_tb;
     logic [63:0] dut_tile, model_tile;
     packet_t dut_packet, model_packet;
     logic [63:0] held [9];
+    logic [31:0] busy_payload [4];
     int counted = 0;
     int last = 47;
     int reserved_node = random_below(8);
@@ -1292,6 +1293,19 @@ module nx_cluster_tb;
       sram_read(node, step, OUT_DONE, dut_word, model_word);
       check_word($sformatf("SRAM %0d word %0d after reload", node, step), dut_word, schedule[node][step]);
     end
+
+    // a header that arrives with busy set at the free controller leaves with the node's own busy bit, and the
+    // write acts
+    new_word = {random32(), random32(), random32(), random32()};
+    for (int i = 0; i < 4; i++) busy_payload[i] = words_of(new_word, i);
+    ring_transfer(header(0, 0, OP_SRAM_WRITE, {3'd2, 8'd230}) | 32'h0004_0000, busy_payload, 1, dut_packet,
+                  model_packet);
+    if (dut_packet.word[0][18] !== 1'b0)
+      mismatch($sformatf("SRAM write sent with busy set to the free controller: header left as %h", dut_packet.word[0]));
+    poll_status(32'hffff_ffff, "SRAM write sent with busy set", dut_status, model_status);
+    expect_outcome(dut_status, model_status, OUT_DONE, "SRAM write sent with busy set");
+    sram_read(2, 230, OUT_DONE, dut_word, model_word);
+    check_word("SRAM write sent with busy set", dut_word, new_word);
 
     // SRAM write as seq_run rises with run enable clear: written, and no start
     new_word = {4{random32()}};

@@ -1279,6 +1279,19 @@ module nx_tile_tb;
     ring_packet(header(255, 2, 0, OP_READ, 0), 6);
     ring_packet(header(17, 0, 0, OP_READ, 0), 4);
 
+    // a header that arrives with busy set at a free node leaves with the node's own busy bit, and the request acts
+    push_errors(NORTH, 5, 0);
+    directed_drain();
+    head = header(255, 0, 0, OP_SNAPSHOT_CLEAR, 0);
+    head[18] = 1'b1;
+    ring_packet(head);
+    ring_expect(reply_dut[0] === (head & ~32'h0004_0000 | 32'h0008_0000),
+                $sformatf("clear header %h sent with busy set to a free node left as %h", head, reply_dut[0]));
+    read_holding(holding);
+    expect_counts(holding, 32'h00000005, 1'b0, "snapshot of a clear sent with busy set to a free node");
+    snapshot(1'b0, holding);
+    expect_counts(holding, 32'h0, 1'b0, "counts after a clear sent with busy set to a free node");
+
     // back-to-back packets with idle data on the bus
     for (int i = 0; i < 40; i++) ring_random_packet();
   endtask
