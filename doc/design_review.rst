@@ -354,7 +354,8 @@ part in it, made before it was laid out.
      - medium
      - None needed at the function-mode periods: the node was free at least three ring
        cycles before the reset ended. With the ring cycle at twice the core cycle, the
-       lower limit of the crossing's rules, it was free within the last three cycles.
+       lower limit of the crossing's rules, the read can still be busy at the first header
+       after the reset.
      - cluster ``sweep``, ``reset`` with ``ring_ns`` 10.3 and 12.1
    * - V5
      - In the first version the controller drove one part select to all eight fetch

@@ -55,11 +55,15 @@ top's.
    * - ``rst_n``
      - 64 ``clk`` cycles
      - synchronizer and pipeline (3 cycles), a schedule SRAM access in flight, every crossing
-       request in flight toward the core (answered as refused)
+       request in flight toward the core (answered as refused). A request is in flight
+       until the core raises its acknowledge. A refused SRAM write writes no word, and a
+       refused read or snapshot leaves the holding register unchanged.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - synchronizer and pipeline (3 cycles), a packet in the ring, every ring node's state
        except an open crossing request (see `Crossings`_)
+
+The minimum lengths hold at the pins of both levels.
 
 A reset of one domain alone leaves the other domain running. The effects are
 given under `Crossings`_. For power-up both resets must be asserted together,
@@ -430,7 +434,8 @@ After ``rst_n`` the output, eject, inject and input registers hold zero, the
 schedule and decode registers are invalid, the error counters and the
 instruction-error flag are zero, and nothing is pending toward the register
 file. The register file and the evaluator's data registers keep their
-contents.
+contents. A cycle that ends at a reset edge is not an execute cycle, so a
+write due at the first reset edge is dropped.
 
 Cluster pipeline
 ----------------
@@ -475,8 +480,9 @@ than a hop inside the cluster. The retiming registers reset to zero.
 Schedule SRAMs
 --------------
 
-Each tile has a 256 x 128 single-port schedule SRAM. Address i holds step i
-of the emulated cycle. A write replaces the whole word. A word never written
+Each tile has a 256 x 128 single-port schedule SRAM. SRAM index i, the
+``addr[10:8]`` of a ring access, is the SRAM of ring node i + 1. Address i
+holds step i of the emulated cycle. A write replaces the whole word. A word never written
 since power-up reads undefined. The sequencer owns the port while it runs or
 while the run-enable bit is 1. Ring reads and writes are refused then, and
 never disturb the fetch.
@@ -488,8 +494,9 @@ The ring carries 33-bit words (``valid`` and 32 data bits) at the ring clock.
 It runs from ``ring_in_*`` through the ring controller (node 0) and the tiles
 (1, 0)... in the order (0,0), (1,0), (1,1), (0,1), (0,2), (1,2), (1,3), (0,3),
 which are nodes 1 to 8, to ``ring_out_*``. Each node registers the word, so
-the cluster adds nine ring cycles. When ``ring_out_valid`` is 0,
-``ring_out_data`` is zero.
+the cluster adds nine ring cycles. ``ring_in_data`` is ignored while
+``ring_in_valid`` is 0. When ``ring_out_valid`` is 0, ``ring_out_data`` is
+zero.
 
 A packet is a header followed by exactly four payload words, all with
 ``valid`` high. Packets are separated by at least one word with ``valid``
@@ -604,8 +611,9 @@ is sampled earlier is discarded whole.
      - Contents
    * - 0
      - read
-     - status: bits 1:0 outcome of the latest request (0 none, 1 busy, 2 done, 3 refused),
-       bit 2 sticky refused, bit 3 core domain in reset; other bits zero
+     - status: bits 1:0 outcome of the latest crossing request that the controller took
+       (0 none, 1 busy, 2 done, 3 refused), bit 2 sticky refused, bit 3 core domain in
+       reset; other bits zero. A dropped request sets only bit 2.
    * - 1
      - write
      - command: bit 0 clears sticky refused
@@ -622,11 +630,11 @@ is sampled earlier is discarded whole.
 A register read of address 0 returns the status as payload word 0 and zero
 as words 1 to 3. A read of address 4 returns the holding register. A read of
 any other address returns zeros. A write to any other address has no effect.
-A refused SRAM read or snapshot leaves the holding register unchanged. A tile's
-refused snapshot changes only bit 1 of word 1.
+A tile's refused snapshot changes only bit 1 of word 1 of its holding
+register.
 The sequencer snapshot fills the holding register with the step counter in
 bits 7:0, the last step in 15:8, running in bit 16, the run-enable bit in bit
-17, and zeros above.
+17, and zeros above. While stopped the step counter is 0.
 
 .. list-table:: Tile registers
    :header-rows: 1
@@ -655,14 +663,18 @@ outcome, and raises the acknowledge. The ring node then captures the response,
 lowers the request, and is free again once the acknowledge has fallen. A node
 has one request at a time and is busy from the request until the acknowledge
 has fallen. A crossing request whose header passes while the node is busy is
-dropped (see `Configuration ring`_), and the ring controller counts it as
-refused. A node takes no request while it is in reset.
+dropped (see `Configuration ring`_). A node takes no request while it is in
+reset.
 
 Outcomes. The ring controller's status shows busy from the request until the
-acknowledge rises, then done or refused. The sticky refused bit is set by
-every refused or dropped request, and cleared only by the command register or
+acknowledge rises, then done or refused. The sticky refused bit counts the
+ring controller's own requests: it is set by every one of them that is
+refused or dropped, and cleared only by the command register or
 ``ring_rst_n``, so a host can check one status read after a whole schedule
-load.
+load. The ring controller sits upstream of the tiles and never sees a tile's
+header or response: a tile's dropped request shows only as ``busy`` in its
+returned header, and a refused one in bit 1 of word 1 of its holding
+register.
 
 .. list-table:: Refusal rules in the core domain
    :header-rows: 1
@@ -737,7 +749,7 @@ Where requests meet
        enable cannot become 1 while ``seq_run`` is high
    * - second request at a node while one is pending
      - dropped when its header leaves with ``busy`` set, even if the node is free by its
-       fourth payload word, and counted as refused
+       fourth payload word; at the ring controller the sticky refused bit is set
    * - crossing request open at a ring reset, clocks running
      - completes within a reset of the minimum length, with its response in the holding
        register and no outcome in the status
