@@ -30,9 +30,11 @@ $(TILE_SYNTH)/nx_tile.v: $(TILE_RTL) $(TILE_SDC) $(NX_ROOT)/tools/synth.tcl
 $(TILE_SYNTH)/floorplan.mk: $(TILE_SYNTH)/nx_tile.v $(NX_ROOT)/flow/nx_tile/size.py
 	python3 $(NX_ROOT)/flow/nx_tile/size.py $(TILE_SYNTH)/cells.txt $@
 
-# The layout flow times scan_en free, so shift paths get hold repair. Both
-# modes hold scan_en constant, so paths from the port itself are never signed
-# off, and they are cut here, where they would bind at the core period.
+# The layout flow leaves scan_en free, so that shift paths get hold repair.
+# scan_en is static in each mode and is not timed at the core period: paths
+# from the port are cut here, for setup and hold at every stage. The time it
+# needs to settle after a change is read from the final layout
+# (make scan-en-settle).
 $(TILE_SYNTH)/nx_tile_flow.sdc: $(TILE_SDC)
 	mkdir -p $(dir $@)
 	printf 'set nx_scan_en_free 1\nsource $(NX_ROOT)/constraints/nx_tile_func.sdc\n' > $@

@@ -5,8 +5,8 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # scan enable
-# The layout flow sets nx_scan_en_free and times scan_en as a core input
-# instead, so that the shift paths get hold repair at the core period as well.
+# Synthesis, the layout flow and the timing models set nx_scan_en_free, so
+# that the shift paths get hold repair at the core period as well.
 set scan_en_free [expr {[info exists nx_scan_en_free] && $nx_scan_en_free}]
 if {!$scan_en_free} {
   # scan_en is 0 in function mode
@@ -16,11 +16,14 @@ if {!$scan_en_free} {
 source [file join [file dirname [info script]] nx_cluster_common.sdc]
 
 if {$scan_en_free} {
-  set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-  # Its loads in the ring domain are bounded like a crossing, because the port holds one value in both modes.
+  # scan_en is static in each mode and has no budget at the core period. A
+  # change counts from the clock edge, so that the timing models' arcs and the
+  # settle report give the time it needs before the next edge. The layout
+  # flow cuts its paths.
+  set_input_delay {*}$core_clock 0 [get_ports scan_en]
+  # Paths into the ring domain are read as a delay from the port, as a
+  # crossing is, and not for hold.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-  # hold is not checked from scan_en into the ring domain
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 

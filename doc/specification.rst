@@ -128,9 +128,10 @@ path and fails.
      - two-stage synchronizer
 
 The same bounds apply in flat timing across the hierarchy, where they also
-find the crossings inside every tile copy. In the layout flow ``scan_en`` is
-timed as a core input, and its loads in the ring domain are bounded in the
-same way, because the port holds one value in both sign-off modes.
+find the crossings inside every tile copy. ``scan_en`` is static in each
+mode and is not timed at the core period: the layout flows of both levels cut
+its paths, and the time it needs to settle after a change is read on the
+final layout (integration notes, Ports).
 
 Tile
 ----

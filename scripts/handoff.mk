@@ -1,4 +1,4 @@
-.PHONY: flat-timing handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links array-route \
+.PHONY: flat-timing scan-en-settle scan-en-settle-demo handoff handoff-cluster-views handoff-sdc handoff-reports handoff-demo chip-links array-route \
 	signoff-all
 
 SIGNOFF ?= signoff
@@ -47,6 +47,46 @@ flat-timing:
 	test $$(grep -c 'PASS$$' $(FLAT)/summary.tsv) -eq 4 || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL flat timing"; else echo "PASS flat timing"; fi; \
 	exit $$status
+
+# time that scan_en needs to settle after a change
+# scan_en is static in each mode and has no budget at the core period, so the
+# integration notes give this time instead, read flat on the judged layouts.
+# The limit is the figure that they state. The fast corner gives the hold
+# margin of a change at the clock edge.
+SETTLE := $(NX_ROOT)/build/scan_en_settle
+SCAN_EN_SETTLE_LIMIT ?= 1600
+
+# $(call settle_session,folder,corner,limit,tile parasitics)
+settle_session = NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(2) \
+	FLAT_LIBERTY='$(VIEW_LIBERTY_$(2))' \
+	FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_RUN)/layout/final.v \
+	FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_RUN)/parasitics/$(flat_spef_$(2)).spef \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_RUN)/layout/final.v FLAT_TILE_SPEF=$(4) \
+	SETTLE_LIMIT=$(3) SETTLE_REPORT=$(1)/$(2).rpt SETTLE_SUMMARY=$(1)/$(2).line \
+	$(call router,$(NX_ROOT)/scripts/scan_en_settle.tcl,$(1)/$(2).log)
+
+scan-en-settle:
+	rm -rf $(SETTLE) && mkdir -p $(SETTLE)
+	$(foreach corner,slow fast,$(call settle_session,$(SETTLE),$(corner),$(SCAN_EN_SETTLE_LIMIT),$(strip \
+		$(FLAT_TILE_RUN))/parasitics/$(flat_spef_$(corner)).spef) &&) true
+	grep -h '^PASS scan_en settle' $(SETTLE)/slow.log $(SETTLE)/fast.log
+	sed -n '4,8p' $(SETTLE)/slow.rpt $(SETTLE)/fast.rpt
+
+# a limit below the layout's figure, and a missing tile parasitics file
+scan-en-settle-demo:
+	rm -rf $(SETTLE)_demo && mkdir -p $(SETTLE)_demo/tight $(SETTLE)_demo/missing
+	@{ if ( $(call settle_session,$(SETTLE)_demo/tight,slow,100,$(FLAT_TILE_RUN)/parasitics/SS.spef) ) > /dev/null 2>&1; \
+	  then echo "FAIL demo scan_en_settle_tight: the check passed"; \
+	  elif grep -q '^FAIL scan_en settle: clk' $(SETTLE)_demo/tight/slow.log; \
+	  then echo "PASS demo scan_en_settle_tight: $$(grep -h '^FAIL scan_en settle' $(SETTLE)_demo/tight/slow.log)"; \
+	  else echo "FAIL demo scan_en_settle_tight: no verdict line"; fi; \
+	  if ( $(call settle_session,$(SETTLE)_demo/missing,slow,$(SCAN_EN_SETTLE_LIMIT),$(SETTLE)_demo/none.spef) ) \
+	    > /dev/null 2>&1; \
+	  then echo "FAIL demo scan_en_settle_missing: the check passed"; \
+	  elif grep -q 'missing input .*none.spef' $(SETTLE)_demo/missing/slow.log; \
+	  then echo "PASS demo scan_en_settle_missing: missing input none.spef"; \
+	  else echo "FAIL demo scan_en_settle_missing: no error line"; fi; } | tee $(SETTLE)_demo/results
+	@test $$(grep -c '^PASS demo' $(SETTLE)_demo/results) -eq 2
 
 # hand-off views of both levels
 # Views, constraints and reports are made under work/, and the hand-off
@@ -284,7 +324,8 @@ SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
 	checks-demo handoff-demo exceptions-demo dynamic-drop dynamic-drop-demo drop-split activity-demo \
-	activity-tile-window handoff array-route buffer-classes repair-limits repair-limits-demo write-hold-demo
+	activity-tile-window handoff array-route buffer-classes repair-limits repair-limits-demo write-hold-demo \
+	scan-en-settle scan-en-settle-demo
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 

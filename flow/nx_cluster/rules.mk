@@ -43,9 +43,10 @@ $(CLUSTER_BUILD)/synth/nx_cluster.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_TIL
 	grep -h "cells\|slack" $(CLUSTER_BUILD)/synth/results.txt | head -5
 
 # The layout flow leaves scan_en free, so that shift paths get hold repair at
-# the core period too. Both modes hold scan_en constant, so paths from the port
-# itself are never signed off, and they are cut here, where the tiles' scan_en
-# pins would miss the core period by a nanosecond.
+# the core period too. scan_en is static in each mode and is not timed at the
+# core period: paths from the port are cut here, for setup and hold at every
+# stage. The time it needs to settle after a change is read from the final
+# layout at SS (make scan-en-settle).
 $(CLUSTER_BUILD)/synth/nx_cluster_flow.sdc: $(CLUSTER_SDC)
 	mkdir -p $(dir $@)
 	printf 'set nx_scan_en_free 1\nsource $(NX_ROOT)/constraints/nx_cluster_func.sdc\n' > $@
