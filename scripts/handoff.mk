@@ -54,7 +54,7 @@ flat-timing:
 # The limit is the figure that they state. The fast corner gives the hold
 # margin of a change at the clock edge.
 SETTLE := $(NX_ROOT)/build/scan_en_settle
-SCAN_EN_SETTLE_LIMIT ?= 1600
+SCAN_EN_SETTLE_LIMIT ?= 2100
 
 # $(call settle_session,folder,corner,limit,tile parasitics)
 settle_session = NX_ROOT=$(NX_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(2) \

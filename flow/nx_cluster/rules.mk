@@ -157,11 +157,17 @@ $(CLUSTER_RESULTS)/5_2_route_closed.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb 
 # crosstalk cures: rounds of stronger drivers, wider wires and hold delay
 # cells against the router's coupling-aware reading (recipe in the tools'
 # make include)
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
+$(CLUSTER_RESULTS)/5_2_route_cured.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
 		$(addprefix $(CLUSTER_SCRIPTS)/,drive_eco.tcl drive_extract.tcl slew_pins.tcl) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEWS) \
 		$(addprefix $(NX_ROOT)/scripts/,chip_links.tcl chip_wrapper.py crosstalk_summary.py) \
 		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
 	$(cluster_cures)
+
+# port registers back on their clock leaves, an ECO on the routed top
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_cured.odb $(CLUSTER_SCRIPTS)/port_clocks.tcl
+	PORT_CLOCKS_IN=5_2_route_cured.odb PORT_CLOCKS_OUT=5_2_route \
+		$(call cluster_cures_flow,port_clocks.tcl,$(CLUSTER_BUILD)/port_clocks.log)
+	grep "^port_clocks:" $(CLUSTER_BUILD)/port_clocks.log
 
 # The stock flow would route again from scratch, over the cures, once a
 # routing hook is newer than its database, so its route stage is held here.
