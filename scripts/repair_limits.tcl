@@ -17,7 +17,7 @@ proc plain {name} {
 }
 
 proc is_repeater {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]
 }
 
 proc signal_term {inst output} {

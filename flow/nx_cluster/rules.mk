@@ -163,11 +163,12 @@ $(CLUSTER_RESULTS)/5_2_route_cured.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb 
 		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
 	$(cluster_cures)
 
-# port registers back on their clock leaves, an ECO on the routed top
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_cured.odb $(CLUSTER_SCRIPTS)/port_clocks.tcl
-	PORT_CLOCKS_IN=5_2_route_cured.odb PORT_CLOCKS_OUT=5_2_route \
-		$(call cluster_cures_flow,port_clocks.tcl,$(CLUSTER_BUILD)/port_clocks.log)
-	grep "^port_clocks:" $(CLUSTER_BUILD)/port_clocks.log
+# clock ECO on the routed top: the run request register on a leaf, and
+# the SRAM clock feeds driven by the strongest tree buffer
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_cured.odb $(CLUSTER_SCRIPTS)/clock_eco.tcl
+	CLOCK_ECO_IN=5_2_route_cured.odb CLOCK_ECO_OUT=5_2_route \
+		$(call cluster_cures_flow,clock_eco.tcl,$(CLUSTER_BUILD)/clock_eco.log)
+	grep "^clock_eco:" $(CLUSTER_BUILD)/clock_eco.log
 
 # The stock flow would route again from scratch, over the cures, once a
 # routing hook is newer than its database, so its route stage is held here.
