@@ -154,21 +154,22 @@ $(CLUSTER_RESULTS)/5_2_route_closed.odb: $(CLUSTER_RESULTS)/5_2_route_stock.odb 
 	ROUTE_ECO_ANTENNAS=$(CLUSTER_BUILD)/route_eco/antennas.rpt \
 		$(call router,$(NX_ROOT)/flow/route_eco.tcl,$(CLUSTER_BUILD)/route_eco/eco.log)
 
+# clock ECO on the routed top, ahead of the crosstalk cures: the run request
+# register on a leaf, and the SRAM clock feeds driven by the strongest tree
+# buffer
+$(CLUSTER_RESULTS)/5_2_route_clocked.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb $(CLUSTER_SCRIPTS)/clock_eco.tcl
+	CLOCK_ECO_IN=5_2_route_closed.odb CLOCK_ECO_OUT=5_2_route_clocked \
+		$(call cluster_cures_flow,clock_eco.tcl,$(CLUSTER_BUILD)/clock_eco.log)
+	grep "^clock_eco:" $(CLUSTER_BUILD)/clock_eco.log
+
 # crosstalk cures: rounds of stronger drivers, wider wires and hold delay
 # cells against the router's coupling-aware reading (recipe in the tools'
 # make include)
-$(CLUSTER_RESULTS)/5_2_route_cured.odb: $(CLUSTER_RESULTS)/5_2_route_closed.odb \
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_clocked.odb \
 		$(addprefix $(CLUSTER_SCRIPTS)/,drive_eco.tcl drive_extract.tcl slew_pins.tcl) $(CLUSTER_SDC) $(CLUSTER_TILE_VIEWS) \
 		$(addprefix $(NX_ROOT)/scripts/,chip_links.tcl chip_wrapper.py crosstalk_summary.py) \
 		$(addprefix $(NX_ROOT)/tools/,crosstalk.tcl crosstalk_links.tcl)
 	$(cluster_cures)
-
-# clock ECO on the routed top: the run request register on a leaf, and
-# the SRAM clock feeds driven by the strongest tree buffer
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_2_route_cured.odb $(CLUSTER_SCRIPTS)/clock_eco.tcl
-	CLOCK_ECO_IN=5_2_route_cured.odb CLOCK_ECO_OUT=5_2_route \
-		$(call cluster_cures_flow,clock_eco.tcl,$(CLUSTER_BUILD)/clock_eco.log)
-	grep "^clock_eco:" $(CLUSTER_BUILD)/clock_eco.log
 
 # The stock flow would route again from scratch, over the cures, once a
 # routing hook is newer than its database, so its route stage is held here.
