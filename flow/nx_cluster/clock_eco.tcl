@@ -1,9 +1,10 @@
-# Clock ECO on the routed and cured top
+# Clock ECO on the routed top, ahead of the crosstalk cures
 # Two changes to the built tree are made here, on the routed database, and
-# only the touched nets are routed again, so that the rest of the top stays as
-# the crosstalk cures left it. Made at the tree step instead, they placed and
-# routed the whole top afresh, and the cures no longer closed (the far fetch
-# units' step address 34 ps short with coupling after twelve rounds).
+# only the touched nets are routed again, so that the rest of the routed top
+# stays as it is, and the cures then read the moved clocks. Made at the tree
+# step instead, they placed and routed the whole top afresh, and the cures no
+# longer closed (the far fetch units' step address 34 ps short with coupling
+# after twelve rounds).
 #
 # cts_repair.tcl clocks the sequencer's registers two levels above their
 # leaves, the run request register among them, which samples seq_run and so
