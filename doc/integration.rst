@@ -58,10 +58,14 @@ rising edge of its clock.
      - M7 at x = 200.5 and 203.5 um, y = 100.0 um
      - none
      - as above
-   * - ``seq_run``, ``scan_en``
-     - M7 at x = 212.6 and 215.6 um, y = 100.0 um
+   * - ``seq_run``
+     - M7 at x = 212.6 um, y = 100.0 um
      - ``clk``
      - 40% of the core period
+   * - ``scan_en``
+     - M7 at x = 215.6 um, y = 100.0 um
+     - none
+     - static in each mode, not timed at the core period (below)
 
 Each broadcast pin is 0.032 x 0.576 um, on an M7 track, and drawn as metal of
 its own net under the pin shape. The pins stand under the gap between the M9
@@ -80,12 +84,23 @@ the cluster SDC sets them with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``
 Each input has a minimum delay of 0, so a chip-level path must not be faster
 than the hold margin that the cluster's fast Liberty view gives.
 
+``scan_en`` holds one value in each mode and is timed in neither, and the
+layout flows of both levels cut its paths. A change must come at or after
+a ``clk`` edge and settle 2.1 ns before the next one, counted from the mean
+clock arrival. On the final layout it needs 1.92 ns at SS to its ``clk``
+registers and 1.68 ns from the pin to its ``ring_clk`` registers, and a
+change at the edge itself meets hold with 1.0 ps to spare at FF (run R42,
+``make scan-en-settle``, flat across both levels). The cluster's Liberty
+views carry its setup and hold arcs.
+
 The boundary registers are clocked from the cluster's own tree like every
 other register of the top, within the 47 ps that the sign-off allows port
-registers around the mean arrival (32.4 ps at most in run R39); no register
+registers around the mean arrival (32.3 ps at most in run R42); no register
 is clocked apart for pin timing. The sequencer's registers are clocked two
 levels above their leaves and arrive early within the cluster's spread, so
-the cluster's skew is 95.1 ps (R39). None of them drives a port.
+the cluster's skew is 95.0 ps (R42). None of them drives a port, and the run
+request register, which samples ``seq_run``, stays on its leaf with the
+other port registers.
 
 Inside the cluster one timing exception concerns the SRAMs: their write-data
 pins are held for hold against the edge before a write (the hand-off SDC
@@ -284,30 +299,26 @@ these figures are not judged here and are given for the chip's own check.
      - Worst wire
      - Worst via
    * - tile
-     - 2.10 mA/um, M2 rail
-     - 0.027 mA a cut, V3 and V4
+     - 0.75 mA/um, M2 rail
+     - 0.010 mA a cut, V3 and V4
    * - cluster top
-     - 5.77 mA/um, M6 at a tile pin
-     - 0.126 mA a cut, V8
+     - 3.70 mA/um, M6
+     - 0.177 mA a cut, V8
 
-The figures are those of run R29.
+The figures are those of run R42.
 
 Supply drop in the cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make dynamic-drop`` estimates the worst drop within the peak cycle at every
 cell, static drop included, with ideal bumps (the specification, Power).
-On release 1.5's layouts (run R37) it misses the budget of 49 mV at one tile
-cell by 0.2 mV: 49.2 mV at a clock leaf buffer of ``u_tile_r1_c2`` when the
-tile's own worst (19.4 mV) and the top's worst at the copy's pins (29.8 mV)
-are added, 40.9 mV when they are added at the same instant. The top's own
-cells read 35.9 mV and the SRAM pins 21.1 to 32.1 mV. The copies of columns
-2 and 3 take 28.7 to 29.8 mV from the top, against 21.9 to 24.4 mV in
-columns 0 and 1, because their pins lie further from the bumps. Release 1.2
-read 81.9 mV (run R29) and release 1.4 63.7 mV (run R35). The item stands in
-``signoff/pending``. A package with inductance would add to these
-figures, and the on-die decap (732 pF in the whole cluster) would then
-matter more than it does here.
+On release 1.7's layouts (run R42) it reads 44.6 mV at the worst cell
+against the budget of 49 mV, a clock leaf buffer of ``u_tile_r1_c2`` where
+the tile's own worst (15.3 mV) and the top's worst at the copy's pins
+(29.3 mV) are added, 38.7 mV when they are added at the same instant. The
+top's own cells read 36.2 mV and the SRAM pins 21.2 to 32.2 mV. A package
+with inductance would add to these figures, and the on-die decap (727.0 pF
+in the whole cluster) would then matter more than it does here.
 
 Pin order and abstracts
 -----------------------
@@ -479,9 +490,9 @@ arrivals).
 
 In shift mode hold is the same, and setup has more than 9.1 ns.
 
-Run R39 (release 1.6) reads every hop with margin after the move: link setup
-at least 422.0 ps at SS and the scan hop 235.3 ps, link hold at least
-43.4 ps at FF (``build/chip_links/summary.txt`` of ``make chip-links``).
+Run R42 (release 1.7) reads every hop with margin: link setup slack at
+least 465.6 ps at SS and the scan hop 296.4 ps, link hold slack at least
+65.8 ps at FF (``build/chip_links/summary.txt`` of ``make chip-links``).
 
 Let s be the arrival at the western (or southern) cluster's clock pin minus
 the arrival at its neighbour's. A later launch costs setup and gains hold,
@@ -605,8 +616,8 @@ release).
 Open items
 ----------
 
-The open items of both levels stand in ``signoff/pending`` with their
-figures, and the README gives the state of each target. The list holds one
-item, the dynamic drop estimate over its budget (run R29). The skew windows of
+Open items of both levels would stand in ``signoff/pending`` with their
+figures, and the README gives the state of each target. In release 1.7 the
+list is empty. The skew windows of
 the chip-level hops are requirements on the chip's clock tree, which this
 project does not build.

@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is the commit that holds the figures that run R42 recorded
+into ``runs/signoff.csv`` from new layouts of both levels at commit 18c1a9c
+(``runs/r41_release_1_7.rst``), with SIGNOFF PASS at both levels and every
+own check passing. No ``--release`` run of it was made. CI passes on the
+commit. The RTL changes in one line
+of the ring frame (commit 69a2153). The limits, budgets, uncertainty,
+derates and corners are those of release 1.6; the testbenches of both
+levels and the cluster model take one directed case each.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+* The addressed ring node writes the header's ``busy`` bit from its own
+  state. It had OR-ed its state into the bit that the host sent, so a
+  header sent with ``busy`` set left busy from a free node while the
+  request was still carried out, in the ring controller and in every tile.
+* ``scan_en`` is stated as static in each mode and is not timed at the core
+  period. The hand-off had given it a core budget that no step timed, since
+  the layout flows cut its paths and sign-off holds it constant. The
+  integration notes now give the time that a change needs before the next
+  clock edge, which ``make scan-en-settle`` reads on the final layout.
+* A clock ECO on the routed top (``clock_eco.tcl``) puts the run request
+  register, which samples ``seq_run``, back onto a clock leaf and drives
+  each SRAM clock feed from a BUFx12f, with four delay cells for hold. With
+  the new netlists the tree step's early clock for the sequencer's
+  registers put the run request register 65.8 ps before the mean arrival,
+  outside the port registers' window, and branch drivers of four and eight
+  drive that took two SRAM clock feeds each put the cluster's skew at
+  136.3 ps. Made at the tree step, the change laid out the whole top
+  afresh, and the crosstalk cures no longer closed.
+* The interface closes gaps on the SRAM index, the status outcome, the
+  stopped step counter, writes at a reset edge, requests in flight at a
+  reset, ``ring_in_data`` without ``valid`` and the sticky refused bit, which
+  counts only the ring controller's own requests.
+
+Figures
+~~~~~~~
+
+From R42: SIGNOFF PASS at both levels; 16,899 repair and hold buffers
+against 20,000 (15,129 in release 1.6), 1,025 hold buffers at the top
+(989); cluster 82.78 mW against 84.0 mW (83.60 mW); dynamic drop 44.6 mV
+at one tile cell (45.8 mV), 36.2 mV at a top cell, 21.2 to 32.2 mV at the
+SRAM pins; static drop at 1.25 times 0.573% VDD and 0.619% VSS; setup
++138.8 ps and hold +7.6 ps at the cluster, +40.9 ps and +11.2 ps at the
+tile; clock insertion 437.9 ps and skew 95.0 ps; crosstalk 60 of 60
+classes and 64 of 64 hops; ``scan_en`` settles in 1.92 ns at SS against
+the 2.1 ns stated.
+
+Known and left as it is
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock skew across the cluster is 95.0 ps against 100 ps, with the
+  sequencer's registers clocked early on purpose and the SRAM clock feeds
+  sized by the clock ECO. The tree step itself still hangs the SRAM feeds
+  on branch drivers that it sized before them.
+* The crosstalk cure stage's outcome moves with any change to the top's
+  inputs: a clock change made at the tree step laid out the whole top
+  afresh, and its cures did not close (run record R41).
+* A change of ``scan_en`` at the clock edge meets hold with 1.0 ps to spare
+  at FF. The chip must not change it before the edge.
+* No test sends bit 18 set in a header that passes a node unaddressed; only
+  reading the RTL covers that case.
+* The items left as they were in release 1.6 stand: the link input
+  registers' boundary hold cells, the scan enable tree only in the tile,
+  SRAM contents after a scan test, the write-data assertion under a
+  simulator that starts ``$past`` at 1, and the cluster's mesh reading 1.8
+  to 2.4% above the sign-off's static drop.
+
 Release 1.6
 -----------
 

@@ -609,11 +609,14 @@ limit. Clock gates sit before the
 leaves and are balanced with the free branches.
 
 Each SRAM's clock pin is held off the tree and fed from the net one level
-above its nearest register leaf's parent, through three buffers in series
-beside that leaf. It then arrives inside the spread of the cluster's
-registers, somewhat before the fetch registers that drive its write data
-and address, where the SRAM asks 50 ps of hold (run record R18: SRAMs at
-345.7 to 383.2 ps, registers at 337.5 to 425.7 ps, at SS).
+above its nearest register leaf's parent, through two buffers in series
+beside that leaf, and the driver of that net is a BUFx12f. The SRAM clock
+then arrives inside the spread of the cluster's registers, somewhat before
+the fetch registers that drive its write data and address, where the SRAM
+asks 50 ps of hold. The sequencer's registers are clocked two levels above
+their leaves, so that its broadcast starts early, except the run request
+register, which samples ``seq_run`` and stays on a leaf with the other port
+registers.
 
 Budgets
 -------
@@ -629,6 +632,8 @@ Budgets
      - 45% of the ring period
    * - other cluster ports
      - 40% of their clock, in both modes
+   * - ``scan_en``
+     - none, static in each mode (see Crossings)
    * - tile output register to tile pin
      - 25% (236 ps)
    * - tile pin to tile input register

@@ -475,3 +475,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,492.9
+   * - R41
+     - 2985276 .. 23e59e8
+     - tile, top
+     - release 1.7 trials: sign-off FAIL on port skew (run request register 65.8 ps early), cures not closing when the tree step changed (-36.2 ps, -33.5 ps with coupling), then a clock ECO with SIGNOFF PASS at both levels but skew 136.3 ps and, after the ECO sized the SRAM clock feeds, a crosstalk reading of -0.5 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - R42
+     - 148c8fd
+     - tile, top
+     - release 1.7 sign-off, SIGNOFF PASS at both levels, recorded, every own check passes
+     - +138.8
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 2,578.3
