@@ -56,8 +56,9 @@ top's.
      - 64 ``clk`` cycles
      - synchronizer and pipeline (3 cycles), a schedule SRAM access in flight, every crossing
        request in flight toward the core (answered as refused). A request is in flight
-       until the core raises its acknowledge. A refused SRAM write writes no word, and a
-       refused read or snapshot leaves the holding register unchanged.
+       until the core raises its acknowledge. A refused SRAM write writes no word, a refused
+       SRAM read or sequencer snapshot leaves the holding register unchanged, and a
+       tile's refused snapshot changes only bit 1 of word 1 of its holding register.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - synchronizer and pipeline (3 cycles), a packet in the ring, every ring node's state
@@ -630,8 +631,6 @@ is sampled earlier is discarded whole.
 A register read of address 0 returns the status as payload word 0 and zero
 as words 1 to 3. A read of address 4 returns the holding register. A read of
 any other address returns zeros. A write to any other address has no effect.
-A tile's refused snapshot changes only bit 1 of word 1 of its holding
-register.
 The sequencer snapshot fills the holding register with the step counter in
 bits 7:0, the last step in 15:8, running in bit 16, the run-enable bit in bit
 17, and zeros above. While stopped the step counter is 0.
