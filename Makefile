@@ -210,6 +210,7 @@ $(TILE_PLACED_PROOF)/passed: $(TILE_RESULTS)/3_place.odb $(TILE_RTL) $(NX_ROOT)/
 	touch $@
 
 # own checks and continuous integration
+include $(NX_ROOT)/scripts/python_env.mk
 include $(NX_ROOT)/scripts/checks.mk
 include $(NX_ROOT)/scripts/write_hold.mk
 include $(NX_ROOT)/scripts/ci.mk

@@ -6,7 +6,7 @@ CI_JOBS ?= 8
 TILE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
-ci: ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults ci-scan
+ci: python-env ci-function ci-flow ci-early ci-floorplan ci-floorplan-cluster ci-floorplan-faults ci-scan
 	@echo "CI PASS"
 
 # function checks of both levels

@@ -252,12 +252,12 @@ chip-links: handoff-cluster-views
 ARRAY_ROUTE ?= $(NX_ROOT)/build/array_route
 ARRAY_LEF ?= $(HANDOFF_CLUSTER)/nx_cluster.lef
 
-array-route:
+array-route: | $(PYTHON_ENV_STAMP)
 	test -s $(ARRAY_LEF)
 	rm -rf $(ARRAY_ROUTE) && mkdir -p $(ARRAY_ROUTE)
 	PLATFORM_DIR=$(PLATFORM_DIR) ARRAY_LEF=$(ARRAY_LEF) ARRAY_OUT=$(ARRAY_ROUTE) \
 		$(call router,$(NX_ROOT)/scripts/array_route.tcl,$(ARRAY_ROUTE)/array_route.log)
-	python3 $(NX_ROOT)/scripts/array_picture.py --def $(ARRAY_ROUTE)/array_route.def --lef $(TECH_LEF) \
+	$(NX_PYTHON) $(NX_ROOT)/scripts/array_picture.py --def $(ARRAY_ROUTE)/array_route.def --lef $(TECH_LEF) \
 		--lef $(ARRAY_LEF) --title "array route on M7 to M9 of four nx_cluster from $(patsubst $(NX_ROOT)/%,%,$(ARRAY_LEF))" \
 		--out $(ARRAY_ROUTE)/array_route.png
 
@@ -320,6 +320,8 @@ handoff-demo: handoff-cluster-views
 # Failures are collected in a file and judged at the end, so that every run
 # and check is seen. Only the check loop calls make, so that make -n prints
 # the sign-off runs without starting them.
+# The Python environment is made first, so that a failed install stops the
+# run before any layout.
 SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile xcheck-cluster \
 	xcheck-tile-netlist xcheck-cluster-netlist netlist-drivers slvt-tile slvt-cluster cluster-clock \
 	chip-links crosstalk crosstalk-links crosstalk-demo power-groups power-groups-demo exceptions floorplan-checks \
@@ -329,7 +331,7 @@ SIGNOFF_ALL_CHECKS := flat-timing scan-shift-tile scan-shift-cluster xcheck-tile
 SIGNOFF_FLAGS ?= -j 6
 SIGNOFF_ALL_FAILED := $(FLAT)/signoff_all.failed
 
-signoff-all:
+signoff-all: python-env
 	$(MAKE) -C $(NX_ROOT) tile-final tile-views
 	$(MAKE) -C $(NX_ROOT) cluster-final
 	mkdir -p $(FLAT)

@@ -14,10 +14,10 @@ LAYER_USAGE_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)
 	$(NX_ROOT)/build/nx_cluster/tile/nx_tile.lef
 
 # $(call layer_usage_run,def,guide option,folder)
-layer_usage_run = taskset -c $(LAYER_USAGE_CPUS) python3 $(LAYER_USAGE_SCRIPT) --def $(1) $(2) \
+layer_usage_run = taskset -c $(LAYER_USAGE_CPUS) $(NX_PYTHON) $(LAYER_USAGE_SCRIPT) --def $(1) $(2) \
 	$(addprefix --lef ,$(LAYER_USAGE_LEFS)) --layer $(LAYER_USAGE_LAYER) --label '$(LAYER_USAGE_LABEL)' --out $(3)
 
-layer-usage:
+layer-usage: | $(PYTHON_ENV_STAMP)
 	$(call layer_usage_run,$(LAYER_USAGE_DEF),$(if $(LAYER_USAGE_GUIDE),--guide $(LAYER_USAGE_GUIDE)),$(LAYER_USAGE))
 
 # The script is given a missing DEF, a DEF without the layer's tracks, a DEF
@@ -35,7 +35,7 @@ layer_usage_expect_fail = if $(call layer_usage_run,$(3),$(4),$(LAYER_USAGE_DEMO
 	  echo "FAIL demo $(1): no line matches '$(2)'"; tail -3 $(LAYER_USAGE_DEMO)/$(1).log; false; \
 	fi
 
-layer-usage-demo:
+layer-usage-demo: | $(PYTHON_ENV_STAMP)
 	rm -rf $(LAYER_USAGE_DEMO) && mkdir -p $(LAYER_USAGE_DEMO)
 	grep -v '^TRACKS .* LAYER $(LAYER_USAGE_LAYER) ;$$' $(LAYER_USAGE_DEF) > $(LAYER_USAGE_DEMO)/no_layer.def
 	awk '/^NETS /,/^END NETS/ { if ($$0 ~ /(NEW|ROUTED) $(LAYER_USAGE_LAYER) /) sub(/\) \( [^)]*\)/, ")") } { print }' \

@@ -31,11 +31,11 @@ DECAP_RUNS_TILE ?= $(FLAT_TILE_RUN)
 DECAP_RUNS_CLUSTER ?= $(FLAT_CLUSTER_RUN)
 DECAP_MACRO_LEFS := --macro-lef $(TILE_VIEWS)/nx_tile.lef --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-decap-table:
+decap-table: | $(PYTHON_ENV_STAMP)
 	mkdir -p $(DECAP)
 	python3 $(NX_ROOT)/scripts/decap_char.py --def $(DECAP_RUNS_TILE)/layout/final.def \
 		--def $(DECAP_RUNS_CLUSTER)/layout/final.def $(DECAP_MACRO_LEFS) --out $(DECAP)
-	python3 $(NX_ROOT)/scripts/decap_map.py --tile-def $(DECAP_RUNS_TILE)/layout/final.def \
+	$(NX_PYTHON) $(NX_ROOT)/scripts/decap_map.py --tile-def $(DECAP_RUNS_TILE)/layout/final.def \
 		--tile-power $(DECAP_RUNS_TILE)/power/instances.tsv --cluster-def $(DECAP_RUNS_CLUSTER)/layout/final.def \
 		--cluster-power $(DECAP_RUNS_CLUSTER)/power/instances.tsv --decap-caps $(DECAP)/decap_caps.tsv \
 		--cell-caps $(DECAP)/cell_caps.tsv --skipped $(DECAP)/skipped.tsv $(DECAP_MACRO_LEFS) --out $(DECAP)
@@ -51,11 +51,11 @@ DROP_RUNS ?= --tile-run $(FLAT_TILE_RUN) --cluster-run $(FLAT_CLUSTER_RUN) --til
 	--work $(POWER_INTEGRITY)
 DROP_LABEL ?= sign-off runs of commit $(shell git -C $(NX_ROOT) rev-parse --short HEAD 2>/dev/null)
 DROP_THREADS ?= 4
-drop_python = env OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3
+drop_python = env OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) $(NX_PYTHON)
 
 MESH_CHECKED := $(POWER_INTEGRITY)/drop/mesh/checked
 
-$(MESH_CHECKED): $(FLAT_TILE_RUN)/ir/VDD.current.csv $(FLAT_CLUSTER_RUN)/ir/VDD.current.csv
+$(MESH_CHECKED): $(FLAT_TILE_RUN)/ir/VDD.current.csv $(FLAT_CLUSTER_RUN)/ir/VDD.current.csv | $(PYTHON_ENV_STAMP)
 	rm -f $@
 	$(drop_python) $(NX_ROOT)/scripts/supply_mesh.py --level nx_tile $(DROP_RUNS) --label "$(DROP_LABEL)"
 	$(drop_python) $(NX_ROOT)/scripts/supply_mesh.py --level nx_cluster $(DROP_RUNS) --label "$(DROP_LABEL)"

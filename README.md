@@ -177,10 +177,15 @@ release 1.0, whose buffers are counted by class in run record R16).
 
 The build needs the OpenROAD flow scripts with the ASAP7 platform and the
 kit's cell netlists and device models, Verilator, KLayout, ngspice, Python 3
-with NumPy, pandas, SciPy and Matplotlib, the installed `signoff` command
-(the project's sign-off), and the synthesis tool, router, simulator and
-equivalence checker named in `tools/README.rst`, which also says which tool
-runs each step.
+with its `venv` module, NumPy, pandas and KLayout's Python module, access to
+PyPI, the installed `signoff` command (the project's sign-off), and the
+synthesis tool, router, simulator and equivalence checker named in
+`tools/README.rst`, which also says which tool runs each step. The scripts
+that import SciPy or Matplotlib (supply meshes, drop, current density, decap
+and layer maps, the array route's picture) run in `build/python`, a virtual
+environment that `make python-env` makes from `python3` with the versions
+pinned in `scripts/requirements.txt`; `make signoff` makes it first and
+stops at once if it cannot.
 
 | Command | Result |
 |---|---|
@@ -201,12 +206,13 @@ runs each step.
 | `make cluster-final` (its clock ECO) | on the routed top ahead of the cure stage, the run request register back onto a clock leaf, the SRAM clock feeds' drivers sized to BUFx12f and a delay cell in front of each end left within 3 ps of hold; only the touched nets are routed again |
 | `make scan-en-settle` | the time that `scan_en` needs after a change before the next `clk` edge, and from the pin to its `ring_clk` registers, flat at SS on the sign-off runs' layouts, against the 2.1 ns that the integration notes state |
 | `make cluster-drive-trial` | a trial, not in the flow: rounds of stronger drivers on the cluster top's paths that miss the crosstalk reading, read after each round (run record R25) |
+| `make python-env` | the Python environment of the scripts that import SciPy or Matplotlib, in `build/python`, from `scripts/requirements.txt` |
 | `make ci` | the continuous-integration checks (the test command) |
 | `signoff run signoff/nx_tile.toml` | sign-off of the tile |
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of both levels with the sign-off command, the tile's flow through
-placement with its checks and equivalence proof, the scan shift and
-four-state run of the tile netlist, the early sign-off check of both placed
-levels, and the floorplan check of both placed levels with three planted
-faults.
+The test command is `make ci`, which `.ci/run` calls. It makes the Python
+environment (`make python-env`), runs the function checks of both levels
+with the sign-off command, the tile's flow through placement with its checks
+and equivalence proof, the scan shift and four-state run of the tile
+netlist, the early sign-off check of both placed levels, and the floorplan
+check of both placed levels with three planted faults.
