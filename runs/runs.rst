@@ -495,3 +495,23 @@ sign-off command's, from extracted parasitics.
      - n/a
      - 0
      - 2,578.3
+   * - R43
+     - 98e4025
+     - tile, top
+     - make signoff from a clean checkout on a machine without SciPy and Matplotlib: SIGNOFF PASS at both levels, signoff-all FAIL on dynamic-drop, dynamic-drop-demo, drop-split, handoff and array-route
+     - +138.8
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 2,578.3
+   * - R44
+     - 16e3a56
+     - tile, top
+     - make signoff from a clean checkout, the scripts' Python environment made from its pinned list: SIGNOFF PASS at both levels, every own check passes, layouts equal to R43's
+     - +138.8
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 2,578.3

@@ -38,6 +38,11 @@ reads 44.6 mV at the worst cell against 49 mV. All 64 chip-level hops and
 all 60 classes of the crosstalk reading pass with coupling. The figures in
 the tables below are R42's unless a row names another run.
 
+`make signoff` from a clean checkout of commit 16e3a56, on a machine whose
+`python3` has neither SciPy nor Matplotlib, gives SIGNOFF PASS at both
+levels and passes every own check, with the figures that R42 recorded
+(run R44, `runs/r43_clean_checkout.rst`).
+
 Release 1.6 (commit 76b17e1, runs R39 and R40) gives SIGNOFF PASS at both
 levels from a clean checkout under `--release` and meets every target.
 
